@@ -156,8 +156,8 @@ Runs
    * - ``+test=workload``
      - 2 x SLOTS exchanges on four ports with bursts back to back on every
        slot. SLOTS first bursts of 4 to 16 KB spread the burst ends over the
-       window, and then 16 KB bursts follow from transfer-readies sent 17 to
-       32 cycles after each burst end, segments of 2 to 16 KB at 32-byte
+       window, and then three 16 KB bursts on each exchange follow from
+       transfer-readies sent 17 to 32 cycles after each burst end, segments of 2 to 16 KB at 32-byte
        multiples, host latency 2,000 cycles, completions out of order, no
        stalls. Every byte is checked. Prints ``slots``,
        ``frame_interval_cycles`` and ``loop_overhead_cycles``.
@@ -242,18 +242,18 @@ Figures
      - ``wde_pkg::SLOTS`` as the testbench compiles it
    * - ``frame_interval_cycles``
      - workload
-     - cycles between the header handshakes of frames SLOTS and 13 x SLOTS
-       (counted from 0 over all ports), divided by 12 x SLOTS
+     - cycles between the header handshakes of frames SLOTS and 25 x SLOTS
+       (counted from 0 over all ports), divided by 24 x SLOTS. The window
+       ends before the first exchange runs out of bursts, so it measures the
+       sustained rate.
    * - ``loop_overhead_cycles``
      - workload
      - mean over every two consecutive 2,048-byte frames of one burst whose
        header handshakes both lie in that window, of the cycles between the
-       two headers, minus 2,080 (65 beats of sending, 2,000 cycles of
-       latency and 15 further completion beats). It includes the queueing of
-       completions on the host port. It is the loop overhead only where a
-       slot's buffer region holds one frame. With a larger region the
-       sending overlaps the next reads, the frames of a slot follow each
-       other in less than 2,080 cycles, and the figure is negative.
+       two headers, minus the host latency of 2,000 cycles. It is the part
+       of a slot's loop that the design and the queueing of completions on
+       the host port add. At SLOTS = 16 the frame interval bound allows
+       16 x 128.4 - 2,000 = 54.4 cycles.
    * - ``unaligned_frame_interval_cycles``
      - unaligned
      - as ``frame_interval_cycles``

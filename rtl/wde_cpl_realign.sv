@@ -554,12 +554,21 @@ module wde_cpl_realign
     unknown_tag <= beat_tag;
   end
 
+  // the invariants hold from the unit's first reset on, not in a random power-up state
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // pipeline invariants
-  a_input_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(accepted && in_valid && !mid_load));
-  a_record_present: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_input_free: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen) !(accepted && in_valid && !mid_load));
+  a_record_present: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen)
     !(beat_go && beat_first && (held_count == 2'd0) && !record_valid));
-  a_rotate_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_rotate_source: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen)
     !beat_valid || ((rotate_kept == !beat_first) && (!beat_first || (rotate_held == (held_count != 2'd0)))));
-  a_record_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(held_push && (held_count == 2'd3) && !held_pop));
+  a_record_room: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen) !(held_push && (held_count == 2'd3) && !held_pop));
 
 endmodule

@@ -464,10 +464,19 @@ module wde_data_buffer
     landed_bytes <= 6'(entry_last[landed_entry]) - 6'(entry_first[landed_entry]) + 6'd1;
   end
 
+  // the invariants hold from the unit's first reset on, not in a random power-up state
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
   // queue invariants
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push_valid && queue_full));
-  a_one_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_overflow: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen) !(push_valid && queue_full));
+  a_one_write: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen)
     $onehot0({go_whole, merge_write_go, held_write_go}));
-  a_no_merge_behind_hold: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(held_valid && merge_valid));
+  a_no_merge_behind_hold: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen) !(held_valid && merge_valid));
 
 endmodule

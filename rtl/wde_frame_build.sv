@@ -79,8 +79,8 @@ module wde_frame_build
   localparam int SETTLE = 4;
 
   // Data beats wait in the read register and a queue of DATA_ENTRIES lines, and each holds a credit from its read
-  // until it is pushed to the output stage. A credit comes back LATENCY + 3 cycles after its read, so six credits
-  // keep one data beat every two cycles for frames of one beat, and two beats in three for long frames.
+  // until it is pushed to the output stage. A credit comes back LATENCY + 2 cycles after its read, so six credits
+  // keep one data beat every two cycles for frames of one beat, and three beats in four for long frames.
   localparam int DATA_ENTRIES = 5;
   localparam int DATA_COUNT_W = $clog2(DATA_ENTRIES + 1);
   localparam int CREDITS = DATA_ENTRIES + 1;
@@ -303,21 +303,17 @@ module wde_frame_build
   end
 
   // abort bits and S_ID, registered here because the register block sits at the far end of the band
-  // Both matter only while a frame record is busy, and the unit clock runs then, so the copies are current. S_ID
-  // takes two registers, so that the copy that the header reads can lie near it.
+  // Both matter only while a frame record is busy, and the unit clock runs then, so the copies are current.
   logic [3:0]       port_abort_q;
-  logic [3:0][23:0] port_s_id_far;
   logic [3:0][23:0] port_s_id_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_abort_q <= '0;
-      port_s_id_far <= '0;
       port_s_id_q <= '0;
     end else begin
       port_abort_q <= port_abort;
-      port_s_id_far <= port_s_id;
-      port_s_id_q <= port_s_id_far;
+      port_s_id_q <= port_s_id;
     end
   end
 
@@ -542,7 +538,8 @@ module wde_frame_build
 
   assign fd_take = fd_valid && !cur_active && header_room;
 
-  // a credit that came back at the last edge is spent at once
+  // a data beat pushed to the output stage at this edge gives its credit to a read at the same edge, since the
+  // push is chosen from registers alone
   assign issue_data = cur_active && (credits != '0 || credit_back);
 
   always_ff @(posedge clk) begin
@@ -592,17 +589,19 @@ module wde_frame_build
   // header queue, a shift queue whose oldest entry is always entry 0
   header_t                   header_queue [HEADER_ENTRIES];
   header_t                   header_new;
+  logic [SLOT_W-1:0]         head_next_slot;
+  logic [1:0]                head_next_port;
   logic [HEADER_COUNT_W-1:0] header_count;
   logic [HEADER_COUNT_W-1:0] header_count_next;
+  logic                      head_settled;
   logic                      fetch_load;
   logic                      fetched_valid;
-  logic                      fetched_ready;
   logic                      header_load;
   logic                      header_valid;
   logic                      take_header;
 
-  assign header_load = !header_valid && fetched_ready;
-  assign fetch_load = (!fetched_valid || header_load) && header_count != '0;
+  assign header_load = !header_valid && fetched_valid;
+  assign fetch_load = (!fetched_valid || header_load) && header_count != '0 && head_settled;
   assign header_count_next = header_count + HEADER_COUNT_W'(fd_take) - HEADER_COUNT_W'(fetch_load);
   assign header_new = '{
     slot:       fd_slot,
@@ -638,41 +637,87 @@ module wde_frame_build
     end
   end
 
-  // The oldest header moves to a register of its own and fetches its slot's fields and its port's S_ID there in
-  // the next cycle, with the slot as a registered one-hot, and then moves to the next header register. The records
-  // and the S_ID copies lie far from the header registers, so each lookup gets a cycle to itself. Header and fetch
-  // overlap, so a header is ready every two cycles.
-  header_t          fetched;
-  logic [SLOTS-1:0] fetched_select;
-  logic [23:0]      fetched_d_id;
-  logic [XID_W-1:0] fetched_xid;
-  logic [15:0]      fetched_rx_id;
-  logic [23:0]      fetched_s_id;
+  // Lookups for the oldest header. Its slot's fields and its port's S_ID are fetched in two registered steps that
+  // start in the cycle in which it becomes the oldest: the decoded slot and port, then the fields, in a register
+  // that can lie near the records and the S_ID copies. The header moves on once both steps are done, so each step
+  // crosses the band once and a header is still ready every two cycles.
+  logic [SLOTS-1:0] head_select;
+  logic [3:0]       head_port;
   logic [23:0]      select_d_id;
   logic [XID_W-1:0] select_xid;
   logic [15:0]      select_rx_id;
+  logic [23:0]      select_s_id;
+  logic [23:0]      head_d_id;
+  logic [XID_W-1:0] head_xid;
+  logic [15:0]      head_rx_id;
+  logic [23:0]      head_s_id;
+
+  // the slot and port of the oldest header after this edge
+  always_comb begin
+    if (fetch_load && !(fd_take && header_count == HEADER_COUNT_W'(1))) begin
+      head_next_slot = header_queue[1].slot;
+      head_next_port = header_queue[1].port;
+    end else if (!fetch_load && !(fd_take && header_count == '0)) begin
+      head_next_slot = header_queue[0].slot;
+      head_next_port = header_queue[0].port;
+    end else begin
+      head_next_slot = fd_slot;
+      head_next_port = fd_port;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_settled <= 1'b0;
+    end else begin
+      head_settled <= !fetch_load && !(fd_take && header_count == '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_select <= SLOTS'(1) << head_next_slot;
+    head_port <= 4'(1) << head_next_port;
+  end
 
   always_comb begin
     select_d_id = '0;
     select_xid = '0;
     select_rx_id = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (fetched_select[s]) begin
+      if (head_select[s]) begin
         select_d_id = select_d_id | record_d_id[s];
         select_xid = select_xid | record_xid[s];
         select_rx_id = select_rx_id | record_rx_id[s];
       end
     end
+    select_s_id = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (head_port[p]) begin
+        select_s_id = select_s_id | port_s_id_q[p];
+      end
+    end
   end
+
+  always_ff @(posedge clk) begin
+    head_d_id <= select_d_id;
+    head_xid <= select_xid;
+    head_rx_id <= select_rx_id;
+    head_s_id <= select_s_id;
+  end
+
+  // fetched header
+  header_t          fetched;
+  logic [23:0]      fetched_d_id;
+  logic [XID_W-1:0] fetched_xid;
+  logic [15:0]      fetched_rx_id;
+  logic [23:0]      fetched_s_id;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetched_valid <= 1'b0;
-      fetched_ready <= 1'b0;
       header_valid <= 1'b0;
     end else begin
       fetched_valid <= fetch_load || (fetched_valid && !header_load);
-      fetched_ready <= fetched_valid && !header_load;
       header_valid <= header_load || (header_valid && !take_header);
     end
   end
@@ -680,15 +725,11 @@ module wde_frame_build
   always_ff @(posedge clk) begin
     if (fetch_load) begin
       fetched <= header_queue[0];
-      fetched_select <= SLOTS'(1) << header_queue[0].slot;
+      fetched_d_id <= head_d_id;
+      fetched_xid <= head_xid;
+      fetched_rx_id <= head_rx_id;
+      fetched_s_id <= head_s_id;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    fetched_d_id <= select_d_id;
-    fetched_xid <= select_xid;
-    fetched_rx_id <= select_rx_id;
-    fetched_s_id <= port_s_id_q[fetched.port];
   end
 
   // next header
@@ -849,6 +890,7 @@ module wde_frame_build
   assign commit = data_due[LATENCY] && read_full && !read_taken;
   assign take_header = push_header;
   assign data_count_next = data_count + DATA_COUNT_W'(commit) - DATA_COUNT_W'(pop_entry);
+  assign credit_back = push_data;
 
   always_comb begin
     next_beat.data = ({256{chose_header}} & header_beat) | ({256{chose_entry}} & data_head)
@@ -876,7 +918,6 @@ module wde_frame_build
       data_count <= '0;
       data_any <= 1'b0;
       data_full <= 1'b0;
-      credit_back <= 1'b0;
     end else begin
       if (push_header) begin
         in_frame <= 1'b1;
@@ -893,7 +934,6 @@ module wde_frame_build
       data_count <= data_count_next;
       data_any <= data_count_next != '0;
       data_full <= data_count_next == DATA_COUNT_W'(DATA_ENTRIES);
-      credit_back <= push_data;
     end
   end
 
@@ -1125,7 +1165,7 @@ module wde_frame_build
   assign clock_request = !rst_n || |frame_busy || frame_start_valid || landed_valid || land_valid || pick_valid
                          || |eligible || clear_valid || |start_clear || fp_valid || fd_valid || cur_active
                          || buffer_read_valid || |data_due || read_full || data_any || header_count != '0
-                         || fetched_valid || header_valid || in_frame || out_valid || skid_valid || credit_back
+                         || fetched_valid || header_valid || in_frame || out_valid || skid_valid
                          || eof_left || window_release_valid || frame_abort_valid || |notify || settle_busy
                          || end_valid || frame_end_valid;
 

@@ -158,11 +158,12 @@ module wde_slot_table
   end
 
   // walker kill for bursts of an aborted port that have not taken their frame record
-  // The abort bits are registered here, and the request is registered before the choice. A request leaves out a
-  // slot that starts, is released or is killed in the cycle it is made, so a kill still reaches the walker no later
-  // than the cycle after the burst's frame start.
+  // The abort bits are registered here, and the request is registered before the choice. The choice leaves out a
+  // slot that started or was released by then, so a kill still reaches the walker no later than the cycle after the
+  // burst's frame start.
   logic [3:0]        port_abort_q;
   logic [SLOTS-1:0]  kill_request;
+  logic [SLOTS-1:0]  kill_candidate;
   logic [SLOTS-1:0]  kill_onehot;
   logic              kill_found;
   logic [SLOT_W-1:0] kill_index;
@@ -175,13 +176,15 @@ module wde_slot_table
       port_abort_q <= port_abort;
       for (int s = 0; s < SLOTS; s++) begin
         kill_request[s] <= walker_busy[s] && !started[s] && !kill_sent[s] && port_abort_q[walker_port[s]]
-                           && !start_hit[s] && !release_hit[s] && !kill_hit[s];
+                           && !kill_hit[s];
       end
     end
   end
 
+  assign kill_candidate = kill_request & walker_busy & ~started;
+
   wde_pick_lowest #(.WIDTH(SLOTS), .INDEX_W(SLOT_W)) u_kill (
-    .request (kill_request),
+    .request (kill_candidate),
     .found   (kill_found),
     .onehot  (kill_onehot),
     .index   (kill_index)

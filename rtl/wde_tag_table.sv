@@ -196,8 +196,17 @@ module wde_tag_table
     record_known <= known_wait;
   end
 
-  a_one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lookup_valid && write_go));
-  a_write_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tag_write_valid && write_pending));
-  a_take_avail: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tag_take && !tag_avail));
+  // the invariants hold from the unit's first reset on, not in a random power-up state
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
+  a_one_access: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen) !(lookup_valid && write_go));
+  a_write_free: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen) !(tag_write_valid && write_pending));
+  a_take_avail: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen) !(tag_take && !tag_avail));
 
 endmodule

@@ -1077,7 +1077,16 @@ module wde_walker
     assign desc_hi_data[k] = hi_data;
   end
 
-  a_one_op: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pick_take && bypass));
-  a_tag_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(tag_take && !tag_avail));
+  // the invariants hold from the unit's first reset on, not in a random power-up state
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+
+  a_one_op: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen) !(pick_take && bypass));
+  a_tag_ready: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen) !(tag_take && !tag_avail));
 
 endmodule

@@ -952,9 +952,9 @@ module hempstead_wde_tb;
 
   task automatic test_workload(input bit unaligned);
     int exchanges = 2 * SLOTS;
-    int window = 12 * SLOTS;
+    int window = 24 * SLOTS;
     int burst_kb = 16;
-    int bursts_each = 2;
+    int bursts_each = 4;
     int warm = SLOTS;
     int xids[$];
     longint unsigned t0;
@@ -1020,7 +1020,7 @@ module hempstead_wde_tb;
       if (loop_samples > 0) begin
         $display("workload: %0d slot cycles sampled, mean %0.1f cycles, against %0.1f for SLOTS frames at the measured interval",
                  loop_samples, loop_sum / loop_samples, interval * SLOTS);
-        $display("FIGURE loop_overhead_cycles %0.1f", loop_sum / loop_samples - 2080.0);
+        $display("FIGURE loop_overhead_cycles %0.1f", loop_sum / loop_samples - real'(host_latency));
       end else begin
         fail("workload: no two consecutive full frames of one burst inside the window");
       end
