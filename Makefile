@@ -6,6 +6,7 @@ FLOW ?= $(BUILD)/flow
 AGED := $(BUILD)/aged
 KIT := $(FLOW_HOME)/platforms/asap7
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 export THREADS
 export FLOW_BUILD := $(FLOW)
@@ -32,7 +33,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* *
 NETLIST := $(FLOW)/synth/$(DESIGN).v
 odb = $(FLOW)/$(1)/$(DESIGN).odb
 
-.PHONY: all synth floorplan scan pins pdn place flow early check-floorplan picture model bench equivalence clean versions FORCE ci ci-function ci-flow ci-check-floorplan ci-early ci-equivalence trial-slots
+.PHONY: all synth floorplan scan pins pdn place stitch cts grt route eco final gds flow early check-floorplan picture model bench equivalence clean versions FORCE ci ci-function ci-flow ci-check-floorplan ci-early ci-equivalence trial-slots
 all: flow
 FORCE:
 
@@ -77,7 +78,14 @@ scan: $(call odb,scan)
 pins: $(call odb,pins)
 pdn: $(call odb,pdn)
 place: $(FLOW)/place/timing_SS.rpt $(FLOW)/place/timing_FF.rpt
-flow: place
+cts: $(FLOW)/cts/timing_SS.rpt $(FLOW)/cts/timing_FF.rpt
+stitch: $(FLOW)/stitch/timing_SS.rpt $(FLOW)/stitch/timing_FF.rpt
+grt: $(call odb,grt)
+route: $(FLOW)/route/timing_SS.rpt $(FLOW)/route/timing_FF.rpt
+eco: $(call odb,eco)
+final: $(FLOW)/final/timing_SS.rpt $(FLOW)/final/timing_FF.rpt $(FLOW)/final/$(DESIGN).gds
+gds: $(FLOW)/final/$(DESIGN).gds
+flow: final
 
 $(FLOW)/floorplan/inputs.md5: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/settings.tcl $(SRAM_VIEWS))
@@ -89,8 +97,20 @@ $(FLOW)/pdn/inputs.md5: $(call odb,pins) FORCE
 	$(call stamp,$(call odb,pins) flow/pdn.tcl flow/settings.tcl)
 $(FLOW)/place/inputs.md5: $(call odb,pdn) FORCE
 	$(call stamp,$(call odb,pdn) flow/place.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
-$(FLOW)/place/reports.md5: $(call odb,place) FORCE
-	$(call stamp,$(call odb,place) flow/report_timing.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
+$(FLOW)/cts/inputs.md5: $(call odb,place) FORCE
+	$(call stamp,$(call odb,place) flow/cts.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
+$(FLOW)/stitch/inputs.md5: $(call odb,cts) FORCE
+	$(call stamp,$(call odb,cts) flow/stitch.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
+$(FLOW)/grt/inputs.md5: $(call odb,stitch) FORCE
+	$(call stamp,$(call odb,stitch) flow/grt.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
+$(FLOW)/route/inputs.md5: $(call odb,grt) FORCE
+	$(call stamp,$(call odb,grt) flow/route.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
+$(FLOW)/eco/inputs.md5: $(call odb,route) FORCE
+	$(call stamp,$(call odb,route) flow/eco.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
+$(FLOW)/final/inputs.md5: $(call odb,eco) FORCE
+	$(call stamp,$(call odb,eco) flow/final.tcl flow/settings.tcl)
+$(FLOW)/%/reports.md5: $(FLOW)/%/$(DESIGN).odb FORCE
+	$(call stamp,$< flow/report_timing.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
 
 $(call odb,floorplan): $(FLOW)/floorplan/inputs.md5
 	$(call run_stage,floorplan,$(LAYOUT) flow/floorplan.tcl)
@@ -110,10 +130,42 @@ $(call odb,place): $(FLOW)/place/inputs.md5
 	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
 	@cat $(FLOW)/place/summary.txt
 
-# setup at SS and hold at FF
-$(FLOW)/place/timing_%.rpt: $(FLOW)/place/reports.md5
-	@REPORT_STAGE=place REPORT_CORNER=$* $(LAYOUT) flow/report_timing.tcl > $(FLOW)/place/timing_$*.log 2>&1 || { tail -20 $(FLOW)/place/timing_$*.log; exit 1; }
-	@head -4 $@
+$(call odb,stitch): $(FLOW)/stitch/inputs.md5
+	$(call run_stage,stitch,$(LAYOUT) flow/stitch.tcl)
+	@grep "^stitch: [0-9]" $(FLOW)/stitch/log.txt
+
+$(call odb,cts): $(FLOW)/cts/inputs.md5
+	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
+	@grep "CTS-0901" $(FLOW)/cts/log.txt
+
+$(call odb,grt): $(FLOW)/grt/inputs.md5
+	$(call run_stage,grt,$(LAYOUT) flow/grt.tcl)
+	@grep "^worst slack\|^tns\|GRT-9012\|GRT-9014" $(FLOW)/grt/log.txt || true
+
+$(call odb,route): $(FLOW)/route/inputs.md5
+	$(call run_stage,route,$(LAYOUT) flow/route.tcl)
+	@grep "^route:" $(FLOW)/route/log.txt
+
+$(call odb,eco): $(FLOW)/eco/inputs.md5
+	$(call run_stage,eco,$(LAYOUT) flow/eco.tcl)
+	@grep "^eco:" $(FLOW)/eco/log.txt
+
+$(call odb,final): $(FLOW)/final/inputs.md5
+	$(call run_stage,final,$(LAYOUT) flow/final.tcl)
+
+# the GDS merge, by KLayout, with the cells' own layouts; the SRAMs have none and stay as their LEF abstracts
+KIT_GDS := $(foreach vt,L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(FLOW)/final/$(DESIGN).gds: $(call odb,final) scripts/gds_merge.py
+	@$(PYTHON) scripts/gds_merge.py $(KIT)/KLayout/asap7.lyt $(FLOW)/final/$(DESIGN).def $@ \
+		$(addprefix --lef ,$(SYNTH_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fakeram_.*' > $(FLOW)/final/gds.log 2>&1 \
+		|| { tail -20 $(FLOW)/final/gds.log; rm -f $@; exit 1; }
+	@tail -1 $(FLOW)/final/gds.log
+
+# setup at SS and hold at FF for each stage that is timed
+$(FLOW)/%/timing_SS.rpt $(FLOW)/%/timing_FF.rpt: $(FLOW)/%/reports.md5
+	@REPORT_STAGE=$* REPORT_CORNER=SS $(LAYOUT) flow/report_timing.tcl > $(FLOW)/$*/timing_SS.log 2>&1 || { tail -20 $(FLOW)/$*/timing_SS.log; exit 1; }
+	@REPORT_STAGE=$* REPORT_CORNER=FF $(LAYOUT) flow/report_timing.tcl > $(FLOW)/$*/timing_FF.log 2>&1 || { tail -20 $(FLOW)/$*/timing_FF.log; exit 1; }
+	@head -4 $(FLOW)/$*/timing_SS.rpt; head -4 $(FLOW)/$*/timing_FF.rpt
 
 # checks and pictures
 early: place
@@ -121,11 +173,70 @@ early: place
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan-final: final
+	CHECK_DEF=$(FLOW)/final/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl
 
 picture: place
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/place/$(DESIGN).def PICTURE_PNG=$(FLOW)/$(DESIGN).png \
 		$(OPENROAD) scripts/picture.tcl > $(FLOW)/picture.log 2>&1 || { tail -20 $(FLOW)/picture.log; exit 1; }
 	@echo "picture: $(FLOW)/$(DESIGN).png"
+
+# own checks: what the sign-off command does not measure, on the final layout and netlist
+CHECK_STAGE ?= final
+CHECK_LAYOUT = $(FLOW)/$(CHECK_STAGE)/$(DESIGN)
+CHECK_CORNERS := SS FF
+CHECK_MODES := func shift
+RESET_X_NETLIST := $(CHECK_LAYOUT).v
+SCAN_NETLIST := $(CHECK_LAYOUT).v
+include tools/checks.mk
+
+# the final netlist is written with the final database
+$(FLOW)/final/$(DESIGN).v: $(call odb,final) ;
+OWN_CHECKS := clock_slew clock_skew clock_wires slvt_share reset_x reset_x_netlist scan floorplan
+
+.PHONY: checks check-clock-slew check-clock-skew check-clock-wires check-slvt signoff
+check-clock-slew check-clock-skew check-clock-wires check-slvt: THREADS = 2
+
+define corner_mode_check
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
+		log=$(CHECKS)/$(1).$$mode.$$corner.log; \
+		CHECK_DB=$(CHECK_LAYOUT).odb CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DIR=$(CHECKS) \
+			$(LAYOUT) scripts/checks/$(1).tcl > $$log 2>&1 || status=1; \
+		grep "^$(1)" $$log || { tail -5 $$log; status=1; }; \
+	done; done; exit $$status
+endef
+
+check-clock-slew: $(call odb,$(CHECK_STAGE))
+	$(call corner_mode_check,clock_slew)
+check-clock-skew: $(call odb,$(CHECK_STAGE))
+	$(call corner_mode_check,clock_skew)
+check-clock-wires: $(call odb,$(CHECK_STAGE))
+	@mkdir -p $(CHECKS)
+	@CHECK_DEF=$(CHECK_LAYOUT).def CHECK_DIR=$(CHECKS) $(LAYOUT) scripts/checks/clock_wires.tcl > $(CHECKS)/clock_wires.log 2>&1; \
+		status=$$?; grep "^clock_wires" $(CHECKS)/clock_wires.log || tail -5 $(CHECKS)/clock_wires.log; exit $$status
+check-slvt: $(call odb,$(CHECK_STAGE))
+	@mkdir -p $(CHECKS)
+	@CHECK_DB=$(CHECK_LAYOUT).odb $(LAYOUT) scripts/checks/slvt_share.tcl > $(CHECKS)/slvt_share.log 2>&1; \
+		status=$$?; grep "^slvt_share" $(CHECKS)/slvt_share.log || tail -5 $(CHECKS)/slvt_share.log; exit $$status
+
+# Each own check runs; a miss that signoff/pending lists under the check's name is open, any other fails.
+checks:
+	@failed=0; open=0; \
+	for check in $(OWN_CHECKS); do \
+		target=$$(echo check-$$check | sed -e 's/_share//' -e 's/_/-/g'); \
+		echo "== check: $$check"; \
+		if $(MAKE) --no-print-directory $$target; then echo "check $$check: pass"; \
+		elif grep -q "^$$check " signoff/pending; then echo "check $$check: open (listed)"; open=$$((open+1)); \
+		else echo "check $$check: FAIL"; failed=$$((failed+1)); fi; \
+	done; \
+	echo "own checks: $$failed failed, $$open open"; test $$failed -eq 0
+
+# the whole sign-off of the final layout, then the own checks
+SIGNOFF_THREADS ?= 4
+signoff: final
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory checks
 
 # equivalence of the synthesized and last flow netlists with the RTL
 include tools/equivalence.mk

@@ -55,7 +55,14 @@ set_output_delay {*}$register_clock -max 2000 $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 
 # east edge, scan, at the tester's share of the period
-set_input_delay {*}$main_clock -max 207 $scan_inputs
-set_input_delay {*}$main_clock -min 0 $scan_inputs
+# scan_in[0] heads the chain of the reg_clk flops, so it is timed on the register port clock. On the main clock it
+# would be a crossing into reg_clk bounded by one main clock period from the mean tree latency, which the wire
+# across the die cannot meet and which has no meaning while scan_en is low.
+set scan_register_inputs [get_ports {scan_in[0]}]
+set scan_main_inputs [get_ports -regexp {scan_in\[([1-9]|1[0-9]|2[0-3])\]}]
+set_input_delay {*}$main_clock -max 207 $scan_main_inputs
+set_input_delay {*}$main_clock -min 0 $scan_main_inputs
+set_input_delay {*}$register_clock -max 207 $scan_register_inputs
+set_input_delay {*}$register_clock -min 0 $scan_register_inputs
 set_output_delay {*}$main_clock -max 207 $scan_outputs
 set_output_delay {*}$main_clock -min 0 $scan_outputs

@@ -444,7 +444,11 @@ between a north band and a south band of (140 - 84) / 2 = 28 um each. The
 stands alone in a column. That makes 21 + 6 + 1 = 28 columns.
 
 Columns are paired face to face, MY on the west and R0 on the east, so that
-the two macros share one pin channel, and pairs stand back to back. The 28
+the two macros share one pin channel, and pairs stand back to back. A macro's
+clock pin lies at the top of its pin edge, so the lower macro of each stacked
+pair is also flipped upside down (R180 on the west, MX on the east). Its
+clock pin then faces the south band, where the leaf of the clock tree stands,
+rather than the middle of the tier, 42 um from any row. The 28
 columns take 28 x 16.72 = 468.2 um of the 560 um, which leaves 91.8 um for 14
 channels. At 6 um a channel there is 7.8 um to spare. The width grows only
 with the square root of the area, so below about 8,600 um2 of cells (core

@@ -96,7 +96,14 @@ foreach entries $columns {
         lassign $entry inst place
         set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
         set y [expr {$place eq "high" ? $tier_top - $height : $tier_bottom}]
-        $inst setOrient $orient
+
+        # The clock pin is at the top of a macro's pin edge. A low macro is flipped upside down, so that its clock
+        # pin faces the south band and the leaf of the tree can reach it there.
+        if {$place eq "low"} {
+            $inst setOrient [dict get {MY R180 R0 MX} $orient]
+        } else {
+            $inst setOrient $orient
+        }
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $inst setPlacementStatus FIRM
     }

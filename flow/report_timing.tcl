@@ -6,11 +6,16 @@ set corner $::env(REPORT_CORNER)
 set ::timing_role [dict get {SS slow TT typical FF fast} $corner]
 set check [dict get {SS max TT max FF min} $corner]
 
+set ::clock_tree_built [expr {$stage ni {place stitch}}]
 read_corner $corner
 read_db $build_dir/$stage/$design.odb
 read_sdc constraints/func.sdc
 set_wire_values
-estimate_parasitics -placement
+if {$stage in {route final}} {
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+} else {
+    estimate_parasitics -placement
+}
 
 set report_file $build_dir/$stage/timing_$corner.rpt
 set handle [open $report_file w]

@@ -64,7 +64,22 @@ set mesh_m8_pitch 10.8
 set scan_enable_port scan_en
 
 # placement
-set place_density 0.55
+set place_density 0.45
+
+# clock tree, in ps: aims below the 60 ps skew and 45 ps slew limits, which must hold at sign-off after routing
+set cts_max_skew 35
+set cts_max_slew 36
+# The tree is built of SLVT buffers. Its latency is derated early and late at every port register, so a shorter
+# tree leaves more of the port budgets; the tree's few thousand cells are a small part of the SLVT share.
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_root_buffer BUFx24_ASAP7_75t_SL
+
+# hold repair, in ps
+set hold_margin -0.5
+
+# routing
+set rcx_rules $platform_dir/rcx_patterns.rules
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # names as written, whatever separator or escape the netlist gave the hierarchy
 proc plain_name {object} {
@@ -77,6 +92,16 @@ proc read_corner {corner} {
     foreach lib $::sram_libs { read_liberty $lib }
 }
 
+# both corners in one session, for the repairs after the tree: SS for setup and FF for hold. The SRAMs have one
+# view, which serves both. Derates follow ::timing_role slow, whose early derates are those of every corner.
+proc read_corners {} {
+    define_corners SS FF
+    foreach corner {SS FF} {
+        foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+        foreach lib $::sram_libs { read_liberty -corner $corner $lib }
+    }
+}
+
 proc read_kit_lefs {} {
     read_lef $::tech_lef
     foreach lef [concat $::cell_lefs $::sram_lefs] { read_lef $lef }
@@ -87,6 +112,26 @@ proc set_wire_values {} {
     source $::platform_dir/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
+}
+
+# signal nets with two pins or more and no wire
+proc unrouted_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr count }
+    }
+    return $count
+}
+
+proc write_route_summary {stage router_faults wiring_faults unrouted} {
+    file mkdir $::build_dir/$stage
+    set handle [open $::build_dir/$stage/summary.txt w]
+    puts $handle "router_violations $router_faults"
+    puts $handle "wiring_faults $wiring_faults"
+    puts $handle "unrouted_nets $unrouted"
+    close $handle
 }
 
 proc save_stage {stage} {

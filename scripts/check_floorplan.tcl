@@ -90,8 +90,10 @@ set wrong {}
 set channels {}
 set index 0
 foreach key $column_keys {
-    set want [expr {$index % 2 == 0 ? "MY" : "R0"}]
     foreach inst [dict get $columns $key] {
+        # a low macro of a stacked pair is flipped upside down, its clock pin toward the south band
+        set low [expr {[[$inst getMaster] getHeight] < $tier_top - $tier_bottom && [[$inst getBBox] yMin] == $tier_bottom}]
+        set want [lindex {MY R0 R180 MX} [expr {$index % 2 + 2 * $low}]]
         if {[$inst getOrient] ne $want} {
             lappend wrong "[plain_name $inst] [$inst getOrient]"
         }
@@ -110,7 +112,7 @@ foreach key $column_keys {
 if {[llength $wrong]} {
     fail "[llength $wrong] macros face the wrong way: [lrange $wrong 0 3]"
 } else {
-    pass "macro orientation: MY west and R0 east in each of [llength $channels] facing pairs"
+    pass "macro orientation: MY west and R0 east in each of [llength $channels] facing pairs, low macros of stacks flipped"
 }
 
 # west to east order of the stores

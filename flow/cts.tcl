@@ -1,0 +1,31 @@
+source flow/settings.tcl
+
+read_corners
+read_db $build_dir/place/$design.odb
+set ::timing_role slow
+read_sdc constraints/func.sdc
+set_wire_values
+set_dont_use $dont_use_cells
+
+# One tree for clk reaches the registers, the clock gates and the SRAM clock pins together, so the SRAMs count in
+# the skew. Trunks go on M6 and M7 by the clock layer range that the aged set-up gives.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -max_skew $cts_max_skew -max_slew $cts_max_slew
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+report_clock_skew
+
+# setup at SS; hold waits for the scan chains, which are stitched along the leaves of this tree
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+save_stage cts

@@ -1,0 +1,30 @@
+source flow/settings.tcl
+
+read_corners
+read_db $build_dir/route/$design.odb
+set ::timing_role slow
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_wire_values
+set_dont_use $dont_use_cells
+
+# the last setup, hold, slew and capacitance misses on the routed wires, each round routed again
+remove_fillers
+repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -hold_margin $hold_margin -more_rounds
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+set wiring_faults [check_wiring]
+set router_faults [detailed_route -check_only -output_drc $build_dir/eco/drc.rpt]
+set unrouted [unrouted_nets]
+puts "eco: wiring faults $wiring_faults, router faults $router_faults, unrouted nets $unrouted"
+write_route_summary eco $router_faults $wiring_faults $unrouted
+
+save_stage eco
+
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators

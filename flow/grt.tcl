@@ -1,0 +1,33 @@
+source flow/settings.tcl
+
+read_corners
+read_db $build_dir/cts/$design.odb
+set ::timing_role slow
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_wire_values
+set_dont_use $dont_use_cells
+
+file mkdir $build_dir/grt
+global_route -congestion_report_file $build_dir/grt/congestion.rpt
+estimate_parasitics -global_routing
+
+# repairs on the routed estimate, then the routes of what they moved
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 1 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+save_stage grt
