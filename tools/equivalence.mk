@@ -1,6 +1,6 @@
 EQUIVALENCE := $(BUILD)/eqcheck
 EQUIVALENCE_THREADS := 4
-EQUIVALENCE_STAGE := place
+EQUIVALENCE_STAGE := final
 EQUIVALENCE_CLOCKS := $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')
 EQUIVALENCE_CHECKS := $(EQUIVALENCE)/synth.pass $(EQUIVALENCE)/$(EQUIVALENCE_STAGE).pass
 
