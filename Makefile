@@ -33,7 +33,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* *
 NETLIST := $(FLOW)/synth/$(DESIGN).v
 odb = $(FLOW)/$(1)/$(DESIGN).odb
 
-.PHONY: all synth floorplan scan pins pdn place stitch cts grt route eco final gds flow early check-floorplan picture model bench equivalence clean versions FORCE ci ci-function ci-flow ci-check-floorplan ci-early ci-equivalence trial-slots
+.PHONY: all synth floorplan scan pins pdn place stitch cts grt route eco final gds flow early check-floorplan check-route check-floorplan-final picture model bench equivalence clean versions FORCE ci ci-function ci-flow ci-check-floorplan ci-early ci-equivalence trial-slots
 all: flow
 FORCE:
 
@@ -173,6 +173,10 @@ early: place
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
+# router violations, opens and negative slack of the final layout, unless signoff/pending lists them
+check-route: final
+	python3 scripts/check_route.py $(FLOW)/eco/summary.txt $(FLOW)/final/timing_SS.rpt $(FLOW)/final/timing_FF.rpt signoff/pending
+
 check-floorplan-final: final
 	CHECK_DEF=$(FLOW)/final/$(DESIGN).def $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -264,7 +268,7 @@ trial-slots:
 
 # continuous integration: the function checks, the flow at full size as far as it goes, the early sign-off on
 # the placed layout, the floorplan check and the equivalence of the last netlist; each step is run and counted
-CI_STEPS := function flow check-floorplan early equivalence
+CI_STEPS := function flow check-route check-floorplan early equivalence
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -277,6 +281,7 @@ ci:
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/function
 ci-flow: flow
+ci-check-route: check-route
 ci-check-floorplan: check-floorplan
 ci-early: early
 ci-equivalence: equivalence

@@ -16,7 +16,8 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 set wiring_faults [check_wiring]
-set router_faults [detailed_route -check_only -output_drc $build_dir/eco/drc.rpt]
+detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
+set router_faults [count_router_violations $build_dir/eco/drc.rpt]
 set unrouted [unrouted_nets]
 puts "eco: wiring faults $wiring_faults, router faults $router_faults, unrouted nets $unrouted"
 write_route_summary eco $router_faults $wiring_faults $unrouted

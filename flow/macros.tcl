@@ -82,6 +82,12 @@ set west_gap [expr {$tier_west - $core_margin}]
 set tier_bottom [expr {$core_margin + round(($core_height - $tier_height) / 2 / $macro_grid) * $macro_grid}]
 set tier_top [expr {$tier_bottom + $tier_height}]
 
+# M4 tracks, which carry the macros' pins
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+set m4_track_offset [lindex $m4_tracks 0]
+set m4_track_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+
 set column 0
 foreach entries $columns {
     set pair [expr {$column / 2}]
@@ -98,13 +104,20 @@ foreach entries $columns {
         set y [expr {$place eq "high" ? $tier_top - $height : $tier_bottom}]
 
         # The clock pin is at the top of a macro's pin edge. A low macro is flipped upside down, so that its clock
-        # pin faces the south band and the leaf of the tree can reach it there.
+        # pin faces the south band and the leaf of the tree can reach it there. Flipped, its pins fall between the
+        # M4 tracks, so it moves down into the tier's halo until they are on them again.
         if {$place eq "low"} {
             $inst setOrient [dict get {MY R180 R0 MX} $orient]
         } else {
             $inst setOrient $orient
         }
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        set pin [[$inst findITerm clk] getBBox]
+        set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set off_track [expr {($centre - $m4_track_offset) % $m4_track_pitch}]
+        if {$off_track} {
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu) - $off_track}]
+        }
         $inst setPlacementStatus FIRM
     }
     incr column

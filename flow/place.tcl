@@ -7,7 +7,7 @@ read_sdc constraints/func.sdc
 set_wire_values
 set_dont_use $dont_use_cells
 
-global_placement -timing_driven -density $place_density -skip_io
+global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
 # buffer trees for scan_en and long nets, slew and capacitance

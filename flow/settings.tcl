@@ -64,11 +64,11 @@ set mesh_m8_pitch 10.8
 set scan_enable_port scan_en
 
 # placement
-set place_density 0.45
+set place_density 0.55
 
 # clock tree, in ps: aims below the 60 ps skew and 45 ps slew limits, which must hold at sign-off after routing
 set cts_max_skew 35
-set cts_max_slew 36
+set cts_max_slew 30
 # The tree is built of SLVT buffers. Its latency is derated early and late at every port register, so a shorter
 # tree leaves more of the port budgets; the tree's few thousand cells are a small part of the SLVT share.
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -122,6 +122,14 @@ proc unrouted_nets {} {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
         if {[$net getWire] eq "NULL"} { incr count }
     }
+    return $count
+}
+
+# the markers in the router's report
+proc count_router_violations {report} {
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
     return $count
 }
 

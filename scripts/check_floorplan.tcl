@@ -92,7 +92,8 @@ set index 0
 foreach key $column_keys {
     foreach inst [dict get $columns $key] {
         # a low macro of a stacked pair is flipped upside down, its clock pin toward the south band
-        set low [expr {[[$inst getMaster] getHeight] < $tier_top - $tier_bottom && [[$inst getBBox] yMin] == $tier_bottom}]
+        set box [$inst getBBox]
+        set low [expr {[[$inst getMaster] getHeight] < ($tier_top - $tier_bottom) / 2 + $dbu && [$box yMax] < ($tier_top + $tier_bottom) / 2 + $dbu}]
         set want [lindex {MY R0 R180 MX} [expr {$index % 2 + 2 * $low}]]
         if {[$inst getOrient] ne $want} {
             lappend wrong "[plain_name $inst] [$inst getOrient]"
