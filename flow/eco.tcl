@@ -1,6 +1,8 @@
 source flow/settings.tcl
 
-read_corners
+# One corner only: with two loaded, the ports' budgets from the mean clock arrival mix the corners, and the output
+# paths read up to 20 ps better than sign-off, which times one corner a session. Hold was repaired at FF before.
+read_corner SS
 read_db $build_dir/route/$design.odb
 set ::timing_role slow
 set ::clock_tree_built 1
@@ -8,9 +10,9 @@ read_sdc constraints/func.sdc
 set_wire_values
 set_dont_use $dont_use_cells
 
-# the last setup, hold, slew and capacitance misses on the routed wires, each round routed again
+# the last setup, slew and capacitance misses on the routed wires, each round routed again
 remove_fillers
-repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -hold_margin $hold_margin -more_rounds
+repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -skip_hold -more_rounds
 
 filler_placement $filler_cells
 global_connect

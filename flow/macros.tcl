@@ -105,7 +105,8 @@ foreach entries $columns {
 
         # The clock pin is at the top of a macro's pin edge. A low macro is flipped upside down, so that its clock
         # pin faces the south band and the leaf of the tree can reach it there. Flipped, its pins fall between the
-        # M4 tracks, so it moves down into the tier's halo until they are on them again.
+        # M4 tracks, so it moves down into the tier's halo until they are on them again, and two pitches further.
+        # Half a pitch below the macro above it, the two macros' edges broke the M4 spacing rules.
         if {$place eq "low"} {
             $inst setOrient [dict get {MY R180 R0 MX} $orient]
         } else {
@@ -116,7 +117,7 @@ foreach entries $columns {
         set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
         set off_track [expr {($centre - $m4_track_offset) % $m4_track_pitch}]
         if {$off_track} {
-            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu) - $off_track}]
+            $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu) - $off_track - 2 * $m4_track_pitch}]
         }
         $inst setPlacementStatus FIRM
     }

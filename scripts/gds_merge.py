@@ -37,11 +37,19 @@ def main():
     top = tops[0]
 
     # The DEF is read with the LEFs given here rather than the technology's relative paths, so that vias and pins
-    # land on the platform's layers wherever the DEF lies. The cells hold the LEF's abstracts so far.
+    # land on the platform's layers wherever the DEF lies. The library cells hold the LEF's abstracts so far; the
+    # DEF's vias are cells of their own and keep their shapes.
+    macros = set()
+    for path in args.lef:
+        with open(path) as handle:
+            macros.update(re.findall(r"^MACRO\s+(\S+)", handle.read(), re.M))
     placed = {}
     for instance in top.each_inst():
         name = instance.cell.name
-        placed[name] = placed.get(name, 0) + 1
+        if name in macros:
+            placed[name] = placed.get(name, 0) + 1
+    if not placed:
+        sys.exit("gds_merge: the DEF places no cell of the LEFs")
 
     # the cells' own layouts take the place of their abstracts; the SRAMs have none and keep theirs
     library_cells = set()
