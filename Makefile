@@ -106,7 +106,7 @@ $(FLOW)/grt/inputs.md5: $(call odb,stitch) FORCE
 $(FLOW)/route/inputs.md5: $(call odb,grt) FORCE
 	$(call stamp,$(call odb,grt) flow/route.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/eco/inputs.md5: $(call odb,route) FORCE
-	$(call stamp,$(call odb,route) flow/eco.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
+	$(call stamp,$(call odb,route) flow/eco.tcl flow/eco_hold.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/final/inputs.md5: $(call odb,eco) FORCE
 	$(call stamp,$(call odb,eco) flow/final.tcl flow/settings.tcl)
 $(FLOW)/%/reports.md5: $(FLOW)/%/$(DESIGN).odb FORCE
@@ -149,6 +149,8 @@ $(call odb,route): $(FLOW)/route/inputs.md5
 $(call odb,eco): $(FLOW)/eco/inputs.md5
 	$(call run_stage,eco,$(LAYOUT) flow/eco.tcl)
 	@grep "^eco:" $(FLOW)/eco/log.txt
+	@$(LAYOUT) flow/eco_hold.tcl > $(FLOW)/eco/hold_log.txt 2>&1 || { tail -30 $(FLOW)/eco/hold_log.txt; exit 1; }
+	@grep "^eco:" $(FLOW)/eco/hold_log.txt
 
 $(call odb,final): $(FLOW)/final/inputs.md5
 	$(call run_stage,final,$(LAYOUT) flow/final.tcl)

@@ -10,7 +10,7 @@ set_dont_use $dont_use_cells
 # One tree for clk reaches the registers, the clock gates and the SRAM clock pins together, so the SRAMs count in
 # the skew. Trunks go on M6 and M7 by the clock layer range that the aged set-up gives.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -max_skew $cts_max_skew -max_slew $cts_max_slew
+    -max_skew $cts_max_skew -max_slew $cts_max_slew -distance_between_buffers $cts_buffer_distance
 
 # port budgets follow the tree
 set ::clock_tree_built 1

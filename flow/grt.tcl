@@ -8,6 +8,11 @@ read_sdc constraints/func.sdc
 set_wire_values
 set_dont_use $dont_use_cells
 
+# Every clock net above the leaves keeps to M6 and M7 in both routers; only the ways into pins leave them.
+set trunks [clock_trunk_nets]
+puts "grt: [llength $trunks] clock trunk nets on M6 and M7"
+set_net_routing -layers M6-M7 $trunks
+
 file mkdir $build_dir/grt
 global_route -congestion_report_file $build_dir/grt/congestion.rpt
 estimate_parasitics -global_routing

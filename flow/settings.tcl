@@ -72,7 +72,8 @@ set cts_max_slew 30
 # The tree is built of SLVT buffers. Its latency is derated early and late at every port register, so a shorter
 # tree leaves more of the port budgets; the tree's few thousand cells are a small part of the SLVT share.
 set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set cts_root_buffer BUFx24_ASAP7_75t_SL
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffer_distance 60
 
 # hold repair, in ps
 set hold_margin -0.5
@@ -112,6 +113,38 @@ proc set_wire_values {} {
     source $::platform_dir/setRC.tcl
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-10
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-10
+}
+
+# Nets of the clock network above the leaves: from a clock port through buffers, inverters and clock gates, up to
+# the nets that reach a register, latch or SRAM clock pin, which are the leaves and are left out.
+proc clock_trunk_nets {} {
+    set block [ord::get_db_block]
+    set trunks {}
+    set queue [lmap port {clk reg_clk} { [$block findBTerm $port] getNet }]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set leaf 0
+        set next {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            set name [$master getName]
+            if {[regexp {^(BUF|INV|ICG)} $name]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            } else {
+                set leaf 1
+            }
+        }
+        if {!$leaf} { lappend trunks $net }
+        lappend queue {*}$next
+    }
+    return $trunks
 }
 
 # signal nets with two pins or more and no wire

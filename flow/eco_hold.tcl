@@ -1,0 +1,25 @@
+source flow/settings.tcl
+
+# Hold at FF after the setup ECO, in a session of both corners so that the repair sees what it costs setup at SS.
+read_corners
+read_db $build_dir/eco/$design.odb
+set ::timing_role slow
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_wire_values
+set_dont_use $dont_use_cells
+
+remove_fillers
+repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -hold_margin $hold_margin -skip_design
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+set wiring_faults [check_wiring]
+detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
+set router_faults [count_router_violations $build_dir/eco/drc.rpt]
+set unrouted [unrouted_nets]
+puts "eco: hold pass, wiring faults $wiring_faults, router faults $router_faults, unrouted nets $unrouted"
+write_route_summary eco $router_faults $wiring_faults $unrouted
+
+save_stage eco
