@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 read_corners
-read_db $build_dir/cts/$design.odb
+read_db $build_dir/stitch/$design.odb
 set ::timing_role slow
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
