@@ -538,8 +538,10 @@ module hempstead_wde
   logic                       cpl_end_sgl;
   logic                       cpl_end_error;
   logic [4:0]                 cpl_end_entries;
-  logic [9:0]                 cpl_end_bytes;
   logic                       draining;
+  logic                       flight_end_valid;
+  logic [SLOT_W-1:0]          flight_end_slot;
+  logic [9:0]                 flight_end_bytes;
   logic [SLOTS-1:0]           buffer_slot_pending;
 
   wde_walker #(.RECORD_W(RECORD_W)) u_walker (
@@ -612,8 +614,10 @@ module hempstead_wde
     .cpl_end_sgl               (cpl_end_sgl),
     .cpl_end_error             (cpl_end_error),
     .cpl_end_entries           (cpl_end_entries),
-    .cpl_end_bytes             (cpl_end_bytes),
     .draining                  (draining),
+    .flight_end_valid          (flight_end_valid),
+    .flight_end_slot           (flight_end_slot),
+    .flight_end_bytes          (flight_end_bytes),
     .buffer_slot_pending       (buffer_slot_pending)
   );
 
@@ -676,8 +680,10 @@ module hempstead_wde
     .cpl_end_sgl       (cpl_end_sgl),
     .cpl_end_error     (cpl_end_error),
     .cpl_end_entries   (cpl_end_entries),
-    .cpl_end_bytes     (cpl_end_bytes),
     .draining          (draining),
+    .flight_end_valid  (flight_end_valid),
+    .flight_end_slot   (flight_end_slot),
+    .flight_end_bytes  (flight_end_bytes),
     .unknown_tag_valid (unknown_tag_valid),
     .unknown_tag       (unknown_tag),
     .cpl_error_seen    (cpl_error_seen)

@@ -50,8 +50,12 @@ module wde_cpl_realign
   output logic                       cpl_end_sgl,
   output logic                       cpl_end_error,
   output logic [4:0]                 cpl_end_entries,
-  output logic [9:0]                 cpl_end_bytes,
   output logic                       draining,
+
+  // bytes of a data read leave the in-flight count at its last beat
+  output logic                       flight_end_valid,
+  output logic [SLOT_W-1:0]          flight_end_slot,
+  output logic [9:0]                 flight_end_bytes,
 
   // reports
   output logic                       unknown_tag_valid,
@@ -131,6 +135,17 @@ module wde_cpl_realign
   logic                       rotate_held;
   logic [4:0]                 rotate;
 
+  // in-flight return
+  logic                       last_taken;
+  logic [1:0]                 lasts_waiting;
+  logic                       tail_valid;
+  logic                       tail_data;
+  logic [SLOT_W-1:0]          tail_slot;
+  logic [9:0]                 tail_bytes;
+  logic                       record_data_read;
+  logic                       return_now;
+  logic                       return_from_record;
+
   // state of the completion in progress
   logic                       cpl_sgl;
   logic [SLOT_W-1:0]          cpl_slot;
@@ -148,7 +163,6 @@ module wde_cpl_realign
   logic [4:0]                 cpl_last_lane;
   logic                       cpl_shared;
   logic [FRAME_COUNTER_W-1:0] cpl_frame;
-  logic [9:0]                 cpl_length;
   logic [4:0]                 cpl_index;
   logic [4:0]                 cpl_entries_left;
   logic [4:0]                 cpl_entries;
@@ -171,7 +185,6 @@ module wde_cpl_realign
   logic                       p_shared;
   logic                       p_ahead;
   logic [FRAME_COUNTER_W-1:0] p_frame;
-  logic [9:0]                 p_length;
   logic [4:0]                 p_index;
   logic [4:0]                 p_entries_left;
   logic [4:0]                 p_entries;
@@ -363,7 +376,6 @@ module wde_cpl_realign
       p_shared = record[REC_SHARED];
       p_ahead = record[REC_AHEAD];
       p_frame = record[REC_FRAME +: FRAME_COUNTER_W];
-      p_length = record[REC_LENGTH +: 10];
       p_index = record[REC_INDEX +: 5] - 5'(record[REC_HALF]);
       p_entries_left = record[REC_ENTRIES +: 5];
       p_entries = record[REC_ENTRIES +: 5];
@@ -383,7 +395,6 @@ module wde_cpl_realign
       p_shared = cpl_shared;
       p_ahead = 1'b0;
       p_frame = cpl_frame;
-      p_length = cpl_length;
       p_index = cpl_index;
       p_entries_left = cpl_entries_left;
       p_entries = cpl_entries;
@@ -487,7 +498,6 @@ module wde_cpl_realign
       cpl_last_lane <= p_last_lane;
       cpl_shared <= p_shared;
       cpl_frame <= p_frame;
-      cpl_length <= p_length;
       cpl_entries <= p_entries;
       if (beat_first) begin
         cpl_base <= region_base;
@@ -519,6 +529,46 @@ module wde_cpl_realign
     carry_data <= rotated;
   end
 
+  // The in-flight bytes of a read come back as soon as its last beat is taken rather than after the beat
+  // pipeline. A record arrives a fixed time after its first beat, so for a short completion it may come
+  // after the last beat, and the last beats taken ahead of their records are counted.
+  assign last_taken = accepted & host_cpl_last;
+  assign record_data_read = record_known & !record_data[REC_SGL];
+  assign return_from_record = record_valid & ((lasts_waiting != 2'd0) | last_taken);
+  assign return_now = return_from_record | (tail_valid & last_taken);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lasts_waiting <= 2'd0;
+      tail_valid <= 1'b0;
+      flight_end_valid <= 1'b0;
+    end else begin
+      lasts_waiting <= lasts_waiting + {1'b0, last_taken & !tail_valid & !return_from_record}
+                     - {1'b0, return_from_record & !last_taken};
+      if (record_valid && !return_from_record) begin
+        tail_valid <= 1'b1;
+      end else if (last_taken) begin
+        tail_valid <= 1'b0;
+      end
+      flight_end_valid <= return_from_record ? record_data_read : (return_now & tail_data);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (record_valid) begin
+      tail_data <= record_data_read;
+      tail_slot <= record_data[REC_SLOT +: SLOT_W];
+      tail_bytes <= record_data[REC_LENGTH +: 10];
+    end
+    if (return_from_record) begin
+      flight_end_slot <= record_data[REC_SLOT +: SLOT_W];
+      flight_end_bytes <= record_data[REC_LENGTH +: 10];
+    end else begin
+      flight_end_slot <= tail_slot;
+      flight_end_bytes <= tail_bytes;
+    end
+  end
+
   // ends, frees and reports
   assign end_now = beat_go & beat_last & !p_drain & p_known & !(data_go & flush_needed);
 
@@ -542,13 +592,11 @@ module wde_cpl_realign
       cpl_end_sgl <= 1'b0;
       cpl_end_error <= 1'b0;
       cpl_end_entries <= cpl_entries;
-      cpl_end_bytes <= cpl_length;
     end else begin
       cpl_end_slot <= p_slot;
       cpl_end_sgl <= p_sgl;
       cpl_end_error <= p_error;
       cpl_end_entries <= p_entries;
-      cpl_end_bytes <= p_length;
     end
     free_tag <= beat_tag;
     unknown_tag <= beat_tag;
@@ -569,6 +617,10 @@ module wde_cpl_realign
     !(beat_go && beat_first && (held_count == 2'd0) && !record_valid));
   a_rotate_source: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen)
     !beat_valid || ((rotate_kept == !beat_first) && (!beat_first || (rotate_held == (held_count != 2'd0)))));
+  a_tail_order: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen)
+    !(tail_valid && ((lasts_waiting != 2'd0) || record_valid)));
+  a_lasts_room: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen)
+    !((lasts_waiting == 2'd3) && last_taken && !return_from_record));
   a_record_room: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen) !(held_push && (held_count == 2'd3) && !held_pop));
 
 endmodule

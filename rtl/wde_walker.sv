@@ -82,8 +82,10 @@ module wde_walker
   input  logic                       cpl_end_sgl,
   input  logic                       cpl_end_error,
   input  logic [4:0]                 cpl_end_entries,
-  input  logic [9:0]                 cpl_end_bytes,
   input  logic                       draining,
+  input  logic                       flight_end_valid,
+  input  logic [SLOT_W-1:0]          flight_end_slot,
+  input  logic [9:0]                 flight_end_bytes,
 
   // data buffer
   input  logic [SLOTS-1:0]           buffer_slot_pending
@@ -287,6 +289,11 @@ module wde_walker
   logic                update_block;
   logic [4:0]          block_units;
 
+  // limit for a blocked slot's bytes in flight plus its waiting read, with the returning bytes already gone
+  logic [12:0]         flight_limit;
+
+  assign flight_limit = 13'd2079 + 13'(flight_end_bytes);
+
   // room for the read in the window and under the bytes in flight
   logic [7:0]          room_lines;
   logic                read_fits;
@@ -339,6 +346,10 @@ module wde_walker
     logic                started;
     logic [4:0]          waiting;
     logic                room_enough;
+    logic                room_soon;
+    logic                flight_here;
+    logic                free_enough;
+    logic [12:0]         flight_sum;
     logic                kill_set;
     logic                want_abort;
     logic                want_release;
@@ -359,6 +370,7 @@ module wde_walker
     assign end_here = cpl_end_valid && (cpl_end_slot == SLOT_W'(s));
     assign end_data = end_here & !cpl_end_sgl;
     assign end_sgl = end_here & cpl_end_sgl;
+    assign flight_here = flight_end_valid && (flight_end_slot == SLOT_W'(s));
     assign sgl_ok = end_sgl & !cpl_end_error & ((state == ST_START) | (state == ST_READ));
     assign abort_here = frame_abort_valid && (frame_abort_slot == SLOT_W'(s));
     assign kill_here = walker_kill_valid && (walker_kill_slot == SLOT_W'(s));
@@ -372,7 +384,7 @@ module wde_walker
     // dynamic fields
     wde_clock_gate u_record_gate (
       .clk         (clk),
-      .enable      (!rst_n | load | mine | release_here | end_here | abort_here | kill_here),
+      .enable      (!rst_n | load | mine | release_here | end_here | flight_here | room_enough | abort_here | kill_here),
       .test_enable (scan_en),
       .gated_clk   (record_clk)
     );
@@ -412,7 +424,7 @@ module wde_walker
         end
 
         // a read that did not fit keeps its size in 32-byte units until the room is enough for it
-        if (load || (mine && update_start) || room_enough) begin
+        if (load || (mine && update_start) || room_enough || room_soon) begin
           waiting <= '0;
         end else if (mine && update_block) begin
           waiting <= block_units;
@@ -442,7 +454,7 @@ module wde_walker
                                   - ((mine && update_read) ? 8'(lines_claimed) : 8'd0);
           if (CHECK_FLIGHT) begin
             shared[WALK_FLIGHT +: 12] <= in_flight + ((mine && update_read) ? 12'(length) : 12'd0)
-                                       - (end_data ? 12'(cpl_end_bytes) : 12'd0);
+                                       - (flight_here ? 12'(flight_end_bytes) : 12'd0);
           end
         end
       end
@@ -504,8 +516,12 @@ module wde_walker
                     & ((state == ST_FETCH) | (((state == ST_START) | ((state == ST_READ) & !stop)) & (desc_count <= 5'd8)));
     // the size in 32-byte units overstates a read by up to a line and 31 bytes, so the slot comes back
     // when that much less room is free and the engine makes the exact test
-    assign room_enough = (waiting != 5'd0) & ((free_lines + 8'd1) >= 8'(waiting))
-                       & (!CHECK_FLIGHT | ((13'(in_flight) + {3'd0, waiting, 5'd0}) <= 13'd2079));
+    assign free_enough = (free_lines + 8'd1) >= 8'(waiting);
+    assign flight_sum = 13'(in_flight) + {3'd0, waiting, 5'd0};
+    assign room_enough = (waiting != 5'd0) & free_enough & (!CHECK_FLIGHT | (flight_sum <= 13'd2079));
+    // a slot blocked on bytes in flight also wakes in the cycle that they come back
+    assign room_soon = CHECK_FLIGHT & flight_here & (waiting != 5'd0) & (state == ST_READ) & free_enough
+                     & (flight_sum <= flight_limit);
     assign want_data = !kill & !stop & (waiting == 5'd0) & (state == ST_READ) & (desc_count != 5'd0) & (reads != 5'(MAX_READS));
 
     assign slot_state[s] = state;
