@@ -310,9 +310,13 @@ outcome is not specified.
 
 ``host_cpl_error`` may be high on any beat. From the first such beat the rest
 of the completion is discarded, and the burst is aborted (code 9). An aborted
-burst sends no more frames, waits for the completions of its other reads, and
+burst picks no more frames, waits for the completions of its other reads, and
 then releases its slot. Its exchange becomes not active and not open. A frame
-already started is completed with the data it holds.
+whose data had all landed before the error beat may already have been picked.
+Whether such a frame is sent is not specified, but if it is, it is sent whole
+with the data it holds, and its header is first offered at most 32 cycles
+after the error beat unless other frames hold the stream. A frame that still
+lacked data at the error beat is never sent.
 
 A completion whose tag is not outstanding is discarded and logged (code 10),
 except during the drain after ``rst_n``.

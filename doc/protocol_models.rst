@@ -388,7 +388,9 @@ M1, three reads in one line with a flag per boundary
   boundary B|C has no flag, so C is also written as a whole line and A's bytes
   are lost. B merges, the count reaches the frame length and the frame leaves
   with A's bytes missing. The specification's rule (every part of a shared line
-  is merged, with no written flag) removes it.
+  is merged, with no written flag) removes it. The testbench case is in the
+  sgl run, where one line of case 1 and a set of 64-byte bursts land their
+  three parts first, last, middle.
 
 M2, merge flag in the walker record
   Runs bp_flag_in_walker and sp_flag_in_walker. A burst of exchange 1 has one
@@ -397,7 +399,8 @@ M2, merge flag in the walker record
   the line's flag in the walker record. A burst of exchange 0 (a first burst in
   bp_flag_in_walker, a transfer-ready in sp_flag_in_walker) takes that walker
   record, which clears its flags. B completes, finds no flag, is written whole
-  and A's bytes are lost. Merging every part removes it.
+  and A's bytes are lost. Merging every part removes it. The testbench case
+  is case 2 of the sgl run.
 
 M3, zero-length burst
   Run bp_zero_length. A context record with data length 0 and first burst 1
@@ -406,8 +409,8 @@ M3, zero-length burst
   takes the frame record, then has no read to issue and no frame to send. The
   slot stays held and the exchange active. Discarding zero-length
   transfer-readies and not starting such first bursts removes it. The
-  testbench case sends both and checks that a slot stays free and the event is
-  logged.
+  testbench case, in the errors run, sends both and checks that a slot stays
+  free and the event is logged.
 
 M4, burst end only at the last frame
   Run bp_end_at_last_frame. A first burst of one frame starts. The link fails,
@@ -415,8 +418,9 @@ M4, burst end only at the last frame
   frame. Active is cleared only by the last frame, so the exchange stays
   active, and every later transfer-ready and context record for it is
   discarded. A host_cpl_error on the burst's descriptor read takes the same
-  path. Clearing active at every burst end removes it. The testbench case
-  covers both the error completion and the port abort.
+  path. Clearing active at every burst end removes it. The errors run covers
+  the error completion on an SGL read and the abort run the port abort, each
+  followed by a new record for the exchange.
 
 M5, failed link with no port abort
   Run bp_no_port_abort. The link fails. A transfer-ready asks for two frames.
@@ -425,7 +429,8 @@ M5, failed link with no port abort
   held for good and nothing in the engine can move the work. The run stops
   there. Each further burst on that port would hold another slot the same way
   until no slot is free for any port. The port abort bit removes it, because firmware can drop the
-  port's bursts.
+  port's bursts. The abort run holds every slot with bursts of a port without
+  credit and frees them with the abort bit.
 
 M6, aborted burst released with a merge queued
   Run bp_release_before_merges. Burst A of exchange 1 has one frame shared by
@@ -434,7 +439,8 @@ M6, aborted burst released with a merge queued
   its part waits in the merge queue. B's descriptors land. A2 completes with
   host_cpl_error, so A is aborted with no tag out and releases its frame record.
   B takes the frame record, and A1's queued merge then writes into B's line.
-  Decision 4 removes it.
+  Decision 4 removes it. The testbench case is in the errors run, with the
+  error on A2 swept from 2 cycles before to 8 cycles after A1 lands.
 
 M7, aborted burst released with its descriptor read out
   Run bp_release_before_descriptors. A first burst issues its descriptor read.
@@ -442,7 +448,8 @@ M7, aborted burst released with its descriptor read out
   its walker record while the descriptor read is still out. The next burst to
   take that record would have its descriptors overwritten by the late
   completion (the model stops one step earlier, at the tag whose record is
-  gone). Decision 4 removes it.
+  gone). Decision 4 removes it. The testbench case is in the abort run, where
+  the descriptor read lands 700 cycles after the abort bit is set.
 
 P1, state word read-modify-writes that overlap
   Run sp_context_rmw, each requester doing its own read-modify-write of the
@@ -453,7 +460,10 @@ P1, state word read-modify-writes that overlap
   discards a transfer-ready that the target sent correctly. The same overlap
   would let a walk position write-back and an active clear undo each other's
   field, which the run does not reach because it stops at the discard.
-  Decision 3 removes both.
+  Decision 3 removes both. The workload and sgl runs send each next
+  transfer-ready 17 to 32 cycles after the burst end, just outside the 16
+  cycles that the interface chapter leaves free, and the sgl run checks the
+  walk position of every burst.
 
 P2, bytes counted on arrival
   Run sp_count_at_arrival, a merge part counted when it enters the queue.
@@ -461,14 +471,16 @@ P2, bytes counted on arrival
   counted. B completes one cycle later and is counted, which makes the frame
   eligible while B's part still waits behind A's merge. The frame is picked
   and its line read before B's merge write. Counting bytes when the write is
-  done removes it.
+  done removes it. The sgl run lands the parts of one line in consecutive
+  completions.
 
 P3, two merges of one line at once
   Run sp_merge_units, with two merge units and no interlock. Exchange 0's line
   is shared by three reads. A and B complete in consecutive cycles. The first
   unit reads the line for A, and the second reads it for B one cycle later,
   before A's write. A is written, then B is written from the stale copy and A's
-  bytes are lost. Doing merges one at a time removes it.
+  bytes are lost. Doing merges one at a time removes it. The same sgl case
+  covers it with three parts in every order.
 
 P4, frame picked twice
   Run sp_pick_without_mask, BB_credit 2 and a picker whose second stage uses
@@ -476,7 +488,8 @@ P4, frame picked twice
   picked in t+1. In t+2 the register still shows it eligible and credit is
   left, so it is picked again. Re-checking the picked flag (decision 5)
   removes it. At BB_credit 1 the credit decrement hides this case, so the
-  testbench case needs BB_credit of 2 or more.
+  testbench case, in the credits run, loads BB_credit of 2 to 4 and checks
+  the frame count and the credit counter after each burst.
 
 P5, frame of an aborted burst picked from stale eligibility
   Run sp_pick_after_abort. A two-frame burst has its first frame complete and
@@ -485,7 +498,8 @@ P5, frame of an aborted burst picked from stale eligibility
   cycle the picker picks the first frame from the register, while the aborted
   burst, with no read out and no frame picked yet, releases its frame record.
   The frame builder then reads a region that no burst owns. Decision 5 removes
-  it.
+  it. The testbench case is in the errors run, which sweeps the error from 8
+  cycles before to 16 cycles after the first frame's last read.
 
 P6, aborted burst released during its frame
   Run sp_release_during_frame, the release not waiting for a picked frame. As
@@ -494,7 +508,8 @@ P6, aborted burst released during its frame
   releases its frame record in the next cycle, and the frame builder reads the
   released region. With port_frame_ready low the frame can be held for any
   number of cycles, during which the next burst may take the region. Decision
-  4 removes it.
+  4 removes it. The errors run repeats the P5 sweep with ``port_frame_ready``
+  held low for 600 cycles after the error while the next burst waits.
 
 Left out
 --------

@@ -123,8 +123,10 @@ Checks in every run
      - each data read ends at the first of segment end, host 512-byte
        boundary, frame boundary and burst end (counted, reported once a run)
    * - aborted bursts
-     - no frame at or after the frame of the failed read, none later than 8
-       cycles after the abort, no read later than 16 cycles after it
+     - no frame at or after the frame of the failed read, none offered later
+       than 32 cycles after the abort (a header held by ``port_frame_ready``
+       counts from the cycle in which it was first offered), no read later
+       than 64 cycles after it
    * - handshakes
      - ``host_rd_*`` and ``port_frame_*`` hold valid and payload until the
        beat moves
@@ -187,13 +189,33 @@ Runs
        slot release and CPL_ERRORS. The exchanges are then closed (code 1)
        and reopened by new records. A zero-length transfer-ready and a first
        burst of data length 0 hold no slot. Completions for tags that are not
-       outstanding give code 10.
+       outstanding give code 10. Then every slot but one is held by a burst
+       of port 3 without credit, and the last slot takes a burst of two
+       frames (2,048 and 32 bytes) while a transfer-ready of the same port
+       waits for it. The single-beat read that completes the first frame
+       lands d cycles before the single-beat read of the second frame, which
+       carries ``host_cpl_error``, for d from -8 to 16, once with
+       ``port_frame_ready`` high and once with it held low from before the
+       first read lands until 600 cycles after the error (then d continues
+       to 32 in steps of 2). The
+       next burst must not read data before the slot is released, and its
+       frames and the first frame, when sent, are checked byte for byte.
+       The run fails unless the first frame is sent in some cases and not
+       in others, and held across the error in some. Last, a one-frame
+       burst whose first line is shared by two reads gets the error on the
+       second read, d = -2 to 8 cycles after the first read lands, while the
+       next burst waits with each of its frames 16 bytes short for 900
+       cycles.
    * - ``+test=credits``
      - Returns before the first BB_CREDIT write are ignored. Port 0 stays at
        zero credit and port 2 stops after three frames while ports 1 and 3
        finish. One return releases one frame. A BB_CREDIT write meets a
        return in every cycle. The run also covers the counter width and ends
-       with exact counters, with 20% frame stalls throughout.
+       with exact counters, with 20% frame stalls throughout. Then twelve
+       first bursts of one or two frames go to port 2 with BB_CREDIT loaded
+       to 2, 3 or 4 and no returns, every other one beside a burst of port 1,
+       and after each the frame count of the port, FRAMES and BB_CREDIT[2]
+       must be exact.
    * - ``+test=abort``
      - Every slot is held by an 8 KB first burst of port 0, which has no
        credit. Transfer-readies of ports 1 to 3 and 270 more queue, and
@@ -201,11 +223,18 @@ Runs
        bursts wait. The abort bit of port 0 aborts every slot (code 11, with
        a log overflow), and ports 1 to 3 go on. While the bit is set,
        transfer-readies give code 7 and no first burst starts. Aborted
-       exchanges stay closed after it is cleared.
+       exchanges stay closed after it is cleared. The SGL read of one burst
+       of port 0 is held when the bit is set and lands 700 cycles later,
+       while the bursts of the other ports (16 transfer-readies and two
+       records) walk in every other slot.
    * - ``+test=sgl``
      - A 174-entry SGL with zero-length entries is read over eight bursts.
-       Cases 1 and 2 below. A record for an active exchange (code 8) leaves
-       the burst on its old list, and a reused xid reads its new list.
+       Cases 1 and 2 below. The line at burst offset 3,008 of case 1 is in
+       three parts that land first, last, middle. A record for an active
+       exchange (code 8) leaves the burst on its old list, and a reused xid
+       reads its new list. Last, twelve one-frame bursts of 64 bytes whose
+       first line holds three reads (12, 9 and 43 bytes) land those reads in
+       each of the six orders, 1 or 2 cycles apart as offered.
    * - ``+test=registers``
      - Reset value of every register and of unmapped addresses, every
        writable field, address bits 1:0, and writes to read-only and
@@ -316,6 +345,53 @@ Review findings and cases
      - abort
    * - case 5, R_RDYs before BB_CREDIT is rewritten
      - reset
+   * - M1, three reads in one line
+     - sgl: the line at offset 3,008 of case 1 lands first, last, middle
+       part, and the 64-byte bursts land their three parts in every order.
+       The run checks the order of landing.
+   * - M2, merge flag in the walker record
+     - sgl, case 2
+   * - M3, zero-length burst
+     - errors: a zero-length transfer-ready (code 6) and a first burst of
+       data length 0 leave STATUS at no slot in use and issue no read
+   * - M4, burst end only at the last frame
+     - errors: after an error on an SGL read the exchange takes a new record
+       without code 8. abort: an exchange aborted before sending a frame
+       takes a new record with a first burst.
+   * - M5, failed link without port abort
+     - abort (case 4), which shows the remedy: every slot held by a port
+       without credit is freed by the abort bit
+   * - M6, aborted burst released with a merge queued
+     - errors: the error on the second read of a shared line, -2 to 8 cycles
+       after the first read, with the next burst waiting for the slot. A
+       stray merge count would send one of its frames early, which the
+       payload check catches. Whether the merge is still queued at the
+       error is not visible at the ports.
+   * - M7, aborted burst released with its SGL read out
+     - abort: the held SGL read lands after bursts started in every other
+       slot. A descriptor write into another burst's record would show as a
+       read outside that burst's list.
+   * - P1, state word read-modify-writes that overlap
+     - workload and sgl: the next transfer-ready of an exchange arrives 17
+       to 32 cycles after its burst's last frame, and must pass. The sgl run
+       also checks the walk position of every burst. The 16 cycles that the
+       interface chapter leaves free are not tested.
+   * - P2, bytes counted on arrival
+     - sgl: the parts of one line land in consecutive completions, 1 or 2
+       cycles apart as offered, and the frame is checked byte for byte.
+       unaligned covers shared lines in random order.
+   * - P3, two merges of one line at once
+     - sgl, the same 64-byte bursts, whose first two parts land back to back
+       in every order
+   * - P4, frame picked twice
+     - credits: one-frame and two-frame bursts of port 2 at BB_CREDIT 2 to
+       4, each frame picked as it becomes eligible, with exact frame counts
+       and BB_CREDIT[2] after each
+   * - P5, frame of an aborted burst picked from stale eligibility
+     - errors: the error sweep with ``port_frame_ready`` high
+   * - P6, aborted burst released during its frame
+     - errors: the error sweep with ``port_frame_ready`` held low and the
+       next burst waiting
 
 Readings of the interface chapter
 ---------------------------------
@@ -365,3 +441,125 @@ The bench builds as sign-off builds it, from the project root::
     build/tb/obj/sim +test=workload +seed=1 +period_ns=0.689
 
 The kit clock gate cell needs a simulation model outside sign-off.
+
+Own checks
+----------
+
+The sign-off command leaves some targets of the specification unmeasured.
+The project's own scripts cover them, each run from make. Every script
+exits non-zero on a miss and when it cannot run, for example on a missing
+file, an unparsed line or an empty result, and the target then fails. A
+check reads the layout or netlist and never writes it back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - reads
+     - rule
+   * - ``check-clock-slew``
+     - ``scripts/checks/clock_slew.tcl``
+     - the database of ``CHECK_STAGE`` (``final`` by default), at SS and FF
+       in modes func and shift
+     - slew at most 45 ps at every pin of the clock network
+   * - ``check-clock-skew``
+     - ``scripts/checks/clock_skew.tcl``
+     - as above
+     - skew at most 60 ps over the sinks of ``clk``, and of ``reg_clk``
+   * - ``check-clock-wires``
+     - ``scripts/checks/clock_wires.tcl``
+     - the DEF of ``CHECK_STAGE``
+     - no non-leaf clock wire below M6 outside pin access
+   * - ``check-slvt``
+     - ``scripts/checks/slvt_share.tcl``
+     - the database of ``CHECK_STAGE``
+     - SLVT cells at most 28% of the counted cells
+   * - ``check-reset-x``
+     - ``tests/cases/reset_x_tb.sv``
+     - the RTL
+     - no unknown control output once both resets have taken effect
+   * - ``check-reset-x-netlist``
+     - ``tests/cases/reset_x_tb.sv``
+     - ``RESET_X_NETLIST`` (the stitched netlist by default)
+     - as above, with the kit's cell models
+   * - ``check-scan``
+     - ``scripts/checks/scan_chains.py``, ``tests/cases/scan_shift_tb.sv``
+     - ``SCAN_NETLIST`` (the stitched netlist by default)
+     - 24 chains of at most 800 flops that shift a random pattern unchanged
+
+The clock network is traced from the ports ``clk`` and ``reg_clk``
+through buffers, inverters, other combinational cells and clock gates
+(from CLK to GCLK). A register, latch or SRAM pin that is the cell's clock
+pin is a sink. The slew check reads the late slew at every pin on the
+network's nets, which covers the inputs and outputs of the buffers and
+gates and every sink. The skew check takes the arrival of the rising edge
+at every sink, once under the late and once under the early analysis, and
+judges the larger of the two spreads. Both read the constraints of the mode
+with ``::clock_tree_built`` set, so the clocks are propagated. A layout
+with wires is extracted with the kit's rules, and one without is estimated
+from placement, which the report states.
+
+A leaf net drives at least one sink, and every other net of the clock
+network is non-leaf. Pin access is the part of a non-leaf net below M6 of
+which every point lies within 1.0 um of the net's own pin shapes (the
+via stacks and short jogs that reach a cell pin or the clock port). The
+report ``build/checks/clock_wires.rpt`` is a hand-off item. It gives the
+wire length by layer for leaf wire, non-leaf wire and non-leaf pin access,
+lists every non-leaf shape below M6 outside pin access, and gives each
+clock net's length by layer.
+
+The SLVT share counts every standard cell with a function, clock, hold and
+tie cells included. Macros and the physical cells (taps, fillers, decaps
+and antenna diodes) are left out, because they have no threshold choice.
+
+The reset check starts the RTL from the simulator's unknown state with
+``rst_n`` low for 32 ``clk`` cycles and ``reg_rst_n`` low for 8
+``reg_clk`` cycles from time 0. Payload inputs are held unknown and every
+valid input low. From the 4th cycle of each reset's clock to 600 ``clk``
+cycles after the register reads that follow the resets, it samples
+``host_ctx_ready``, ``host_rd_valid``, ``host_cpl_ready``,
+``port_xrdy_ready`` and ``port_frame_valid`` at every falling ``clk``
+edge, and ``reg_ack`` and ``reg_irq`` at every falling ``reg_clk`` edge.
+The frame flags are checked while ``port_frame_valid`` is high, and
+``reg_rdata`` while ``reg_ack`` is high. It reads ID, CONTROL, STATUS,
+BB_CREDIT[0] and LOG_COUNT. The clock gate cell is simulated by its own
+model in ``tests/cases/clock_gate_cell.sv``. The RTL resolves an unknown
+condition to one branch, so the same testbench also runs on a netlist,
+whose cell models keep the unknown.
+
+The scan check traces each chain backwards from ``scan_out[k]`` through
+buffers, inverters, scan flops (QN to SI) and lock-up latches (Q to D) to
+``scan_in[k]``. A chain fails when it ends anywhere else, loops, holds more
+than 800 flops, ends on the first stage of a synchronizer (an instance
+named ``*_sync.stage[0]``), or changes clock between two flops without a
+lock-up latch. Every register of the netlist must be on a chain. The
+simulation then holds ``scan_en`` high and both resets inactive, toggles
+both clocks together at 200 MHz, and shifts a random pattern 64 bits
+longer than the longest chain into every chain. Each ``scan_out`` bit is
+compared with the ``scan_in`` bit of the traced length before it, inverted
+when the chain holds an odd number of inverting cells. The kit's cell
+models are used in place through generated modules for the LVT and SLVT
+names, which give register and latch outputs a delay of 1 ps, so that a
+flop behind a clock gate or a deeper branch of the tree never takes its
+neighbour's new value in the same time step. ``tests/cases/scan_small.v``
+is a hand-made netlist of three chains that exercises the tracer, with a
+lock-up latch, a clock gate, buffers and inverters in the chains.
+
+Each check was seen to fail once on a bad input:
+
+* Clock slew and skew failed on the placed database, which has no clock
+  tree yet (slew over 27 ns, skew over 27 ns).
+* The clock wire check failed on a trial clock tree and route of the
+  placed database, made in the checks' build folder, whose trunk nets
+  step down to M4 and M5 away from any pin, and it refused the placed DEF,
+  which has no wires.
+* The SLVT share failed at 100% on a copy of the placed DEF in which every
+  LVT cell was renamed to its SLVT twin.
+* The reset check failed when told to sample from the 3rd cycle of each
+  reset (``RESET_X_ARGS=+effect_cycles=3``), before the reset has reached
+  the ports.
+* The scan trace failed on ``tests/cases/scan_small_broken.v``, in which
+  one SI is tied low, and the shift simulation of that netlist failed
+  against the table traced from the intact ``scan_small.v``. The same
+  was seen on a copy of the stitched netlist with one SI tied low.

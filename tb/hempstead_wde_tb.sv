@@ -360,6 +360,7 @@ module hempstead_wde_tb;
         host_beat++;
       end
     end
+    if (port_frame_valid && port_frame_sof && !(frame_valid_q && !frame_ready_q)) model.offer_cycle = now_cycle;
     if (outputs_judged && port_frame_valid && port_frame_ready) begin
       if (in_reset_window()) begin
         if (clk_in_reset && now_cycle >= clk_reset_fall + RESET_SLACK) fail("frame beat during rst_n");
@@ -1409,6 +1410,203 @@ module hempstead_wde_tb;
     wait_log_count(1, "after unknown tags");
     check_log("after unknown tags");
     check_counters("errors");
+
+    error_against_pick();
+  endtask
+
+  // P5 and P6: the error of a burst's last read against the pick of its complete first frame
+
+  task automatic error_against_pick();
+    int frames_sent = 0;
+    int frames_held = 0;
+    int cases = 0;
+    longint unsigned ptr;
+    cpl_gap_pct = 0;
+    rd_stall_pct = 0;
+    frame_stall_pct = 0;
+    xrdy_gap_pct = 0;
+    host_jitter = 0;
+    host_latency = 40;
+
+    // every other slot is held by a burst of port 3, which has no credit
+    reg_write_word(REG_BB_CREDIT + 12, 32'h0);
+    credit_auto[3] = 0;
+    for (int i = 0; i < SLOTS - 1; i++) begin
+      ptr = build_sgl(0, 800 + i, 8192, SEG_ALIGNED);
+      push_record(800 + i, make_record(ptr, 8192, 16, 0, 24'h3F0000 + i, 3));
+    end
+    wait_ctx_sent(40000);
+    begin
+      int quiet = 0;
+      int waited = 0;
+      while (quiet < 300 && waited < 40000) begin
+        @(posedge clk);
+        waited++;
+        quiet = host_idle() ? quiet + 1 : 0;
+      end
+    end
+    expect_reg(REG_STATUS, 32'h0000_3F00, (SLOTS - 1) << 8, "every slot but one held by port 3");
+
+    // the first frame's last read lands at offset d from the error on the second frame's read
+    for (int held = 0; held < 2; held++) begin
+      for (int d = -8; d <= (held ? 32 : 16); d += (d < 16 ? 1 : 2)) begin
+        int t = 500 + cases;
+        int n = 700 + cases;
+        int waited = 0;
+        longint unsigned base = data_window(0, t);
+        longint unsigned addrs[$];
+        int unsigned lens[$];
+        host_rule_c last_part;
+        host_rule_c failing;
+        burst_c victim;
+        burst_c next;
+        string name;
+        if (d == 0) continue;
+        cases++;
+        name = $sformatf("error against pick, d %0d", d);
+        if (held) name = {name, ", port_frame_ready held"};
+
+        // two frames of 2,048 and 32 bytes; the next burst of the port waits for the slot
+        addrs = '{base + 64'h1000, base + 64'h3000, base + 64'h5000};
+        lens = '{2016, 32, 32};
+        ptr = write_sgl(sgl_window(0, t), addrs, lens);
+        last_part = add_rule(READ_DATA, 0, t, 2016, 0, 1000000, -1);
+        failing = add_rule(READ_DATA, 0, t, 2048, 0, 1000000, 0);
+        push_record(n, make_record(build_sgl(0, n, 8192, SEG_ALIGNED), 8192, 0, 0, 24'h4E0000 + cases, 1));
+        push_record(t, make_record(ptr, 2080, 5, 0, 24'h540000 + cases, 1));
+        wait_ctx_sent();
+        while ((model.ex[t].cur == null || !model.ex[t].cur.first_read_seen) && waited < 5000) begin
+          @(posedge clk);
+          waited++;
+        end
+        victim = model.ex[t].cur;
+        push_xrdy(n, 16'h4E00 + cases, 0, 8192);
+        wait_xrdy_sent();
+        next = model.ex[n].cur;
+        waited = 0;
+        while (!(last_part.hit_read != null && failing.hit_read != null && victim.reads_outstanding == 2 &&
+                 next.first_read_seen && next.reads_outstanding == 0) && waited < 20000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (waited >= 20000) begin
+          fail($sformatf("bench: %s, the two reads and the next burst's SGL read not in place", name));
+          return;
+        end
+        if (next.data_reads != 0) fail($sformatf("%s: the next burst read data before the slot was released", name));
+
+        frame_hold = held;
+        last_part.hit_read.due_cycle = cycle + 4;
+        failing.hit_read.due_cycle = longint'(cycle) + 4 + longint'(d);
+        waited = 0;
+        while (!victim.done && waited < 20000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (held) begin
+          wait_cycles(600);
+          frame_hold = 0;
+        end
+        waited = 0;
+        while (!next.done && waited < 20000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (!victim.done || !victim.aborted || !next.done) begin
+          fail($sformatf("%s: aborted burst done %0d, next burst done %0d", name, victim.done, next.done));
+          $display("  victim aborted %0d reads out %0d frames %0d; last part landed %0d due %0d; error landed %0d due %0d; next reads out %0d data reads %0d frames %0d; now %0d",
+                   victim.aborted, victim.reads_outstanding, victim.next_frame, last_part.hit_read.first_beat_cycle, last_part.hit_read.due_cycle,
+                   failing.hit_read.first_beat_cycle, failing.hit_read.due_cycle, next.reads_outstanding, next.data_reads, next.next_frame, cycle);
+          return;
+        end
+        if (victim.next_frame > 0) begin
+          frames_sent++;
+          if (victim.offer_cycle[0] < failing.hit_read.first_beat_cycle && held) frames_held++;
+        end
+        $display("%s: first frame's last part at %0d, error at %0d, first frame %s", name, last_part.hit_read.first_beat_cycle,
+                 failing.hit_read.first_beat_cycle, victim.next_frame > 0 ? $sformatf("offered at %0d", victim.offer_cycle[0]) : "not sent");
+        wait_cycles(20);
+        check_log(name);
+      end
+    end
+    $display("error against pick: first frame sent in %0d of %0d cases, %0d of them held across the error", frames_sent, cases, frames_held);
+    if (frames_sent == 0 || frames_sent == cases) fail("bench: the error sweep did not cross the pick of the first frame");
+    if (frames_held == 0) fail("bench: no first frame was held by port_frame_ready across the error");
+
+    // M6: the error on the second part of a shared line lands just after the first part, with the next burst waiting
+    for (int d = -2; d <= 8; d++) begin
+      int t = 560 + d + 2;
+      int n = 660 + d + 2;
+      int waited = 0;
+      longint unsigned base = data_window(0, t);
+      longint unsigned next_base = data_window(0, n);
+      longint unsigned addrs[$];
+      int unsigned lens[$];
+      host_rule_c first_part;
+      host_rule_c failing;
+      burst_c victim;
+      burst_c next;
+      string name = $sformatf("error after a shared line's first part, d %0d", d);
+      if (d == 0) continue;
+      addrs = '{base + 64'h1000, base + 64'h3010};
+      lens = '{16, 48};
+      ptr = write_sgl(sgl_window(0, t), addrs, lens);
+      first_part = add_rule(READ_DATA, 0, t, 0, 0, 1000000, -1);
+      failing = add_rule(READ_DATA, 0, t, 16, 0, 1000000, 0);
+
+      // the next burst's frames each lack 16 bytes for 900 cycles, so a stray merge count would send them early
+      addrs = '{next_base + 64'h1_0000, next_base + 64'h2_0000, next_base + 64'h3_0000, next_base + 64'h4_0000};
+      lens = '{2032, 16, 2032, 16};
+      push_record(n, make_record(write_sgl(sgl_window(0, n), addrs, lens), 4096, 0, 0, 24'h4D0000 + d + 2, 1));
+      void'(add_rule(READ_DATA, 0, n, 2032, 0, 900, -1));
+      void'(add_rule(READ_DATA, 0, n, 4080, 0, 900, -1));
+      push_record(t, make_record(ptr, 64, 1, 0, 24'h4C0000 + d + 2, 1));
+      wait_ctx_sent();
+      while ((model.ex[t].cur == null || !model.ex[t].cur.first_read_seen) && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      victim = model.ex[t].cur;
+      push_xrdy(n, 16'h4D00 + d + 2, 0, 4096);
+      wait_xrdy_sent();
+      next = model.ex[n].cur;
+      waited = 0;
+      while (!(first_part.hit_read != null && failing.hit_read != null && next.first_read_seen && next.reads_outstanding == 0) &&
+             waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 20000) begin
+        fail($sformatf("bench: %s, the two parts and the next burst's SGL read not in place", name));
+        return;
+      end
+      first_part.hit_read.due_cycle = cycle + 4;
+      failing.hit_read.due_cycle = longint'(cycle) + 4 + longint'(d);
+      waited = 0;
+      while (!(victim.done && next.done) && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!victim.done || !victim.aborted || !next.done || victim.next_frame != 0) begin
+        fail($sformatf("%s: aborted burst done %0d with %0d frames, next burst done %0d", name, victim.done, victim.next_frame, next.done));
+        return;
+      end
+      $display("%s: first part at %0d, error at %0d, next burst's first data read at %0d", name, first_part.hit_read.first_beat_cycle,
+               failing.hit_read.first_beat_cycle, next.first_data_cycle);
+      wait_cycles(20);
+      check_log(name);
+    end
+
+    reg_write_word(REG_BB_CREDIT + 12, 32'd100);
+    credit_auto[3] = 1;
+    wait_quiet("error against pick", 100000);
+    check_log("error against pick");
+    check_counters("error against pick");
+    if (fail_count == 0) begin
+      passed("P5_error_against_frame_eligibility");
+      passed("P6_aborted_burst_held_frame_next_burst_waiting");
+      passed("M6_error_after_shared_part_next_burst_waiting");
+    end
   endtask
 
   // credits
@@ -1514,6 +1712,42 @@ module hempstead_wde_tb;
     check_counters("credits");
     check_log("credits");
     if (fail_count == 0) passed("credit_counters_exact");
+
+    // P4, each frame picked once while credit is left
+    wait_quiet("before single picks");
+    credit_auto[2] = 0;
+    frame_stall_pct = 0;
+    rd_stall_pct = 0;
+    host_jitter = 0;
+    host_latency = 60;
+    for (int k = 0; k < 12; k++) begin
+      int xid = 70 + k;
+      int unsigned lengths[6] = '{32, 2048, 100, 4096, 64, 2080};
+      int unsigned length = lengths[k % 6];
+      int unsigned loaded = 2 + k % 3;
+      int frames_before = model.port_frames[2];
+      int frames = (length + FRAME_BYTES - 1) / FRAME_BYTES;
+      reg_write_word(REG_BB_CREDIT + 8, loaded);
+      host_in_order = k % 2;
+      ptr = build_sgl(0, xid, length, k < 6 ? SEG_ALIGNED : SEG_UNALIGNED);
+      push_record(xid, make_record(ptr, length, 8, 0, 24'hA40000 + k, 2));
+
+      // a burst of port 1 keeps the frame builder busy in every other case
+      if (k % 2 == 1) begin
+        ptr = build_sgl(0, 90 + k, 4096, SEG_ALIGNED);
+        push_record(90 + k, make_record(ptr, 4096, 8, 0, 24'hA50000 + k, 1));
+      end
+      wait_ctx_sent();
+      wait_quiet($sformatf("single picks, case %0d", k));
+      if (model.port_frames[2] - frames_before != frames) fail($sformatf("single picks, case %0d: %0d frames of %0d bytes on port 2, expected %0d",
+                                                                         k, model.port_frames[2] - frames_before, length, frames));
+      expect_reg(REG_BB_CREDIT + 8, 32'h8000_FFFF, {1'b1, 15'h0, 16'(loaded - frames)}, $sformatf("single picks, case %0d, BB_CREDIT[2]", k));
+      expect_reg(REG_FRAMES, 32'hFFFF_FFFF, model.frames_count, $sformatf("single picks, case %0d, FRAMES", k));
+    end
+    host_in_order = 0;
+    check_counters("single picks");
+    check_log("single picks");
+    if (fail_count == 0) passed("P4_frame_picked_once_with_credit_left");
   endtask
 
   // port abort
@@ -1528,6 +1762,8 @@ module hempstead_wde_tb;
     int reads_before;
     int in_queue;
     longint unsigned ptr;
+    longint unsigned abort_at;
+    host_rule_c late_sgl;
     host_latency = 300;
     host_jitter = 200;
     start_run(-1);
@@ -1544,7 +1780,10 @@ module hempstead_wde_tb;
       push_record(xid, make_record(ptr, 8192, 16, 0, 24'hF00000 + xid, 0));
       failed_port.push_back(xid);
     end
-    for (int i = 0; i < 12; i++) begin
+
+    // M7: the first burst's SGL read is still out when its port is aborted
+    late_sgl = add_rule(READ_SGL, 0, failed_port[0], 0, 1, 1000000, -1);
+    for (int i = 0; i < 16; i++) begin
       int xid = 600 + i;
       ptr = build_sgl(0, xid, 6144, i % 2 ? SEG_UNALIGNED : SEG_ALIGNED);
       push_record(xid, make_record(ptr, 6144, 0, 0, 24'hE00000 + xid, 1 + i % 3));
@@ -1561,7 +1800,7 @@ module hempstead_wde_tb;
         bit loaded;
         @(posedge clk);
         waited++;
-        loaded = host_idle();
+        loaded = host_current == null && late_sgl.hit_read != null && host_pending.size() == 1 && model.tags.size() == 1;
         foreach (failed_port[i]) begin
           burst_c b = model.ex[failed_port[i]].cur;
           if (b == null || !b.first_read_seen) loaded = 0;
@@ -1593,9 +1832,24 @@ module hempstead_wde_tb;
     if (fail_count == 0) passed("xrdy_queue_full_drops_ready");
     if (fail_count == 0) passed("first_burst_waits_for_a_slot");
 
-    // the abort bit frees every slot
+    // the abort bit frees every slot but the one whose SGL read is out, and that read lands while the others walk
     reg_write_word(REG_CONTROL, 32'h1);
+    abort_at = cycle;
+    late_sgl.hit_read.due_cycle = cycle + 700;
     wait_quiet("port abort", 150000);
+    begin
+      int started = 0;
+      int walking = 0;
+      foreach (model.all_bursts[i]) begin
+        burst_c b = model.all_bursts[i];
+        if (b.first_read_cycle < abort_at) continue;
+        if (b.first_read_cycle < late_sgl.hit_read.first_beat_cycle) started++;
+        if (b.first_read_cycle < late_sgl.hit_read.first_beat_cycle && b.end_cycle > late_sgl.hit_read.first_beat_cycle) walking++;
+      end
+      $display("port abort: SGL read of the aborted burst lands %0d cycles after the abort, %0d bursts started before it, %0d still running",
+               late_sgl.hit_read.first_beat_cycle - abort_at, started, walking);
+      if (started < SLOTS - 1 || walking == 0) fail("bench: the late SGL completion did not meet bursts in every other slot");
+    end
     if (model.port_frames[0] != 0) fail("frames sent on port 0 after its abort");
     other.push_back(620);
     other.push_back(621);
@@ -1606,6 +1860,7 @@ module hempstead_wde_tb;
     check_log("port abort");
     if (fail_count == 0) begin
       passed("case4_port_abort_with_every_slot_held");
+      passed("M7_sgl_completion_after_port_abort");
       passed("violation_code_11_port_abort");
       passed("other_ports_go_on_after_abort");
     end
@@ -1663,6 +1918,9 @@ module hempstead_wde_tb;
     host_rule_c near[$];
     host_rule_c r1;
     host_rule_c r2;
+    host_rule_c m1_first;
+    host_rule_c m1_middle;
+    host_rule_c m1_last;
     burst_c burst_b;
     host_latency = 500;
     host_jitter = 300;
@@ -1687,9 +1945,9 @@ module hempstead_wde_tb;
     near.push_back(add_rule(READ_DATA, 0, t, 1008, 0, 100, -1));
     near.push_back(add_rule(READ_DATA, 0, t, 1000, 0, 400, -1));
     near.push_back(add_rule(READ_DATA, 0, t, 992, 0, 700, -1));
-    void'(add_rule(READ_DATA, 0, t, 3026, 0, 50, -1));
-    void'(add_rule(READ_DATA, 0, t, 3023, 0, 150, -1));
-    void'(add_rule(READ_DATA, 0, t, 3006, 0, 250, -1));
+    m1_last = add_rule(READ_DATA, 0, t, 3026, 0, 150, -1);
+    m1_middle = add_rule(READ_DATA, 0, t, 3023, 0, 250, -1);
+    m1_first = add_rule(READ_DATA, 0, t, 3006, 0, 50, -1);
     void'(add_rule(READ_DATA, 0, t, 3005, 0, 350, -1));
     void'(add_rule(READ_DATA, 0, t, 3000, 0, 450, -1));
     void'(add_rule(READ_DATA, 0, t, 2990, 0, 650, -1));
@@ -1723,7 +1981,18 @@ module hempstead_wde_tb;
     end else if (near[0].hit_read.rel != 1008 || near[1].hit_read.rel != 1000 || near[2].hit_read.rel != 512) begin
       fail("bench: the reads of the shared line are not the ones of case 1");
     end
+
+    // the line at offset 3008 lands first part, last part, middle part
+    if (m1_first.hit_read == null || m1_middle.hit_read == null || m1_last.hit_read == null) begin
+      fail("bench: the reads of the line at offset 3008 were not seen");
+    end else if (m1_first.hit_read.rel != 3006 || m1_middle.hit_read.rel != 3023 || m1_last.hit_read.rel != 3026) begin
+      fail("bench: the reads of the line at offset 3008 are not the three of its parts");
+    end else if (!(m1_first.hit_read.first_beat_cycle < m1_last.hit_read.first_beat_cycle &&
+                   m1_last.hit_read.first_beat_cycle < m1_middle.hit_read.first_beat_cycle)) begin
+      fail("bench: the parts of the line at offset 3008 did not land first, last, middle");
+    end
     if (fail_count == 0) begin
+      passed("M1_three_parts_first_last_middle");
       passed("case1_three_part_line");
       passed("R8_second_part_first");
       passed("short_segments");
@@ -1802,6 +2071,56 @@ module hempstead_wde_tb;
       passed("R9_record_for_active_exchange_discarded");
       passed("R9_xid_reuse_with_new_sgl");
     end
+
+    // P2 and P3: three parts of one line landing in consecutive completions, in every order
+    cpl_gap_pct = 0;
+    rd_stall_pct = 0;
+    frame_stall_pct = 0;
+    host_jitter = 0;
+    host_latency = 40;
+    host_in_order = 1;
+    for (int k = 0; k < 12; k++) begin
+      int xid = 640 + k;
+      int gap = 1 + k / 6;
+      int orders[6][3] = '{'{0, 1, 2}, '{1, 0, 2}, '{0, 2, 1}, '{2, 0, 1}, '{1, 2, 0}, '{2, 1, 0}};
+      longint unsigned base = data_window(0, xid);
+      int shift = (k % 2) ? 5 : 0;
+      int waited = 0;
+      host_rule_c part[3];
+      burst_c b;
+      string name = $sformatf("line of three parts landing in order %0d %0d %0d, gap %0d", orders[k % 6][0], orders[k % 6][1],
+                              orders[k % 6][2], gap);
+      addrs = '{base + 64'h1000 + shift, base + 64'h2000 + 12 + shift, base + 64'h3000 + 21 + shift};
+      lens = '{12, 9, 43};
+      ptr = write_sgl(sgl_window(0, xid), addrs, lens);
+      part[0] = add_rule(READ_DATA, 0, xid, 0, 0, 1000000, -1);
+      part[1] = add_rule(READ_DATA, 0, xid, 12, 0, 1000000, -1);
+      part[2] = add_rule(READ_DATA, 0, xid, 21, 0, 1000000, -1);
+      push_record(xid, make_record(ptr, 64, 1, 0, 24'h500000 + k, 2));
+      wait_ctx_sent();
+      while (!(part[0].hit_read != null && part[1].hit_read != null && part[2].hit_read != null) && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 5000) begin
+        fail($sformatf("bench: %s, the three reads not issued", name));
+        return;
+      end
+      for (int j = 0; j < 3; j++) part[orders[k % 6][j]].hit_read.due_cycle = cycle + 4 + gap * j;
+      b = model.ex[xid].cur;
+      wait_quiet(name);
+      if (!b.done || b.next_frame != 1) fail($sformatf("%s: burst done %0d with %0d frames", name, b.done, b.next_frame));
+      for (int j = 0; j < 2; j++) begin
+        read_c early = part[orders[k % 6][j]].hit_read;
+        read_c late = part[orders[k % 6][j + 1]].hit_read;
+        if (late.first_beat_cycle <= early.last_beat_cycle) fail($sformatf("bench: %s, parts landed out of the arranged order", name));
+      end
+      $display("%s: parts landed at %0d, %0d and %0d", name, part[0].hit_read.first_beat_cycle, part[1].hit_read.first_beat_cycle,
+               part[2].hit_read.first_beat_cycle);
+    end
+    host_in_order = 0;
+    check_counters("parts of one line");
+    if (fail_count == 0) passed("P2_P3_parts_of_one_line_back_to_back");
   endtask
 
   // registers

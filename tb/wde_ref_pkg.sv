@@ -54,8 +54,8 @@ package wde_ref_pkg;
   localparam int STREAM_COMPLETION = 2;
   localparam int STREAM_PORT_ABORT = 3;
 
-  // slack after an abort for a frame that was already picked, in clk cycles
-  localparam int ABORT_SLACK = 8;
+  // slack after an abort for a frame that was already picked, in clk cycles (interface, section Completions)
+  localparam int ABORT_SLACK = 32;
 
   // host address plan of the testbench
   localparam longint unsigned SGL_AREA  = 64'h0000_0100_0000_0000;
@@ -246,8 +246,10 @@ package wde_ref_pkg;
     bit delivered[int];
     longint unsigned create_cycle = 0;
     longint unsigned first_read_cycle = 0;
+    longint unsigned first_data_cycle = 0;
     longint unsigned end_cycle = 0;
     longint unsigned sof_cycle[$];
+    longint unsigned offer_cycle[$];
     int sgl_first[$];
     int sgl_entries[$];
 
@@ -333,6 +335,7 @@ package wde_ref_pkg;
     bit [1:0] frame_port = 0;
     bit frame_void = 0;
     longint unsigned sof_cycles[$];
+    longint unsigned offer_cycle = 0;
     longint unsigned payload_bytes = 0;
     int frames_checked = 0;
 
@@ -679,6 +682,7 @@ package wde_ref_pkg;
         end
         if (b.data_outstanding + len > DATA_IN_FLIGHT) fail($sformatf("exchange %0d burst has %0d bytes of data reads outstanding",
                                                                       e.xid, b.data_outstanding + len));
+        if (b.first_data_cycle == 0) b.first_data_cycle = now_cycle;
         b.next_read_rel = r.rel + len;
         b.data_outstanding += len;
       end
@@ -867,10 +871,12 @@ package wde_ref_pkg;
         fail($sformatf("exchange %0d: frame %0d beyond the burst's %0d frames", xid, k, b.frames));
         return;
       end
-      if (b.aborted && (k >= b.frame_limit || now_cycle > b.abort_cycle + ABORT_SLACK)) begin
-        fail($sformatf("exchange %0d: frame %0d started %0d cycles after the burst was aborted (code %0d)", xid, k,
-                       now_cycle - b.abort_cycle, b.abort_code));
+      // a header held by port_frame_ready counts from the cycle in which it was first offered
+      if (b.aborted && (k >= b.frame_limit || offer_cycle > b.abort_cycle + ABORT_SLACK)) begin
+        fail($sformatf("exchange %0d: frame %0d offered %0d cycles after the burst was aborted (code %0d)", xid, k,
+                       longint'(offer_cycle) - longint'(b.abort_cycle), b.abort_code));
       end
+      b.offer_cycle.push_back(offer_cycle);
       if (k == 0) begin
         b.seq_id = data[103:96];
         foreach (live[i]) begin
