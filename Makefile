@@ -198,9 +198,9 @@ include tools/checks.mk
 
 # the final netlist is written with the final database
 $(FLOW)/final/$(DESIGN).v: $(call odb,final) ;
-OWN_CHECKS := clock_slew clock_skew clock_wires slvt_share reset_x reset_x_netlist scan floorplan
+OWN_CHECKS := clock_slew clock_skew clock_wires slvt_share reset_x reset_x_netlist scan floorplan placement_legal
 
-.PHONY: checks check-clock-slew check-clock-skew check-clock-wires check-slvt signoff
+.PHONY: checks check-clock-slew check-clock-skew check-clock-wires check-slvt check-placement-legal signoff
 check-clock-slew check-clock-skew check-clock-wires check-slvt: THREADS = 2
 
 define corner_mode_check
@@ -225,6 +225,12 @@ check-slvt: $(call odb,$(CHECK_STAGE))
 	@mkdir -p $(CHECKS)
 	@CHECK_DB=$(CHECK_LAYOUT).odb $(LAYOUT) scripts/checks/slvt_share.tcl > $(CHECKS)/slvt_share.log 2>&1; \
 		status=$$?; grep "^slvt_share" $(CHECKS)/slvt_share.log || tail -5 $(CHECKS)/slvt_share.log; exit $$status
+
+# stands in for sign-off's legality check, which stops on the placement region (see signoff/pending)
+check-placement-legal: $(call odb,$(CHECK_STAGE))
+	@mkdir -p $(CHECKS)
+	@CHECK_DEF=$(CHECK_LAYOUT).def $(OPENROAD) scripts/checks/placement_legal.tcl > $(CHECKS)/placement_legal.log 2>&1; \
+		status=$$?; grep "^placement_legal" $(CHECKS)/placement_legal.log || tail -5 $(CHECKS)/placement_legal.log; exit $$status
 
 # Each own check runs; a miss that signoff/pending lists under the check's name is open, any other fails.
 checks:

@@ -38,3 +38,34 @@ reason = "scan chains are stitched after the first placement; the RTL has the po
 what = "latch"
 names = ["scan_lockup_latch"]
 reason = "lock-up latch between the reg_clk flops and the clk flops of scan chain 0"
+
+# register port bits that no register takes
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are words, so address bits 1:0 are ignored, and no writable field reaches above bit 23"
+
+# crossings between clk and reg_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_if.clk_ack", "u_reg_if.request", "u_regs.log_not_empty"]
+reason = "request and acknowledge of the four-phase register handshake, and the interrupt level, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data", "u_reg_if.held_write", "u_reg_if.held_word", "u_reg_if.held_wdata"]
+reason = "held stable from before the request rises until its acknowledge is seen; the receiving registers load only on the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.stage"]
+modes = ["func"]
+reason = "asynchronous reset input into the three-stage reset synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst_sync.stage"]
+modes = ["func"]
+reason = "asynchronous reset input into the three-stage reset synchronizer of reg_clk"
