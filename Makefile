@@ -287,7 +287,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 ci-flow: flow
 ci-check-route: check-route
 ci-check-floorplan: check-floorplan

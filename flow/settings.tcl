@@ -70,10 +70,13 @@ set place_density 0.55
 set cts_max_skew 35
 set cts_max_slew 30
 # The tree is built of SLVT buffers. Its latency is derated early and late at every port register, so a shorter
-# tree leaves more of the port budgets; the tree's few thousand cells are a small part of the SLVT share.
-set cts_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# tree leaves more of the port budgets; the tree's few thousand cells are a small part of the SLVT share. The
+# smaller buffers are left out and the tree is asked for buffers at most 40 um apart, because routed trunks of 60
+# to 95 um behind BUFx4 and BUFx6f gave up to 62 ps of slew at SS. Where rows lie too far apart the tree builder
+# does not keep that distance (CTS-0945).
+set cts_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set cts_root_buffer BUFx16f_ASAP7_75t_SL
-set cts_buffer_distance 60
+set cts_buffer_distance 40
 
 # hold repair, in ps
 set hold_margin -0.5

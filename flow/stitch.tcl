@@ -229,6 +229,10 @@ set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
+
+# The repairs since placement take the SLVT share from 17% to about 28%, at the 28% that the specification
+# allows. Spare slack over 20 ps goes back to LVT cells and smaller sizes while the cells can still move.
+repair_timing -recover_power 100 -setup_margin 20
 detailed_placement
 check_placement -verbose
 
