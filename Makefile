@@ -187,6 +187,11 @@ picture: place
 		$(OPENROAD) scripts/picture.tcl > $(FLOW)/picture.log 2>&1 || { tail -20 $(FLOW)/picture.log; exit 1; }
 	@echo "picture: $(FLOW)/$(DESIGN).png"
 
+picture-routed: final
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/final/$(DESIGN).def PICTURE_PNG=$(FLOW)/$(DESIGN)_routed.png \
+		$(OPENROAD) scripts/picture.tcl > $(FLOW)/picture_routed.log 2>&1 || { tail -20 $(FLOW)/picture_routed.log; exit 1; }
+	@echo "picture: $(FLOW)/$(DESIGN)_routed.png"
+
 # own checks: what the sign-off command does not measure, on the final layout and netlist
 CHECK_STAGE ?= final
 CHECK_LAYOUT = $(FLOW)/$(CHECK_STAGE)/$(DESIGN)
@@ -274,8 +279,9 @@ trial-slots:
 	sed 's/localparam int SLOTS = [0-9]*;/localparam int SLOTS = $(SLOTS_TRIAL);/' rtl/wde_pkg.sv > $(TRIAL)/rtl/wde_pkg.sv
 	$(MAKE) synth FLOW=$(TRIAL) RTL_FILES="$(TRIAL)/rtl/wde_pkg.sv $(filter-out rtl/wde_pkg.sv,$(RTL_FILES))"
 
-# continuous integration: the function checks, the flow at full size as far as it goes, the early sign-off on
-# the placed layout, the floorplan check and the equivalence of the last netlist; each step is run and counted
+# continuous integration: the function checks with mutants and coverage, the flow at full size to the GDS, the
+# route check, the early sign-off on the placed layout, the floorplan check and the equivalence of the final
+# netlist; each step is run and counted
 CI_STEPS := function flow check-route check-floorplan early equivalence
 ci:
 	@passed=0; failed=0; \
@@ -287,7 +293,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function
 ci-flow: flow
 ci-check-route: check-route
 ci-check-floorplan: check-floorplan

@@ -540,6 +540,14 @@ SRAM clock pins included, is at most 60 ps, and the SRAM pins may lead by
 about 30 ps within it. Clock pins see at most 45 ps of slew at all
 corners and modes, and the tree is built to meet that at the slow corner.
 
+The tree is one tree for ``clk`` over the registers, the clock gates and the
+SRAM clock pins, built of SLVT buffers of BUFx8 and larger so that its
+latency, which the derates stretch at every port register, stays near
+330 ps. Its nets above the leaves are held to M6 and M7 in both routers.
+Where no rows lie between two of its buffers (across the tier and along
+the bands) the tree builder leaves nets of up to 95 um, which is where the
+slew limit is missed after routing (run p5).
+
 Each slot's records and each large unit each have a clock gate
 (``wde_clock_gate``), whose test enable is ``scan_en``. ``reg_clk`` clocks only
 the few flops of the register port at the west end.
@@ -600,8 +608,14 @@ Test
 Flops are scan flops with synchronous resets taken from
 ``wde_reset_sync``, which samples the raw reset as data. There are 24 chains of
 at most 800 flops, with ``scan_in`` and ``scan_out`` on the east edge. The
-``reg_clk`` flops head one chain, followed by a lock-up latch, because the two
-clocks shift from separate pins with skew between them. No chain ends on the
+``reg_clk`` flops head chain 0, followed by a lock-up latch (``DLLx1``,
+transparent while ``reg_clk`` is low), because the two clocks shift from
+separate pins with skew between them. ``scan_in[0]`` is timed on ``reg_clk``
+in functional mode for that reason. The chains are stitched after the clock
+tree: the clk flops are cut into 24 strips from west to east, and within a
+strip the flops of one leaf of the tree stay together, leaf after leaf along
+a serpentine. Neighbours on a chain then share nearly all of their clock
+path, and the shift mode needs only a few hold cells. No chain ends on the
 first stage of a synchronizer, because after capture that stage may be
 metastable and would drive ``scan_out`` directly. ``scan_en`` is buffered by
 a tree to the scan flops and the clock gates. In shift mode both resets are
