@@ -59,7 +59,10 @@ set_output_delay {*}$register_clock -min 0 $register_outputs
 # would be a crossing into reg_clk bounded by one main clock period from the mean tree latency, which the wire
 # across the die cannot meet and which has no meaning while scan_en is low.
 set scan_register_inputs [get_ports {scan_in[0]}]
-set scan_main_inputs [get_ports -regexp {scan_in\[([1-9]|1[0-9]|2[0-3])\]}]
+set scan_main_inputs {}
+for {set bit 1} {$bit < 24} {incr bit} {
+    lappend scan_main_inputs [get_ports [format {scan_in[%d]} $bit]]
+}
 set_input_delay {*}$main_clock -max 207 $scan_main_inputs
 set_input_delay {*}$main_clock -min 0 $scan_main_inputs
 set_input_delay {*}$register_clock -max 207 $scan_register_inputs

@@ -189,7 +189,9 @@ Runs
        slot release and CPL_ERRORS. The exchanges are then closed (code 1)
        and reopened by new records. A zero-length transfer-ready and a first
        burst of data length 0 hold no slot. Completions for tags that are not
-       outstanding give code 10. Then every slot but one is held by a burst
+       outstanding give code 10, and 16 more of them, one at a time after a
+       code 6, put a code 10 entry alone at every position of the log. Then
+       every slot but one is held by a burst
        of port 3 without credit, and the last slot takes a burst of two
        frames (2,048 and 32 bytes) while a transfer-ready of the same port
        waits for it. The single-beat read that completes the first frame
@@ -226,7 +228,12 @@ Runs
        exchanges stay closed after it is cleared. The SGL read of one burst
        of port 0 is held when the bit is set and lands 700 cycles later,
        while the bursts of the other ports (16 transfer-readies and two
-       records) walk in every other slot.
+       records) walk in every other slot. Then, in four rounds, every slot is
+       held by a 1 KB burst of port 3 without credit, and a second burst of
+       port 1 or 2 waits behind each after its SGL read, the port following
+       bit 0, 1, 2 or 3 of the order in which the bursts pass. The abort bit
+       of port 1 must abort its bursts alone, and once port 3 has credit the
+       bursts of ports 2 and 3 are sent whole.
    * - ``+test=sgl``
      - A 174-entry SGL with zero-length entries is read over eight bursts.
        Cases 1 and 2 below. The line at burst offset 3,008 of case 1 is in
@@ -234,7 +241,13 @@ Runs
        exchange (code 8) leaves the burst on its old list, and a reused xid
        reads its new list. Last, twelve one-frame bursts of 64 bytes whose
        first line holds three reads (12, 9 and 43 bytes) land those reads in
-       each of the six orders, 1 or 2 cycles apart as offered.
+       each of the six orders, 1 or 2 cycles apart as offered. Then SLOTS
+       exchanges of three 32-byte entries, their list 32 bytes before the
+       end of a 512-byte block, take three rounds of single-beat bursts. In
+       each round the SGL completions are held until every SGL read is out
+       and then returned together, so that the last reads of many bursts are
+       issued a few cycles apart, and each next burst must start its SGL read
+       at the walk position that its exchange's previous burst left.
    * - ``+test=registers``
      - Reset value of every register and of unmapped addresses, every
        writable field, address bits 1:0, and writes to read-only and
@@ -428,7 +441,18 @@ Not covered
   cannot be set up at the ports.
 * Completion errors on two reads of one burst, an error on a completion whose
   tag is not outstanding, and credit counters beyond 16 bits.
-* The frame interval at SLOTS = 12, and scan.
+* The frame interval at SLOTS = 12, and scan, which the own scan shift
+  simulation covers on the netlist.
+* A second abort in a slot whose earlier burst was aborted, with one of its
+  reads issued within a cycle or two of the abort. A mutant of the frame
+  builder's settle logic (``start_hit`` of slot 7 stuck at 0) survives for
+  want of it.
+* Of the other mutants that survive the sign-off draw, three change no
+  output under legal inputs (a reset of ``merge_read_valid`` that the
+  minimum reset length clears anyway, an SGL request that never meets an
+  abort request of the same slot, and a slot compare whose slot number is
+  12 only with its valid bit set), and one only slows the walker (loop
+  overhead 36.5 cycles, inside the frame interval bound).
 
 Running locally
 ---------------

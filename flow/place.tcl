@@ -7,6 +7,9 @@ read_sdc constraints/func.sdc
 set_wire_values
 set_dont_use $dont_use_cells
 
+# a buffer at every port that switches, so that the neighbours see one known load and drive
+buffer_ports
+
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 

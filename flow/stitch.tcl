@@ -214,9 +214,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "stitch: $chain_count chains, longest $longest flops"
 
-# buffers for the new wires, then legal places for them and the latch
+# Buffers for the new wires, then legal places for them and the latch. scan_en is held by case analysis in
+# functional mode, which hides its slew from the repair, so it is freed for this step: its tree to the 18,900 SE
+# pins must meet the 70 ps limit too.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Hold at FF in functional mode, then of the shift paths with scan_en held high, so that every scan flop takes SI

@@ -3,8 +3,11 @@ Runs
 
 Each row is one run of the flow on a committed RTL. Slack is at the slow
 corner with the aged set-up (setup) and at the fast corner (hold), in ps.
-Clocks are ideal until the clock tree stage exists. Overflow and DRC are
-given once global and detailed routing run.
+Clocks are ideal until the clock tree stage exists. From p4 on, slack is the
+flow's own report of the final layout, extracted, one corner a session;
+sign-off's figures are in the run records. Overflow is the global router's
+share of the die over 115% of its tracks, and DRC the detailed router's
+count.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +59,30 @@ given once global and detailed routing run.
      - -19.9
      - not run
      - not run
+     - 572.40 x 143.10
+   * - p4
+     - 84e197d
+     - 16
+     - GDS (scan chains lost at global route)
+     - 128,246
+     - 18,909
+     - +2.1
+     - 0
+     - +4.3
+     - 5% of the die over 115%
+     - 0
+     - 572.40 x 143.10
+   * - p5
+     - b83d737
+     - 16
+     - GDS, whole sign-off
+     - 129,244
+     - 18,892
+     - +4.2
+     - 0
+     - +6.2
+     - 6% of the die over 115%
+     - 0
      - 572.40 x 143.10
 
 Trial synthesis at other SLOTS values

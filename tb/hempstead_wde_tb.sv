@@ -1409,6 +1409,18 @@ module hempstead_wde_tb;
     wait_xrdy_sent();
     wait_log_count(1, "after unknown tags");
     check_log("after unknown tags");
+
+    // unknown tags alone at every entry of the log, while the last check violation is still on offer
+    for (int group = 0; group < 2; group++) begin
+      for (int i = 0; i < LOG_DEPTH / 2; i++) begin
+        inject_completion(8'h50 + LOG_DEPTH / 2 * group + i, 1);
+        while (host_pending.size() > 0 || host_current != null) @(posedge clk);
+      end
+      wait_quiet("unknown tags over the log");
+      wait_log_count(LOG_DEPTH / 2, "unknown tags over the log");
+      check_log("unknown tags over the log");
+    end
+    if (fail_count == 0) passed("unknown_tag_at_every_log_entry");
     check_counters("errors");
 
     error_against_pick();
@@ -1897,6 +1909,90 @@ module hempstead_wde_tb;
       passed("first_burst_not_started_while_aborted");
       passed("abort_cleared_restores_operation");
     end
+
+    kill_with_mixed_ports();
+  endtask
+
+  // Every slot holds a burst of port 3, which has no credit, and a second burst of port 1 or 2 waiting behind it
+  // when port 1 is aborted. The ports follow one bit of the order in which the bursts pass, a different bit in
+  // each round.
+  task automatic kill_with_mixed_ports();
+    int holder_port = 3;
+    int aborted_port = 1;
+    int kept_port = 2;
+    longint unsigned ptr;
+    host_latency = 300;
+    host_jitter = 0;
+    for (int round = 0; round < 4; round++) begin
+      int holders[$];
+      int xids[$];
+      int waited = 0;
+      int loaded = 0;
+      reg_write_word(REG_BB_CREDIT + 4 * holder_port, 32'h0);
+      credit_auto[holder_port] = 0;
+      for (int i = 0; i < SLOTS; i++) begin
+        int xid = 720 + 2 * SLOTS * round + i;
+        ptr = build_sgl(0, xid, 1024, SEG_ALIGNED);
+        push_record(xid, make_record(ptr, 1024, 2, 0, 24'hA10000 + xid, holder_port));
+        holders.push_back(xid);
+      end
+      wait_ctx_sent();
+      while (loaded < 100 && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+        loaded = host_idle() ? loaded + 1 : 0;
+        foreach (holders[i]) begin
+          burst_c b = model.ex[holders[i]].cur;
+          if (b == null || !b.first_read_seen) loaded = 0;
+        end
+      end
+      if (loaded < 100) fail($sformatf("mixed ports, round %0d: the bursts of port 3 did not finish their reads", round));
+      loaded = 0;
+      waited = 0;
+
+      for (int i = 0; i < SLOTS; i++) begin
+        int xid = 720 + 2 * SLOTS * round + SLOTS + i;
+        int port = ((i >> round) & 1) ? aborted_port : kept_port;
+        ptr = build_sgl(0, xid, 1024, SEG_ALIGNED);
+        push_record(xid, make_record(ptr, 1024, 2, 0, 24'hA20000 + xid, port));
+        xids.push_back(xid);
+      end
+      wait_ctx_sent();
+      while (!loaded && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+        loaded = 1;
+        foreach (xids[i]) begin
+          burst_c b = model.ex[xids[i]].cur;
+          if (b == null || !b.first_read_seen) loaded = 0;
+        end
+      end
+      if (!loaded) begin
+        fail($sformatf("mixed ports, round %0d: the second bursts did not all issue their SGL reads", round));
+        return;
+      end
+
+      reg_write_word(REG_CONTROL, 32'h1 << aborted_port);
+      wait_cycles(1000);
+      credit_auto[holder_port] = 1;
+      reg_write_word(REG_BB_CREDIT + 4 * holder_port, 32'd500);
+      wait_quiet("mixed ports abort", 40000);
+      foreach (holders[i]) begin
+        burst_c b = model.ex[holders[i]].cur;
+        if (!b.done || b.aborted) fail($sformatf("mixed ports, round %0d: burst of exchange %0d on port 3 was not sent whole", round, b.xid));
+      end
+      foreach (xids[i]) begin
+        burst_c b = model.ex[xids[i]].cur;
+        if (b.port == kept_port && (!b.done || b.aborted))
+          fail($sformatf("mixed ports, round %0d: burst of exchange %0d on port %0d was not sent whole", round, b.xid, b.port));
+        if (b.port == aborted_port && !b.aborted)
+          fail($sformatf("mixed ports, round %0d: burst of exchange %0d on the aborted port went on", round, b.xid));
+      end
+      check_log("mixed ports abort");
+      reg_write_word(REG_CONTROL, 32'h0);
+    end
+    check_counters("mixed ports abort");
+    if (fail_count == 0) passed("abort_of_one_port_spares_the_bursts_of_another");
   endtask
 
   // SGL walk, shared lines, context writes
@@ -2121,6 +2217,58 @@ module hempstead_wde_tb;
     host_in_order = 0;
     check_counters("parts of one line");
     if (fail_count == 0) passed("P2_P3_parts_of_one_line_back_to_back");
+
+    walk_positions_back_to_back();
+  endtask
+
+  // Every burst is one beat read after a one-beat SGL read, and the SGL completions are held and then returned
+  // together, so that the last reads of many bursts are issued a few cycles apart. The next burst of each exchange
+  // must start its SGL read at the walk position that its previous burst left.
+  task automatic walk_positions_back_to_back();
+    int xids[$];
+    int waited = 0;
+    longint unsigned addrs[$];
+    int unsigned lens[$];
+    longint unsigned ptr;
+    host_latency = 40;
+    host_jitter = 0;
+    host_in_order = 0;
+    cpl_gap_pct = 0;
+    rd_stall_pct = 0;
+    frame_stall_pct = 0;
+    for (int i = 0; i < SLOTS; i++) begin
+      int xid = 680 + i;
+      longint unsigned base = data_window(0, xid) + 64'h6000 + 64 * i;
+      addrs = '{base, base + 64'h800, base + 64'h1000};
+      lens = '{32, 32, 32};
+      // the list sits 32 bytes before the end of a 512-byte block, so that an SGL read is one beat
+      ptr = write_sgl(sgl_window(0, xid) + 480, addrs, lens);
+      push_record(xid, make_record(ptr, 96, 0, 0, 24'h680000 + i, i % 4));
+      xids.push_back(xid);
+    end
+    wait_ctx_sent();
+
+    for (int round = 0; round < 3; round++) begin
+      host_hold = 1;
+      foreach (xids[i]) push_xrdy(xids[i], 16'h6800 + 16 * round + i, 32 * round, 32);
+      wait_xrdy_sent();
+      waited = 0;
+      while (host_pending.size() < SLOTS && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (host_pending.size() < SLOTS) fail($sformatf("walk positions: %0d of %0d SGL reads issued in round %0d", host_pending.size(), SLOTS, round));
+      host_hold = 0;
+      wait_quiet($sformatf("walk positions, round %0d", round));
+      foreach (xids[i]) begin
+        burst_c b = model.ex[xids[i]].cur;
+        if (b == null || !b.done || b.aborted || b.offset != 32 * round)
+          fail($sformatf("walk positions: burst of exchange %0d in round %0d not sent", xids[i], round));
+      end
+    end
+    check_log("walk positions");
+    check_counters("walk positions");
+    if (fail_count == 0) passed("walk_position_of_back_to_back_last_reads");
   endtask
 
   // registers
