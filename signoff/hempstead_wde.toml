@@ -69,3 +69,10 @@ from = ["reg_rst_n"]
 to = ["u_reg_rst_sync.stage"]
 modes = ["func"]
 reason = "asynchronous reset input into the three-stage reset synchronizer of reg_clk"
+
+# east edge in functional mode: scan ports carry no traffic there, and keep the tester's share of the main period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.207]
+output_ns = [0.0, 0.207]
