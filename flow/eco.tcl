@@ -12,7 +12,7 @@ set_dont_use $dont_use_cells
 
 # the last setup, slew and capacitance misses on the routed wires, each round routed again
 remove_fillers
-repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -skip_hold -more_rounds
+repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -skip_hold -more_rounds -setup_margin 3
 
 filler_placement $filler_cells
 global_connect

@@ -237,6 +237,11 @@ repair_timing -setup
 # The repairs since placement take the SLVT share from 17% to about 28%, at the 28% that the specification
 # allows. Spare slack over 20 ps goes back to LVT cells and smaller sizes while the cells can still move.
 repair_timing -recover_power 100 -setup_margin 20
+
+# scan_en again, since the recovery sizes its tree down where case analysis hides the nets' slew
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
