@@ -82,4 +82,65 @@ Results
      - lost
      - 24 chains of 768 to 788, pass
 
-SIGNOFF_LINES
+Sign-off
+--------
+
+The whole run on the layout of 6d1478f (the same flow as 863e73f) took 86
+minutes with three jobs and ended::
+
+    FAIL  slack        35 of 36 items passed
+          fail setup/func/SS: -0.00027 ns (at least 0), port_frame_ready to u_frame_build.out_beat[268]$_DFFE_PP_/D
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 1594 pins over; worst u_regs.log_id[4][5]$_DFFE_PP_/SE 0.2585 ns (at most 0.07)
+    FAIL  exceptions   2 of 3 items passed
+          fail paths: 1 of 10 exceptions match no path in any mode: set_false_path at constraints/shift.sdc:17
+    OPEN  placement    3 of 4 items passed (tool: check_placement stops on the placement region)
+    PASS  drc          3 of 3 items passed
+    PASS  lvs, routing, grid, ir, power, clocks, crossings, equiv, rtl, gatesim, bench, coverage, mutants, goals
+    ERROR record       runs/signoff.csv has no row for hempstead_wde
+    SIGNOFF FAIL hempstead_wde (not signed off): 24 passed; failed: slack, electrical, exceptions, record; open: placement
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+   * - func
+     - SS
+     - -0.00027
+     - 0.0206
+   * - func
+     - TT
+     - 0.1131
+     - 0.0135
+   * - func
+     - FF
+     - 0.1558
+     - 0.0050
+   * - shift
+     - SS
+     - 2.4106
+     - 0.0206
+   * - shift
+     - TT
+     - 2.4319
+     - 0.0135
+   * - shift
+     - FF
+     - 2.4420
+     - 0.0050
+
+Other figures of the run: router violations 0; DRC 0 (96,961 markers in 16
+rules that stock blocks break, not judged; 174 of 870 windows checked); the
+kit has no antenna rules; static IR drop 1.48% (10.4 mV); power 157.3 mW, of
+which 117.6 mW is the SRAMs' stated power; clock latency 328 ps, sign-off's
+clock skew figure 60.6 ps and port skew 21.6 ps; die 81,910 um2, core
+78,838 um2, utilization 72.9% after routing; 130,513 placed cells.
+
+The slew misses lie on the ``scan_en`` tree. The power recovery at the end
+of the stitch stage sized that tree down, because case analysis hides its
+slew. The flow of 3bb23f2 repairs the tree again after the recovery: the
+flow's own count of slew misses (extracted, ``scan_en`` freed) falls from
+1,641 to 561. That layout has not been through sign-off.

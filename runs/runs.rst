@@ -73,14 +73,14 @@ count.
      - 0
      - 572.40 x 143.10
    * - p5
-     - b83d737
+     - 6d1478f
      - 16
      - GDS, whole sign-off
-     - 129,244
+     - 130,513
      - 18,892
-     - +4.2
+     - -0.27 (sign-off)
      - 0
-     - +6.2
+     - +5.0 (sign-off)
      - 6% of the die over 115%
      - 0
      - 572.40 x 143.10
