@@ -126,3 +126,10 @@ SLOTS = 16 keeps the flops within the 19,200 that 24 chains of 800 hold, so
 SLOTS is set to 16. It is the value in range nearest 75,000 cells that meets
 the flop limit. The throughput bound at 16 slots is 1,996.8 / 16 + 3.6 =
 128.4 cycles a frame.
+
+RTL freeze
+----------
+
+The RTL is frozen at bb5f48a: 66,155 synthesized cells, 18,892 flops, die
+572.40 x 143.10 um (81,910 um2). A later RTL change needs a reason from a
+report, a review or a failing test, given in its commit and run record.
