@@ -252,7 +252,7 @@ checks:
 # the whole sign-off of the final layout, then the own checks
 SIGNOFF_THREADS ?= 4
 signoff: final
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/full
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory checks
 
 # equivalence of the synthesized and last flow netlists with the RTL

@@ -93,3 +93,8 @@ max = 16
 [[goal]]
 figure = "bench_max_short_frame_interval_cycles"
 max = 2.0
+
+# outline at RTL freeze: 572.40 x 143.10 um, 4:1, from 62% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 81911
