@@ -38,10 +38,11 @@ all: flow
 FORCE:
 
 # Content stamps. A stamp is rewritten only when the md5 of its files or its words change, so a stage reruns
-# only when its inputs' content does, whatever their dates.
+# only when its inputs' content does, whatever their dates. The build folder's own name is left out, so a copied
+# build stays current.
 define stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(1); echo '$(2)'; } > $@.new
+	@{ md5sum $(1) | sed 's| $(FLOW)/| FLOW/|'; echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
