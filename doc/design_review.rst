@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work started, and reviewed again after
 it had been changed by the first review's fixes. Each review worked concrete
 cases through the plan and reported only faults that it could show. R1 to
-R15 are the findings of the first review and S1 to S5 those of the second.
+R15 are the findings of the first review and S1 to S6 those of the second.
 Each row gives the failing case, its severity, how the design stands and the
 test or run that covers it. Tests are named by their purpose, and the
 verification chapter gives the testbench file of each.
@@ -216,3 +216,46 @@ verification chapter gives the testbench file of each.
      - ``rst_n`` with frames unacknowledged and credit returns during and
        after it, before and after the BB_CREDIT write. The firmware rule is
        outside the block and no test covers it.
+   * - S6
+     - The slot-loop budget was derived for 32 slots, where the region is one
+       frame, and SLOTS from 17 to 31 miss it. The region is then 64 to 112
+       lines, less than two frames, so the next frame's 2 KB of reads does
+       not fit beside the frame being sent. Its last 128 - R lines wait until
+       the frame being sent releases them, which keeps b and part of the
+       sending in the loop: 129 - R + a + 2,000 + 15 + b must fit in
+       1,996.8 + 3.6 x SLOTS cycles. At 26 slots (R = 64) a + b may be at
+       most 10.4 cycles and at 22 slots (R = 80) 12.0, against the 30
+       budgeted.
+     - medium
+     - No change. SLOTS is 16, where the region of 128 lines holds the frame
+       being sent and the next frame's 2 KB in flight. The loop then has the
+       budget derived below. A design at 17 to 31 slots needs a + b within
+       the figure for its SLOTS, or a region of whole frames.
+     - sustained workload at SLOTS = 16, seed 1 (``loop_overhead_cycles``).
+       The same workload built at SLOTS = 24 gives a frame interval of 92.43
+       cycles at seed 1, over the bound of 86.8.
+
+Slot loop at 16 slots
+---------------------
+
+At 16 slots the bound is 1,996.8 / 16 + 3.6 = 128.4 cycles a frame, so with
+every slot busy each slot must send a 2,048-byte frame every
+16 x 128.4 = 2,054.4 cycles. The region is 2,048 / 16 = 128 lines, already a
+multiple of 16, which is two frames. It holds the frame being sent and the
+2 KB of reads of the next frame, so the 65 beats of sending and the delay b
+leave the loop. A frame's lines are needed again only by the frame after the
+next, which leaves b about 2,000 cycles of slack. The 2,048 bytes that a
+slot may have in flight set the loop instead. Each read of the frame after
+the next goes out when the bytes of a read of the next frame have come back,
+so the loop is a + 2,000 + 15, where a runs from the return of those bytes
+to the next read request.
+
+a + 2,000 + 15 <= 2,054.4, so a <= 39.4.
+
+The workload run reports the loop as ``loop_overhead_cycles``, the mean
+cycles between the headers of two consecutive full frames of one burst less
+the host latency of 2,000 cycles. That is a + 15 together with the queueing
+of completions on the host port, so its budget is 54.4 cycles. At seed 1 the
+run gives 33.6 cycles and a frame interval of 127.83 cycles. The same loop
+at 12 slots, whose region of 160 lines holds more than two frames, has
+12 x 170.0 = 2,040 cycles, so a <= 25.0.

@@ -207,7 +207,20 @@ Runs
        burst whose first line is shared by two reads gets the error on the
        second read, d = -2 to 8 cycles after the first read lands, while the
        next burst waits with each of its frames 16 bytes short for 900
-       cycles.
+       cycles. Then every slot is held by an 8 KB burst of port 3 without
+       credit and with one read held, and an error on that read frees the
+       slots one at a time. In each round the freed slot takes bursts of
+       three 32-byte entries whose list starts 32 bytes before the end of a
+       512-byte block, so that the third data read waits for a second SGL
+       read. The first data read is held and fails one cycle later in each
+       case, from before the third read's request until 3 cycles after it,
+       while a burst of port 2 waits for the slot. The aborted burst must
+       send no frame and log code 9, the waiting burst must issue no data
+       read before the last completion of every read of the aborted burst,
+       and its frames are checked byte for byte. A round fails unless the
+       error lands 0, 1, 2 and 3 cycles after the third read's request.
+       After each round a new burst of port 3 holds the slot again (check
+       ``second_abort_in_slot_around_read_issue``).
    * - ``+test=credits``
      - Returns before the first BB_CREDIT write are ignored. Port 0 stays at
        zero credit and port 2 stops after three frames while ports 1 and 3
@@ -270,6 +283,19 @@ Runs
 
 Every run takes ``+seed=N``, with 1 as the default.
 
+The second-abort case of the errors run was written for a mutant of the
+frame builder's settle logic that the sign-off draw left alive, in which
+the start of a burst in slot 7 no longer clears the slot's settled flag
+(``start_hit`` of slot 7 held at 0 in that logic). A copy of the RTL with
+this change fails the errors run at seed 1 in round 7 alone, which is
+therefore the round of slot 7. There the error beat reaches the ports 5
+cycles before the third read's request, and the waiting burst issues its
+first data read 39 cycles before the last completion of the aborted burst.
+The RTL passes the same run. In a sign-off run of the bench and mutant
+checks with this testbench, the errors run catches the drawn mutant, and the
+mutant check gives 30 of 30 in the whole draw and 16 of 20 in the control
+draw.
+
 Figures
 -------
 
@@ -325,7 +351,10 @@ Review findings and cases
      - workload: every slot turns to another burst inside the window
    * - R2, loop overhead
      - workload, ``loop_overhead_cycles``. The run at SLOTS = 12 needs a
-       build with that package value and is not part of this bench.
+       build with that package value and is not part of this bench. Built
+       so, the workload gives a frame interval of 170.10 cycles at seed 1,
+       170.20 at seed 2 and 169.06 at seed 3, against the bound of 170.0,
+       with a loop overhead of 33.1 cycles at seed 1.
    * - R3, walk position
      - sgl: the first SGL read of each burst must start at the entry that
        holds the burst's offset. SGL reads are printed per burst and
@@ -416,6 +445,10 @@ The testbench applies these readings where the chapter leaves a detail open:
   the 3rd ``reg_clk`` cycle of ``reg_rst_n``. "A few ``reg_clk`` cycles" for
   ``reg_irq`` is taken as 8.
 * An aborted burst issues no new read after the abort.
+* A read that an aborted burst issues after its error beat, within the 64
+  cycles that the check of aborted bursts allows, still counts among its
+  reads, so the next burst in the slot issues no data read before that
+  read's completion ends.
 * A record for a port whose abort bit is set is stored and opens the
   exchange at offset 0, without a first burst.
 * An access whose acknowledge arrives after a ``clk`` reset must have taken
@@ -441,13 +474,10 @@ Not covered
   cannot be set up at the ports.
 * Completion errors on two reads of one burst, an error on a completion whose
   tag is not outstanding, and credit counters beyond 16 bits.
-* The frame interval at SLOTS = 12, and scan, which the own scan shift
-  simulation covers on the netlist.
-* A second abort in a slot whose earlier burst was aborted, with one of its
-  reads issued within a cycle or two of the abort. A mutant of the frame
-  builder's settle logic (``start_hit`` of slot 7 stuck at 0) survives for
-  want of it.
-* Of the other mutants that survive the sign-off draw, three change no
+* The frame interval at SLOTS = 12 in this bench, and scan, which the own
+  scan shift simulation covers on the netlist. A build at SLOTS = 12 misses
+  the bound by 0.10 cycles at seed 1 and 0.20 at seed 2 (R2 above).
+* Of the four mutants that survive the sign-off draw, three change no
   output under legal inputs (a reset of ``merge_read_valid`` that the
   minimum reset length clears anyway, an SGL request that never meets an
   abort request of the same slot, and a slot compare whose slot number is

@@ -1424,6 +1424,7 @@ module hempstead_wde_tb;
     check_counters("errors");
 
     error_against_pick();
+    abort_again_in_slot();
   endtask
 
   // P5 and P6: the error of a burst's last read against the pick of its complete first frame
@@ -1619,6 +1620,211 @@ module hempstead_wde_tb;
       passed("P6_aborted_burst_held_frame_next_burst_waiting");
       passed("M6_error_after_shared_part_next_burst_waiting");
     end
+  endtask
+
+  // A second completion error in a slot whose earlier burst was aborted, landing around the issue of one of the
+  // burst's reads while the next burst waits for the slot. Every slot is held by a burst of port 3 until an error
+  // on its held read frees it, so in each round one slot is the only free one and takes every burst of the round.
+  task automatic abort_again_in_slot();
+    int holders[$];
+    host_rule_c holds[$];
+    int cases = 0;
+    int waited;
+    int quiet;
+    longint unsigned ptr;
+    cpl_gap_pct = 0;
+    rd_stall_pct = 0;
+    frame_stall_pct = 0;
+    xrdy_gap_pct = 0;
+    host_jitter = 0;
+    host_latency = 40;
+
+    // Every slot is held by a burst of port 3 with one read held, which fails when its round starts. The bursts are
+    // longer than a buffer region, so without credit they never issue their last read and keep the slot.
+    reg_write_word(REG_BB_CREDIT + 12, 32'h0);
+    credit_auto[3] = 0;
+    for (int i = 0; i < SLOTS; i++) begin
+      int xid = 100 + i;
+      ptr = build_sgl(2, xid, 8192, SEG_ALIGNED);
+      holds.push_back(add_rule(READ_DATA, 2, xid, 512, 0, 1000000, 0));
+      push_record(xid, make_record(ptr, 8192, 16, 0, 24'h5A0000 + i, 3));
+      holders.push_back(xid);
+    end
+    wait_ctx_sent(40000);
+    quiet = 0;
+    waited = 0;
+    while (quiet < 300 && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+      quiet = (host_current == null && host_pending.size() == SLOTS && model.tags.size() == SLOTS) ? quiet + 1 : 0;
+      foreach (holds[i]) if (holds[i].hit_read == null) quiet = 0;
+    end
+    if (quiet < 300) begin
+      fail("second abort in a slot: the bursts of port 3 did not reach their held reads");
+      return;
+    end
+    expect_reg(REG_STATUS, 32'h0000_3F00, SLOTS << 8, "every slot held by port 3");
+
+    for (int round = 0; round < SLOTS; round++) begin
+      int offset;
+      bit landed[int];
+      burst_c holder = model.ex[holders[round]].cur;
+      landed.delete();
+
+      // the first abort in the round's slot
+      holds[round].hit_read.due_cycle = cycle;
+      waited = 0;
+      while (!holder.done && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!holder.done || !holder.aborted) fail($sformatf("second abort, round %0d: the holding burst was not aborted", round));
+
+      // The first case, with the error long after the burst's third read, gives the timing. The error then moves one
+      // cycle a case from about 4 cycles before that read until it lands 3 cycles after it.
+      offset = 80;
+      for (int attempt = 0; attempt < 24; attempt++) begin
+        int gen = 2 + cases / 180;
+        int v = 140 + cases % 180;
+        int n = 320 + cases % 180;
+        int d = 0;
+        longint unsigned release_at;
+        longint unsigned base = data_window(gen, v);
+        longint unsigned reads_end = 0;
+        longint unsigned addrs[$];
+        int unsigned lens[$];
+        host_rule_c first_sgl;
+        host_rule_c second_sgl;
+        host_rule_c failing;
+        host_rule_c kept;
+        host_rule_c third;
+        host_rule_c parts[$];
+        burst_c victim;
+        burst_c next;
+        string name;
+        string where;
+        cases++;
+        name = $sformatf("second abort, round %0d, error %0d cycles after the second SGL read", round, offset);
+
+        // three 32-byte entries, the list 32 bytes before the end of a 512-byte block, so the third needs a second SGL read
+        addrs = '{base + 64'h1000, base + 64'h2000, base + 64'h3000};
+        lens = '{32, 32, 32};
+        ptr = write_sgl(sgl_window(gen, v) + 480, addrs, lens);
+        first_sgl = add_rule(READ_SGL, gen, v, 0, 1, -1, -1);
+        second_sgl = add_rule(READ_SGL, gen, v, 0, 2, 1000000, -1);
+        failing = add_rule(READ_DATA, gen, v, 0, 0, 1000000, 0);
+        kept = add_rule(READ_DATA, gen, v, 32, 0, -1, -1);
+        third = add_rule(READ_DATA, gen, v, 64, 0, 120, -1);
+        push_record(n, make_record(build_sgl(gen, n, 2048, SEG_ALIGNED), 2048, 0, 0, 24'h5C0000 + cases, 2));
+        push_record(v, make_record(ptr, 96, 1, 0, 24'h5B0000 + cases, 1));
+        wait_ctx_sent();
+        victim = model.ex[v].cur;
+        waited = 0;
+        while (!victim.first_read_seen && waited < 5000) begin
+          @(posedge clk);
+          waited++;
+        end
+        push_xrdy(n, 16'h5C00 + cases, 0, 2048);
+        wait_xrdy_sent();
+        next = model.ex[n].cur;
+
+        // the first data read and the second SGL read held, everything else back
+        quiet = 0;
+        waited = 0;
+        while (quiet < 20 && waited < 20000) begin
+          @(posedge clk);
+          waited++;
+          quiet = (failing.hit_read != null && second_sgl.hit_read != null && kept.hit_read != null &&
+                   kept.hit_read.last_beat_cycle != 0 && victim.reads_outstanding == 2 && host_current == null &&
+                   !next.first_read_seen && third.hit_read == null) ? quiet + 1 : 0;
+        end
+        if (quiet < 20) begin
+          fail($sformatf("bench: %s, the held reads not in place", name));
+          $display("  first data read %0d, second SGL read %0d, second data read %0d landed %0d, third read %0d, reads out %0d, next burst started %0d",
+                   failing.hit_read != null, second_sgl.hit_read != null, kept.hit_read != null,
+                   kept.hit_read != null && kept.hit_read.last_beat_cycle != 0, third.hit_read != null, victim.reads_outstanding,
+                   next.first_read_seen);
+          return;
+        end
+
+        // the second SGL read lets the third data read go, and the first data read fails after it
+        release_at = cycle + 4;
+        second_sgl.hit_read.due_cycle = release_at;
+        failing.hit_read.due_cycle = release_at + offset;
+        waited = 0;
+        while (!(victim.done && next.done) && waited < 20000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (!victim.done || !victim.aborted || !next.done || next.aborted) begin
+          fail($sformatf("%s: aborted burst done %0d, next burst done %0d", name, victim.done, next.done));
+          return;
+        end
+        if (victim.next_frame != 0) fail($sformatf("%s: the aborted burst sent %0d frames", name, victim.next_frame));
+
+        // the next burst's data reads wait for every read of the aborted burst
+        parts = '{first_sgl, second_sgl, failing, kept, third};
+        foreach (parts[i]) begin
+          if (parts[i].hit_read != null && parts[i].hit_read.last_beat_cycle > reads_end) reads_end = parts[i].hit_read.last_beat_cycle;
+        end
+        if (next.first_data_cycle <= reads_end) begin
+          fail($sformatf("%s: the next burst read data at cycle %0d, before the aborted burst's last completion at %0d",
+                         name, next.first_data_cycle, reads_end));
+        end
+
+        if (third.hit_read == null) begin
+          where = "third read not issued";
+        end else begin
+          d = int'(longint'(failing.hit_read.first_beat_cycle) - longint'(third.hit_read.issue_cycle));
+          landed[d] = 1;
+          where = $sformatf("error %0d cycles after the third read", d);
+        end
+        $display("%s: %s, next burst's first data read %0d cycles after the last completion", name, where,
+                 longint'(next.first_data_cycle) - longint'(reads_end));
+        wait_cycles(20);
+        check_log(name);
+
+        if (attempt == 0) begin
+          if (third.hit_read == null) begin
+            fail($sformatf("bench: %s, the third read was not issued", name));
+            break;
+          end
+          offset = int'(third.hit_read.issue_cycle - release_at) - 4 -
+                   int'(failing.hit_read.first_beat_cycle - failing.hit_read.due_cycle);
+          if (offset < 1) offset = 1;
+        end else begin
+          if (third.hit_read != null && d >= 3) break;
+          offset++;
+        end
+      end
+      for (int d = 0; d <= 3; d++) begin
+        if (!landed.exists(d)) fail($sformatf("bench: second abort, round %0d, no error landed %0d cycles after the read", round, d));
+      end
+
+      // a new burst of port 3 holds the slot again
+      if (round < SLOTS - 1) begin
+        int xid = 116 + round;
+        ptr = build_sgl(2, xid, 8192, SEG_ALIGNED);
+        push_record(xid, make_record(ptr, 8192, 16, 0, 24'h5D0000 + round, 3));
+        wait_ctx_sent();
+        quiet = 0;
+        waited = 0;
+        while (quiet < 100 && waited < 20000) begin
+          @(posedge clk);
+          waited++;
+          quiet = (model.ex[xid].cur.first_read_seen && model.ex[xid].cur.reads_outstanding == 0 && host_current == null &&
+                   model.tags.size() == SLOTS - 1 - round) ? quiet + 1 : 0;
+        end
+        if (quiet < 100) fail($sformatf("second abort, round %0d: the new burst of port 3 did not take the slot", round));
+      end
+    end
+
+    reg_write_word(REG_BB_CREDIT + 12, 32'd100);
+    credit_auto[3] = 1;
+    wait_quiet("second abort in a slot", 100000);
+    check_log("second abort in a slot");
+    check_counters("second abort in a slot");
+    if (fail_count == 0) passed("second_abort_in_slot_around_read_issue");
   endtask
 
   // credits
