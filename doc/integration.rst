@@ -36,6 +36,13 @@ Clocks
 edge. Both must run during their resets. ``scan_en`` must be low in
 functional operation.
 
+Both clocks are propagated inside the block. Sign-off measured a ``clk``
+latency of 328 ps in run p5. In the hand-off build of the layout of 3bb23f2
+(run p6) the mean arrival at the registers at SS is 321.5 ps for ``clk`` and
+89.7 ps for ``reg_clk``. The top balances its own registers at the
+neighbours' boundary against these figures, which follow the closure work on
+the clock tree and are to be taken again from each new hand-off build.
+
 Resets
 ------
 
@@ -151,9 +158,13 @@ Timing at the boundary
 
 Input delays are the time that the neighbour takes from the clock edge to the
 block's pin, and output delays the time that it needs from the pin to its own
-clock edge. Both count from the mean arrival of the clock at the block's port
-registers. The budgets assume that a BUFx2_ASAP7_75t_L drives each input
-and that each output drives 5 fF.
+clock edge. Both count from the mean arrival of the clock at the block's
+registers, midway between the early and late latency of every rising-edge
+register (SRAMs and clock gates are left out). The constraints place that
+reference on the register clock pin nearest the mean, and the hand-off SDC
+names that pin in every ``set_input_delay`` and ``set_output_delay``
+(``-reference_pin``). The budgets assume that a BUFx2_ASAP7_75t_L drives each
+input and that each output drives 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -193,84 +204,182 @@ Clock uncertainty is 20 ps at set-up and 8 ps at hold. ``rst_n`` and
 ``reg_rst_n`` are asynchronous, and only their paths to the synchronizers are
 timed, bounded by one ``clk`` period.
 
+Scan
+----
+
+The tester shifts both clocks at 200 MHz with ``scan_en`` high and both
+resets held inactive. Every flop of the block is a scan flop, and each chain
+runs from ``scan_in[k]`` to ``scan_out[k]`` on the east edge. The trace of the
+final netlist of the layout of 3bb23f2 (run p6) gives these chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - clocks
+   * - 0
+     - 788
+     - the ``reg_clk`` flops, a lock-up latch (``DLLx1``, transparent while
+       ``reg_clk`` is low), then ``clk`` flops
+   * - 1 to 22
+     - 788
+     - ``clk``
+   * - 23
+     - 768
+     - ``clk``
+
+That is 18,892 flops, and the limit is 800 a chain. The trace finds no
+net inversion on any chain, so each shifts its data upright. Because
+chain 0 is headed by the ``reg_clk`` flops, ``scan_in[0]`` is timed on
+``reg_clk`` and the other scan inputs on ``clk``. In functional mode the scan
+ports keep 207 ps, the tester's share of the main period, and in shift mode
+the 1.5 ns of the table above.
+
+``scan_en`` drives the SE pin of every scan flop and the test enable of every
+clock gate through a buffer tree inside the block. Both modes hold it by case
+analysis, so its delay through the tree is timed in neither mode. In
+sign-off of run p5 the tree left 1,594 pins over the 70 ps data slew limit at
+SS (worst 258.5 ps at an SE pin), and a probe of the hand-off build of the
+layout of 3bb23f2 found its last SE pin 2.14 ns after the port at SS. The
+tester must leave at least that time between a change of ``scan_en`` and the
+next clock edge, which the 5 ns shift period gives. Both figures change with
+the repair of the tree and are to be taken again from the next sign-off run.
+
 Power
 -----
 
-The power pins are the VDD and VSS straps on M9, and the chip grid connects
-to them from above. The block keeps its static IR drop within 3% per rail,
-measured from its M9 pins at the typical corner. The drop of the chip
-grid to those pins adds to it and must be budgeted at chip level. Inside the
-block M8 and M9 carry only the power mesh.
+The power pins are the VDD and VSS straps on M9, 0.24 um wide and 138.8 um
+long across the whole height of the block. The straps alternate between the
+two nets 5.4 um apart, so each net repeats every 10.8 um (52 VDD and 53 VSS
+straps). Via ladders join every strap to the M1 and M2 rails of the rows and,
+over the SRAM tier, to the SRAMs' M4 supply pins. The chip grid connects to
+the straps from above, through V9 from the Pad layer, or along the same
+tracks on M9.
+
+Static IR drop is limited to 3% per rail (21 mV of the nominal 0.7 V) at the
+typical corner, and the block is signed off to that limit measured from its
+M9 pins with every strap fed. That 3% is the block's share. The drop of the
+chip grid from the bumps to the block's pins adds to it, so the top must hold
+its own grid to what the chip's budget per rail leaves after the block's 3%.
+The block reached 1.48% (10.4 mV) in run p5, so 1.52 points of its share are
+unused, and the top may count on them only if the block's limit is lowered
+to match.
+
+The drop and the power of the block use 4 mW per 256x128 SRAM and 2.5 mW per
+256x64 SRAM at the main clock as the whole SRAM power, 21 x 4 + 13 x 2.5 =
+116.5 mW. The SRAM Liberty views that every run reads carry no power of their
+own. Sign-off of run p5 reported 157.3 mW for the block, of which 117.6 mW is
+the SRAMs' stated power.
+
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use inside the block
+     - open to the top over the block
+   * - M1 to M7
+     - cells, signal routing, clock tree (trunks on M6 and M7)
+     - nothing: the abstract obstructs each layer over the whole outline
+   * - M8
+     - straps 0.8 um wide at 10.8 um pitch over the SRAM tier (y 32.4 to
+       114.3 um), and the 0.19 um landing pads of the via ladders under every
+       M9 strap over the whole height
+     - the gaps between those shapes, which the abstract gives exactly (they
+       cover 4.9% of the outline); the ladder pads stand in columns 5.4 um
+       apart, so a horizontal wire can cross the block only where every
+       column has a gap
+   * - M9
+     - the power straps, which are the power pins, and nothing else
+     - the tracks between the straps
+   * - Pad
+     - none
+     - all, for the connection of the chip grid through V9
+
+Signal pins stand on the die edge, on M5 along the north and south edges and
+on M4 along the west and east edges. They are 0.024 um wide, at least
+0.096 um apart, and none lies within 2.16 um of a corner. The rows start
+2.16 um inside the die edge, and no cell of the block stands in that margin,
+so the top reaches every pin from outside the outline.
 
 Pin order
 ---------
 
-The pin groups lie along each edge in the order below. The exact order of
-every pin within the groups is the order written by the pin placement script
-in flow/, and that order is the one that both neighbours must follow.
+The order of every signal pin along its edge, with its layer, position and bus
+bit, is in ``doc/pin_order.csv``. The file is generated from the final DEF by
+``scripts/handoff/pin_order.py`` (``make pin-order``) and is the order that both
+neighbours build to. ``make check-pin-order`` compares the final layout with
+the file and fails on any difference, so a layout whose pins moved cannot be
+handed off until the file is written again and the neighbours are told.
+Positions are in um from the lower left corner of the die, and the order runs
+west to east on the north and south edges and north to south on the west and
+east edges. The groups below are those of the file written from the layout of
+3bb23f2.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - direction
+     - positions
+     - span (um)
      - group
-     - pins
      - next to
    * - north
-     - west to east
+     - 1 to 140
+     - x 86.2 to 125.9
      - context record: ``host_ctx_valid``, ``host_ctx_ready``,
        ``host_ctx_xid[9:0]``, ``host_ctx_record[127:0]``
-     - 140
      - context store
    * - north
-     -
+     - 141 to 224
+     - x 146.1 to 249.6
      - read request: ``host_rd_valid``, ``host_rd_ready``,
        ``host_rd_addr[63:0]``, ``host_rd_len[9:0]``, ``host_rd_tag[7:0]``
-     - 84
      - queue, tag and descriptor columns
    * - north
-     -
-     - ``clk``, ``rst_n``
-     - 2
-     - middle of the edge
-   * - north
-     -
+     - 225 to 494
+     - x 265.0 to 407.9
      - completion: ``host_cpl_valid``, ``host_cpl_ready``,
        ``host_cpl_tag[7:0]``, ``host_cpl_data[255:0]``, ``host_cpl_last``,
-       ``host_cpl_error``
-     - 268
+       ``host_cpl_error``, with ``clk`` (position 230, x 286.2) and
+       ``rst_n`` (233, x 287.1) among them at the middle of the edge
      - data buffer
    * - south
-     - west to east
+     - 1 to 92
+     - x 117.5 to 129.3
      - transfer-ready: ``port_xrdy_valid``, ``port_xrdy_ready``,
        ``port_xrdy_xid[9:0]``, ``port_xrdy_rx_id[15:0]``,
        ``port_xrdy_offset[31:0]``, ``port_xrdy_length[31:0]``
-     - 92
      - context store and queue
    * - south
-     -
+     - 93 to 96
+     - x 129.4 to 129.7
      - credit: ``port_credit_return[3:0]``
-     - 4
-     - picker
+     - checker and picker
    * - south
-     -
+     - 97 to 363
+     - x 249.7 to 504.0
      - frame stream: ``port_frame_valid``, ``port_frame_ready``,
        ``port_frame_data[255:0]``, ``port_frame_sof``, ``port_frame_eof``,
        ``port_frame_bytes[4:0]``, ``port_frame_port[1:0]``
-     - 267
      - data buffer
    * - west
-     - north to south
+     - 1 to 82
+     - y 140.9 to 2.2
      - register port: ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_ack``,
        ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``,
-       ``reg_rdata[31:0]``, ``reg_irq``
-     - 82
+       ``reg_rdata[31:0]``, ``reg_irq``; 72 of them lie within 14 um of the
+       south end, and the ten bits that no register reads
+       (``reg_addr[1:0]``, ``reg_wdata[31:24]``) at the north end
      - register port logic
    * - east
-     - north to south
-     - scan: ``scan_en``, ``scan_in[23:0]``, ``scan_out[23:0]``
-     - 49
+     - 1 to 49
+     - y 140.9 to 2.2
+     - ``scan_out[23:0]`` at the north end, ``scan_en`` at y 67.4,
+       ``scan_in[23:0]`` at the south end
      -
 
 The block has 988 signal pins: 494 on the north edge, 363 on the south edge,
@@ -279,34 +388,98 @@ The block has 988 signal pins: 494 on the north edge, 363 on the south edge,
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout and the installed kit.
-None of them is kept in the repository.
+``make handoff`` builds every view from the final layout into the hand-off
+folder of the build (``handoff/`` beside ``final/``). None of them is kept in
+the repository. Each timing view is written in a layout session of its own
+with one corner loaded, so that no corner's delays reach another's view. For
+the layout of 3bb23f2 the build took about 35 s with 4 threads once the layout
+existed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
+     - files
      - contents
-   * - routed database
-     - the placed and routed block, for ECOs and analysis
+   * - routed database, DEF
+     - ``hempstead_wde.odb``, ``hempstead_wde.def``
+     - copies of the final layout, for ECOs and analysis
    * - GDS
-     - the layout merged with the standard cell and SRAM layouts
+     - ``hempstead_wde.gds``
+     - the flow's merged GDS with the standard cell layouts; the kit has no
+       layout of its SRAMs, which stay as their LEF abstracts
    * - LEF
-     - the abstract with its outline, pins and obstructions, and the M9
-       power straps as pins
+     - ``hempstead_wde.lef``
+     - the abstract: outline 572.40 x 143.10 um, 988 signal pins on their
+       edges and layers, VDD and VSS on M9, and the obstructions of the
+       layer table above
    * - Liberty
-     - the timing model of the block at each corner
+     - ``hempstead_wde_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the timing model of the block in functional mode at each corner, from
+       the extracted layout, written without the neighbours' driving cell
    * - netlist
-     - the routed gate-level Verilog netlist
+     - ``hempstead_wde.v``, ``hempstead_wde_physical.v``
+     - the routed netlist without taps and fillers (130,862 cells for the
+       layout of 3bb23f2, the 34 SRAMs included) and with them (542,688)
    * - SPEF
-     - parasitics extracted from the routed layout at each corner
+     - ``hempstead_wde.spef``
+     - the parasitics of the routed layout (135,586 nets for the layout of
+       3bb23f2)
    * - SDC
-     - one set per mode (func and shift)
-   * - aged set-up scripts
-     - the scripts that build the aged set-up and the SRAM Liberty copies
-       without power groups from the installed kit
-   * - clock-wire-by-layer report
-     - the length of clock wire on each layer, with no non-leaf clock wire
-       below M6 outside pin access
+     - ``hempstead_wde.func.sdc``, ``hempstead_wde.shift.sdc``
+     - the block's own constraints of each mode as the block was closed,
+       with propagated clocks and the port budgets against their reference
+       pins, written at SS
+   * - aged set-up
+     - ``aged/``
+     - ``aged.tcl`` and ``sram_views.tcl`` as every run read them, the SRAM
+       Liberty copies built from the installed kit, and a generated
+       ``README.txt`` on applying them at the top
+   * - clock wires
+     - ``clock_wires.rpt``
+     - wire length by clock and layer, leaf and non-leaf, the share of
+       non-leaf wire below M6 that is pin access, and every non-leaf shape
+       below M6 outside pin access (report of the own clock-wire check)
    * - pin order
-     - this chapter and the pin placement script
+     - ``pin_order.csv``
+     - the pin order of the final layout, which ``make handoff`` holds
+       equal to ``doc/pin_order.csv``
+
+The kit's extraction rules hold one RC model, and sign-off's extraction on
+ASAP7 has one set too. There is therefore one SPEF, at nominal RC, and it
+serves all three corners. A maximum RC at SS and a minimum RC at FF do not
+exist for this kit, so between the corners only the cell views and the
+derates of the aged set-up differ.
+
+The Liberty models hold the corner's cell views and the limits of the aged
+set-up (70 ps on data pins), but the model writer leaves every derate out of
+its arcs. A top that times with the models must source ``aged.tcl`` as the
+block's own runs do. Its cell derates then fall on the models' delay arcs,
+but not on their setup and hold arcs, so flat timing with the netlist and the
+SPEF stays the reference at the top. Each model has 565 setup and 563 hold
+arcs on its inputs, 410 clock-to-output arcs, each written as an early and a
+late group, and the clock tree, period and pulse width groups of both clocks
+(1,956 timing groups). The reset inputs have a setup arc and no hold arc, and
+``scan_en`` and the ten register port bits that no register reads have
+neither.
+
+The SDC is written at SS with the slow corner's aged set-up, so its derate
+lines are those of SS. For another corner the top sources ``aged.tcl`` with
+that corner's role. Its reference pins are the block's register clock pins
+and take the path of the block's instance at the top.
+
+Estimates
+---------
+
+The SRAMs have a typical-only timing view, so these figures are estimates:
+
+* the SRAM clock-to-output time (218 ps), set-up and hold (50 ps), and the
+  slack of every path that starts or ends at an SRAM, at every corner, with
+  the derates of the aged set-up on top
+* the clock skew and latency at the SRAM clock pins
+* the SRAM power (4 mW and 2.5 mW a macro), and with it the IR drop and the
+  block's power
+
+No port path passes through an SRAM, because every port is registered. The
+Liberty models are checked for that when they are written, and their own
+comment says whether any such path was found.

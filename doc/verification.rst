@@ -541,6 +541,10 @@ check reads the layout or netlist and never writes it back.
      - ``scripts/checks/scan_chains.py``, ``tests/cases/scan_shift_tb.sv``
      - ``SCAN_NETLIST`` (the stitched netlist by default)
      - 24 chains of at most 800 flops that shift a random pattern unchanged
+   * - ``check-pin-order``
+     - ``scripts/handoff/pin_order.py``
+     - the final DEF and ``doc/pin_order.csv``
+     - every pin on its edge, in its place and layer, as the committed table
 
 The clock network is traced from the ports ``clk`` and ``reg_clk``
 through buffers, inverters, other combinational cells and clock gates
@@ -553,6 +557,16 @@ judges the larger of the two spreads. Both read the constraints of the mode
 with ``::clock_tree_built`` set, so the clocks are propagated. A layout
 with wires is extracted with the kit's rules, and one without is estimated
 from placement, which the report states.
+
+The pin-order check was run on a copy of the final DEF of the layout of
+3bb23f2 in which ``tests/cases/swap_pins.py`` had exchanged the places of
+``host_cpl_data[0]`` and ``host_cpl_data[1]``. Against a table written from
+the unchanged DEF it exited 1 and listed the two rows that differ, north
+positions 395 and 405 (x 356.988 and 360.732 um), each with the table's pin
+and the layout's. On the unchanged DEF it passes with 988 pins (494 north,
+363 south, 82 west, 49 east), and on an unreadable DEF it exits 2.
+``make test-pin-order`` repeats the exchange on the current layout in CI and
+passes only when the check exits 1 and names both pins.
 
 A leaf net drives at least one sink, and every other net of the clock
 network is non-leaf. Pin access is the part of a non-leaf net below M6 of

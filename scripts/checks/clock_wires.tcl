@@ -90,6 +90,7 @@ proc um {value} {
 
 # length of every shape by layer; a via counts on its lower layer
 set totals [dict create]
+set clock_totals [dict create]
 set rows {}
 set offenders {}
 set unrouted {}
@@ -133,6 +134,8 @@ foreach name [lsort -dictionary [dict keys $nets]] {
             }
         }
         dict set totals $class $layer [expr {([dict exists $totals $class $layer] ? [dict get $totals $class $layer] : 0.0) + $length}]
+        dict set clock_totals $port $class $layer \
+            [expr {([dict exists $clock_totals $port $class $layer] ? [dict get $clock_totals $port $class $layer] : 0.0) + $length}]
     }
     odb::delete_dbWireShapeItr $itr
     lappend rows [list $name $port $kind $sinks $lengths $low_um]
@@ -167,6 +170,33 @@ foreach layer $used_layers {
     }
     puts $handle [format "%-6s %10.1f %12.1f %16.1f" $layer {*}$values]
 }
+
+# each clock alone, with the share of its non-leaf wire below M6 that is pin access
+puts $handle ""
+puts $handle "By clock"
+puts $handle [format "%-8s %-6s %10s %12s %16s %13s" clock layer leaf_um non_leaf_um non_leaf_access_um access_share]
+foreach port {clk reg_clk} {
+    if {![dict exists $clock_totals $port]} continue
+    set below 0.0
+    set access 0.0
+    foreach layer $used_layers {
+        set values {}
+        foreach class {leaf non-leaf access} {
+            lappend values [expr {[dict exists $clock_totals $port $class $layer] ? [dict get $clock_totals $port $class $layer] : 0.0}]
+        }
+        lassign $values leaf_um non_leaf_um access_um
+        set share -
+        if {$layer ni $trunk_layers} {
+            set below [expr {$below + $non_leaf_um + $access_um}]
+            set access [expr {$access + $access_um}]
+            if {$non_leaf_um + $access_um > 0} { set share [format %.1f%% [expr {100.0 * $access_um / ($non_leaf_um + $access_um)}]] }
+        }
+        puts $handle [format "%-8s %-6s %10.1f %12.1f %16.1f %13s" $port $layer {*}$values $share]
+    }
+    set share [expr {$below > 0 ? [format %.1f%% [expr {100.0 * $access / $below}]] : "-"}]
+    puts $handle [format "%-8s non-leaf wire below M6 %.1f um, of which pin access %.1f um (%s)" $port $below $access $share]
+}
+
 puts $handle ""
 puts $handle "Non-leaf shapes below M6 outside pin access: [llength $offenders]"
 if {[llength $offenders]} {
