@@ -17,6 +17,8 @@ include tools/tools.mk
 # the RTL as the design description lists it
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(sort $(wildcard constraints/*.sdc)) scripts/aged/aged.tcl
+# the layout is built in functional mode, so the shift constraints are no input of its stages
+FLOW_SDC_FILES := $(filter-out constraints/shift.sdc,$(SDC_FILES))
 SRAMS := fakeram_256x128 fakeram_256x64
 SRAM_VIEWS := $(SRAMS:%=$(AGED)/%.lib)
 
@@ -33,7 +35,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* *
 NETLIST := $(FLOW)/synth/$(DESIGN).v
 odb = $(FLOW)/$(1)/$(DESIGN).odb
 
-.PHONY: all synth floorplan scan pins pdn place stitch cts grt route eco final gds flow early check-floorplan check-route check-floorplan-final picture model bench equivalence clean versions FORCE ci ci-function ci-flow ci-check-floorplan ci-early ci-equivalence trial-slots
+.PHONY: all synth floorplan scan pins pdn place stitch cts grt route eco final gds flow early check-floorplan check-route check-floorplan-final picture model bench equivalence clean versions FORCE ci ci-function ci-flow ci-check-floorplan ci-early ci-equivalence ci-check-pin-order ci-test-pin-order trial-slots
 all: flow
 FORCE:
 
@@ -64,7 +66,7 @@ $(AGED)/%.lib: $(AGED)/%.lib.md5
 synth: $(NETLIST)
 
 $(FLOW)/synth/inputs.md5: $(SRAM_VIEWS) FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_FILES) $(SRAM_VIEWS) flow/synth_report.tcl flow/settings.tcl,$(RTL_FILES) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(SYNTH_LIBS))
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC_FILES) $(SRAM_VIEWS) flow/synth_report.tcl flow/settings.tcl,$(RTL_FILES) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(SYNTH_LIBS))
 
 $(NETLIST): $(FLOW)/synth/inputs.md5
 	$(call run_stage,synth,DESIGN=$(DESIGN) SYNTH_RTL="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" \
@@ -97,21 +99,21 @@ $(FLOW)/pins/inputs.md5: $(call odb,scan) FORCE
 $(FLOW)/pdn/inputs.md5: $(call odb,pins) FORCE
 	$(call stamp,$(call odb,pins) flow/pdn.tcl flow/settings.tcl)
 $(FLOW)/place/inputs.md5: $(call odb,pdn) FORCE
-	$(call stamp,$(call odb,pdn) flow/place.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
+	$(call stamp,$(call odb,pdn) flow/place.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/cts/inputs.md5: $(call odb,place) FORCE
-	$(call stamp,$(call odb,place) flow/cts.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
+	$(call stamp,$(call odb,place) flow/cts.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/stitch/inputs.md5: $(call odb,cts) FORCE
-	$(call stamp,$(call odb,cts) flow/stitch.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
+	$(call stamp,$(call odb,cts) flow/stitch.tcl flow/scan_enable.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/grt/inputs.md5: $(call odb,stitch) FORCE
-	$(call stamp,$(call odb,stitch) flow/grt.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
+	$(call stamp,$(call odb,stitch) flow/grt.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/route/inputs.md5: $(call odb,grt) FORCE
-	$(call stamp,$(call odb,grt) flow/route.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
+	$(call stamp,$(call odb,grt) flow/route.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/eco/inputs.md5: $(call odb,route) FORCE
-	$(call stamp,$(call odb,route) flow/eco.tcl flow/eco_hold.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
+	$(call stamp,$(call odb,route) flow/eco.tcl flow/eco_hold.tcl flow/eco_hold_ff.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/final/inputs.md5: $(call odb,eco) FORCE
 	$(call stamp,$(call odb,eco) flow/final.tcl flow/settings.tcl)
 $(FLOW)/%/reports.md5: $(FLOW)/%/$(DESIGN).odb FORCE
-	$(call stamp,$< flow/report_timing.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_VIEWS))
+	$(call stamp,$< flow/report_timing.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 
 $(call odb,floorplan): $(FLOW)/floorplan/inputs.md5
 	$(call run_stage,floorplan,$(LAYOUT) flow/floorplan.tcl)
@@ -152,6 +154,8 @@ $(call odb,eco): $(FLOW)/eco/inputs.md5
 	@grep "^eco:" $(FLOW)/eco/log.txt
 	@$(LAYOUT) flow/eco_hold.tcl > $(FLOW)/eco/hold_log.txt 2>&1 || { tail -30 $(FLOW)/eco/hold_log.txt; exit 1; }
 	@grep "^eco:" $(FLOW)/eco/hold_log.txt
+	@$(LAYOUT) flow/eco_hold_ff.tcl > $(FLOW)/eco/hold_ff_log.txt 2>&1 || { tail -30 $(FLOW)/eco/hold_ff_log.txt; exit 1; }
+	@grep "^eco:" $(FLOW)/eco/hold_ff_log.txt
 
 $(call odb,final): $(FLOW)/final/inputs.md5
 	$(call run_stage,final,$(LAYOUT) flow/final.tcl)
@@ -265,6 +269,7 @@ versions:
 	@$(TOOL_VERSIONS)
 
 include model/model.mk
+include handoff.mk
 
 bench:
 	@echo "bench: the testbench is not in the Makefile yet"
@@ -280,23 +285,39 @@ trial-slots:
 	sed 's/localparam int SLOTS = [0-9]*;/localparam int SLOTS = $(SLOTS_TRIAL);/' rtl/wde_pkg.sv > $(TRIAL)/rtl/wde_pkg.sv
 	$(MAKE) synth FLOW=$(TRIAL) RTL_FILES="$(TRIAL)/rtl/wde_pkg.sv $(filter-out rtl/wde_pkg.sv,$(RTL_FILES))"
 
-# continuous integration: the function checks with mutants and coverage, the flow at full size to the GDS, the
-# route check, the early sign-off on the placed layout, the floorplan check and the equivalence of the final
-# netlist; each step is run and counted
-CI_STEPS := function flow check-route check-floorplan early equivalence
+# Continuous integration: the function checks with mutants and coverage, the flow at full size to the GDS, the
+# route check, the early sign-off on the placed layout, the floorplan check, the equivalence of the final netlist
+# and the pin order. Each step is run and counted. The function checks (4 cores) run beside the flow (THREADS, 8);
+# the steps after the flow share its stamps and run one at a time.
+CI_BESIDE := function
+CI_STEPS := flow check-route check-floorplan early equivalence check-pin-order test-pin-order
+CI_LOGS := $(BUILD)/ci
+CI_FUNCTION_THREADS ?= 4
+
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS)
+	@for step in $(CI_BESIDE); do \
+		( $(MAKE) --no-print-directory ci-$$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.rc ) & \
+	done; \
 	for step in $(CI_STEPS); do \
-		echo "== ci: $$step"; \
-		if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed+1)); else failed=$$((failed+1)); echo "ci: $$step failed"; fi; \
+		$(MAKE) --no-print-directory ci-$$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.rc; \
+	done; \
+	wait
+	@passed=0; failed=0; \
+	for step in $(CI_BESIDE) $(CI_STEPS); do \
+		echo "== ci: $$step"; tail -15 $(CI_LOGS)/$$step.log; \
+		if [ "$$(cat $(CI_LOGS)/$$step.rc 2>/dev/null)" = 0 ]; then passed=$$((passed+1)); \
+		else failed=$$((failed+1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(CI_FUNCTION_THREADS) --out $(BUILD)/signoff/function
 ci-flow: flow
 ci-check-route: check-route
 ci-check-floorplan: check-floorplan
 ci-early: early
 ci-equivalence: equivalence
+ci-check-pin-order: check-pin-order
+ci-test-pin-order: test-pin-order

@@ -11,10 +11,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Shift mode: every scan flop takes SI and every clock gate is open through its test enable.
 set_case_analysis 1 [get_ports scan_en]
 
-# Every scan flop takes SI while scan_en is high, so the functional paths from reg_clk flops into the D pins of
-# clk flops are never captured in shift. Their hold against the later clk tree is no shift hazard and is not
-# timed; the scan link between the two clocks goes through the lock-up latch into an SI pin and stays timed.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk] -through [get_pins */D]
+# Every scan flop takes SI while scan_en is high, so the register port's crossing into clk (the held address,
+# data and write flag into the access registers, and the request into its synchronizer) is never captured from
+# D in shift. Its hold against the later clk tree is no shift hazard; the scan link between the two clocks goes
+# through the lock-up latch into an SI pin and stays timed.
+set_false_path -hold -from [get_clocks reg_clk] \
+    -to [get_pins {u_reg_if.access_*/D u_reg_if.u_request_sync.stage?0?*/D}]
 
 # The tester holds both resets inactive while it shifts, so no reset path is timed in this mode.
 set_case_analysis 1 [get_ports {rst_n reg_rst_n}]

@@ -7,6 +7,15 @@ read_sdc constraints/func.sdc
 set_wire_values
 set_dont_use $dont_use_cells
 
+# Every clock gate drives the root of a subtree, often a strong buffer tens of microns away, and ICGx1 gave up to
+# 70 ps there. Their clock input is the same 0.46 fF in every size, so all take ICGx4.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+        $inst swapMaster $gate_master
+    }
+}
+
 # One tree for clk reaches the registers, the clock gates and the SRAM clock pins together, so the SRAMs count in
 # the skew. Trunks go on M6 and M7 by the clock layer range that the aged set-up gives.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \

@@ -10,9 +10,10 @@ read_sdc constraints/func.sdc
 set_wire_values
 set_dont_use $dont_use_cells
 
-# the last setup, slew and capacitance misses on the routed wires, each round routed again
+# The last setup, slew and capacitance misses on the routed wires, each round routed again. Sign-off read up to
+# 2 ps below the flow's extraction on earlier layouts, so the ECO keeps 10 ps in hand.
 remove_fillers
-repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -skip_hold -more_rounds -setup_margin 3
+repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -skip_hold -more_rounds -setup_margin 10
 
 filler_placement $filler_cells
 global_connect

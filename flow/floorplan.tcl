@@ -76,12 +76,25 @@ set band_height [expr {$core_height - $tier_height - 2 * $tier_halo}]
 set fence_width [expr {max($west_fence_least, $west_area / ($west_fence_density * $band_height))}]
 set fence_width [expr {ceil($fence_width / $site_width) * $site_width}]
 set fence_east [expr {$core_margin + $fence_width}]
+
+# The fence's boxes end on the rows that are left on either side of the tier, so that it covers whole rows only.
+set south_top 0
+set north_bottom [expr {round(($core_margin + $core_height) * $dbu)}]
+set rows_bottom $north_bottom
+set rows_top 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows_bottom [expr {min($rows_bottom, [$box yMin])}]
+    set rows_top [expr {max($rows_top, [$box yMax])}]
+    if {[$box yMax] <= $tier_low} { set south_top [expr {max($south_top, [$box yMax])}] }
+    if {[$box yMin] >= $tier_high} { set north_bottom [expr {min($north_bottom, [$box yMin])}] }
+}
+set fence_left [expr {round($core_margin * $dbu)}]
+set fence_right [expr {round($fence_east * $dbu)}]
 set region [odb::dbRegion_create $block west_end]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {round($core_margin * $dbu)}] [expr {round($core_margin * $dbu)}] \
-    [expr {round($fence_east * $dbu)}] [expr {round(($tier_bottom - $tier_halo) * $dbu)}]
-odb::dbBox_create $region [expr {round($core_margin * $dbu)}] [expr {round(($tier_top + $tier_halo) * $dbu)}] \
-    [expr {round($fence_east * $dbu)}] [expr {round(($core_margin + $core_height) * $dbu)}]
+odb::dbBox_create $region $fence_left $rows_bottom $fence_right $south_top
+odb::dbBox_create $region $fence_left $north_bottom $fence_right $rows_top
 set group [odb::dbGroup_create $region west_end]
 foreach inst $west_cells {
     $group addInst $inst

@@ -13,6 +13,27 @@ set trunks [clock_trunk_nets]
 puts "grt: [llength $trunks] clock trunk nets on M6 and M7"
 set_net_routing -layers M6-M7 $trunks
 
+# A trunk net that reaches far is mostly wire: at 130 um of M6 behind BUFx24 its far pins saw 51 ps at SS. Such
+# nets take the next width that the layers allow (0.16 um, a fifth of the resistance).
+set wide_trunk_um 60.0
+create_ndr -name clock_wide -width {M6:0.16 M7:0.16}
+set wide_trunks 0
+foreach net $trunks {
+    set driver [lsearch -inline -exact -index 0 [lmap iterm [$net getITerms] { list [$iterm isOutputSignal] $iterm }] 1]
+    if {$driver eq ""} continue
+    lassign [[lindex $driver 1] getAvgXY] ok dx dy
+    set reach 0
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+    }
+    if {$reach / double([[ord::get_db_block] getDefUnits]) > $wide_trunk_um} {
+        assign_ndr -ndr clock_wide -net [$net getName]
+        incr wide_trunks
+    }
+}
+puts "grt: $wide_trunks trunk nets wider, reaching over $wide_trunk_um um"
+
 file mkdir $build_dir/grt
 global_route -congestion_report_file $build_dir/grt/congestion.rpt
 estimate_parasitics -global_routing

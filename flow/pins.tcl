@@ -53,8 +53,15 @@ set_io_pin_constraint -pin_names [ports {^host_cpl_}] -region [edge_range top [l
 set_io_pin_constraint -pin_names [ports {^host_ctx_}] -region [edge_range top [list 0 $context_east]]
 set_io_pin_constraint -pin_names [ports {^host_rd_}] -region [edge_range top [list $walker_west $walker_east]]
 
-# south edge: frames under the data buffer, transfer-ready and credit under the control columns
-set_io_pin_constraint -pin_names [ports {^port_frame_}] -region [edge_range bottom [list $buffer_west $buffer_east]]
+# South edge: frames under the data buffer, transfer-ready and credit under the control columns. port_frame_ready
+# enables every bit of the output beat register, so the frame pins are kept within frame_pin_span um of the
+# middle of the data buffer with port_frame_ready at its centre, and the register and its enable tree stay
+# compact. Spread over the whole buffer (180 um), the enable tree took 240 ps of the port's 310 ps budget.
+set frame_pin_span 64.0
+set frame_middle [expr {($buffer_west + $buffer_east) / 2.0}]
+place_pin -pin_name port_frame_ready -layer $pin_layer_horizontal_edge -location [list $frame_middle 0] -force_to_die_boundary
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [ports {^port_frame_}] port_frame_ready] \
+    -region [edge_range bottom [list [expr {$frame_middle - $frame_pin_span / 2}] [expr {$frame_middle + $frame_pin_span / 2}]]]
 set_io_pin_constraint -pin_names [ports {^port_xrdy_}] -region [edge_range bottom [list 0 $walker_west]]
 set_io_pin_constraint -pin_names [ports {^port_credit_}] -region [edge_range bottom [list $walker_west $walker_east]]
 

@@ -66,8 +66,10 @@ set scan_enable_port scan_en
 # placement
 set place_density 0.55
 
-# clock tree, in ps: aims below the 60 ps skew and 45 ps slew limits, which must hold at sign-off after routing
-set cts_max_skew 35
+# Clock tree, in ps: aims below the 60 ps skew and 45 ps slew limits, which must hold at sign-off after routing.
+# Routing and the aged derate spread the tree further: an aim of 35 ps gave 68.5 ps at SS late on the routed
+# layout, and 25 ps gave 49.8 ps.
+set cts_max_skew 25
 set cts_max_slew 30
 # The tree is built of SLVT buffers. Its latency is derated early and late at every port register, so a shorter
 # tree leaves more of the port budgets; the tree's few thousand cells are a small part of the SLVT share. The

@@ -214,13 +214,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 puts "stitch: $chain_count chains, longest $longest flops"
 
-# Buffers for the new wires, then legal places for them and the latch. scan_en is held by case analysis in
-# functional mode, which hides its slew from the repair, so it is freed for this step: its tree to the 18,900 SE
-# pins must meet the 70 ps limit too.
+source flow/scan_enable.tcl
+
+# buffers for the new wires, then legal places for them, the latch and the scan_en tree
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # Hold at FF in functional mode, then of the shift paths with scan_en held high, so that every scan flop takes SI
@@ -238,10 +236,6 @@ repair_timing -setup
 # allows. Spare slack over 20 ps goes back to LVT cells and smaller sizes while the cells can still move.
 repair_timing -recover_power 100 -setup_margin 20
 
-# scan_en again, since the recovery sizes its tree down where case analysis hides the nets' slew
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
