@@ -37,11 +37,11 @@ edge. Both must run during their resets. ``scan_en`` must be low in
 functional operation.
 
 Both clocks are propagated inside the block. Sign-off measured a ``clk``
-latency of 328 ps in run p5. In the hand-off build of the layout of 3bb23f2
-(run p6) the mean arrival at the registers at SS is 321.5 ps for ``clk`` and
-89.7 ps for ``reg_clk``. The top balances its own registers at the
-neighbours' boundary against these figures, which follow the closure work on
-the clock tree and are to be taken again from each new hand-off build.
+latency of 368 ps at SS in run p8 (layout of 6aee612), with a port skew of
+15.2 ps. The top balances its own registers at the neighbours' boundary
+against the mean arrival that the hand-off SDC of the same layout gives. The
+figures follow the closure work on the clock tree and are to be taken again
+from each new hand-off build.
 
 Resets
 ------
@@ -237,14 +237,15 @@ ports keep 207 ps, the tester's share of the main period, and in shift mode
 the 1.5 ns of the table above.
 
 ``scan_en`` drives the SE pin of every scan flop and the test enable of every
-clock gate through a buffer tree inside the block. Both modes hold it by case
-analysis, so its delay through the tree is timed in neither mode. In
-sign-off of run p5 the tree left 1,594 pins over the 70 ps data slew limit at
-SS (worst 258.5 ps at an SE pin), and a probe of the hand-off build of the
-layout of 3bb23f2 found its last SE pin 2.14 ns after the port at SS. The
-tester must leave at least that time between a change of ``scan_en`` and the
-next clock edge, which the 5 ns shift period gives. Both figures change with
-the repair of the tree and are to be taken again from the next sign-off run.
+clock gate through a planned buffer tree inside the block: a root at the east
+pin, a spine of buffers every 10 um along each band and 795 leaf buffers of
+24 SE pins each. Both modes hold it by case analysis, so its delay through
+the tree is timed in neither mode. In sign-off of run p8 four SE pins inside
+the register port fence were at 70.3 to 71.1 ps at SS, just over the 70 ps
+limit, and every other SE pin was within it. The spine is a chain along each
+band, so the tester must leave several nanoseconds between a change of
+``scan_en`` and the next clock edge, which the 5 ns shift period gives; the
+delay has not been measured on this tree.
 
 Power
 -----
@@ -262,14 +263,14 @@ typical corner, and the block is signed off to that limit measured from its
 M9 pins with every strap fed. That 3% is the block's share. The drop of the
 chip grid from the bumps to the block's pins adds to it, so the top must hold
 its own grid to what the chip's budget per rail leaves after the block's 3%.
-The block reached 1.48% (10.4 mV) in run p5, so 1.52 points of its share are
+The block reached 1.20% (8.4 mV) in run p8, so 1.80 points of its share are
 unused, and the top may count on them only if the block's limit is lowered
 to match.
 
 The drop and the power of the block use 4 mW per 256x128 SRAM and 2.5 mW per
 256x64 SRAM at the main clock as the whole SRAM power, 21 x 4 + 13 x 2.5 =
 116.5 mW. The SRAM Liberty views that every run reads carry no power of their
-own. Sign-off of run p5 reported 157.3 mW for the block, of which 117.6 mW is
+own. Sign-off of run p8 reported 158.1 mW for the block, of which 117.6 mW is
 the SRAMs' stated power.
 
 Layers and keep-outs

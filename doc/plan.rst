@@ -541,12 +541,22 @@ about 30 ps within it. Clock pins see at most 45 ps of slew at all
 corners and modes, and the tree is built to meet that at the slow corner.
 
 The tree is one tree for ``clk`` over the registers, the clock gates and the
-SRAM clock pins, built of SLVT buffers of BUFx8 and larger so that its
-latency, which the derates stretch at every port register, stays near
-330 ps. Its nets above the leaves are held to M6 and M7 in both routers.
-Where no rows lie between two of its buffers (across the tier and along
-the bands) the tree builder leaves nets of up to 95 um, which is where the
-slew limit is missed after routing (run p5).
+SRAM clock pins, built by the tree builder of SLVT buffers of BUFx8 and
+larger. Its nets above the leaves are held to M6 and M7 in both routers, and
+those that reach more than 60 um take 0.16 um wires, the next width that the
+layers allow. The builder is asked for 25 ps of skew. The routed tree and
+the aged derate spread that further, so an aim of 35 ps gave 68.5 ps at SS
+late (run p6) and 25 ps gave 51.0 ps (run p7, R5) and 61.2 ps (run p8), at
+a latency of about 350 to 370 ps. The clock gates are ICGx4 before the tree is built,
+since each drives the root of a subtree and the clock input is 0.46 fF in
+every size.
+
+Where no rows lie between two of its buffers, across the tier and along the
+bands, the builder leaves nets of 90 to 160 um, and their far pins see 45 to
+62 ps at SS after routing. A planned trunk with a buffer at a fixed pitch
+needs buffer sites in the tier, which this floorplan does not have, and the
+builder balances nothing across nets that it is given as separate roots
+(run p7). The slew limit stays open there.
 
 Each slot's records and each large unit each have a clock gate
 (``wde_clock_gate``), whose test enable is ``scan_en``. ``reg_clk`` clocks only
@@ -617,8 +627,14 @@ strip the flops of one leaf of the tree stay together, leaf after leaf along
 a serpentine. Neighbours on a chain then share nearly all of their clock
 path, and the shift mode needs only a few hold cells. No chain ends on the
 first stage of a synchronizer, because after capture that stage may be
-metastable and would drive ``scan_out`` directly. ``scan_en`` is buffered by
-a tree to the scan flops and the clock gates. In shift mode both resets are
+metastable and would drive ``scan_out`` directly. ``scan_en`` reaches 19,055 SE pins of
+1.05 fF through a planned tree built after stitching: a root at the east
+pin, a spine of BUFx16f along each band every 10 um from the east end, and
+795 BUFx12f leaves, each driving 24 SE pins in x order (about 30 fF). The
+tree is dont_touch, so no later repair or power recovery resizes it. In run
+p8 every SE pin met the 70 ps limit at SS, TT and FF except four inside the
+register port fence (70.3 to 71.1 ps at SS), whose leaf buffers stand
+outside the fence. In shift mode both resets are
 held inactive. A scan shift simulation checks each chain.
 
 Resets

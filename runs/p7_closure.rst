@@ -103,6 +103,28 @@ router faults (R1, xg), so the fence stays at 0.3. The fence is now drawn on
 whole rows only, but sign-off's legality check still stops in
 check_placement (index 488 of 200, run xi).
 
+Hold at FF after the ECO
+------------------------
+
+With the spine of the scan_en tree at 10 um (R6), the ECO's two-corner hold
+pass reported no misses, but the final report at FF alone read -4.7 ps on
+the output host_rd_addr[34] and -0.3 to -0.7 ps on five port_frame outputs.
+Port budgets count from the mean clock arrival, and a session with both
+corners loaded takes a reference pin between them. A hold margin of 5 ps in
+that pass (R7) did not reach the path and cost 9.8 ps of setup. The ECO now
+ends with a hold pass in a session of FF alone (flow/eco_hold_ff.tcl,
+margin 1 ps), which gave +1.5 ps at FF and left setup at +10.4 ps (R8).
+
+The R5 layout was also timed by sign-off in slack, electrical and exceptions
+alone. With the shift exception removed, shift hold failed on exactly the
+register port's crossing into clk (36 endpoints: held_wdata into
+access_wdata, held_word into access_word, held_write into access_write, and
+request into the first synchronizer stage), by up to 210 ps. Those flops
+take SI while scan_en is high, so the exception now names exactly those D
+pins, and shift hold passed with it on the same layout. Data slew was over
+at SS only, at 78 pins of the scan_en spine (worst 80.0 ps), which set the
+spine pitch of 10 um.
+
 Results
 -------
 
@@ -139,3 +161,23 @@ Results
      - 0
      - 51.0 ps
      - 17 over, 61.6 ps
+   * - R6 (spine 10 um)
+     - +10.4
+     - -4.7
+     - 0
+     - not run
+     - not run
+   * - R7 (hold margin 5 ps, two corners)
+     - +0.6
+     - -4.7
+     - 0
+     - not run
+     - not run
+   * - R8 (final hold pass at FF alone)
+     - +10.4
+     - +1.5
+     - 0
+     - p8
+     - p8
+
+R8 is the layout of 6aee612, signed off in run p8.

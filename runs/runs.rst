@@ -84,6 +84,30 @@ count.
      - 6% of the die over 115%
      - 0
      - 572.40 x 143.10
+   * - p6
+     - 3bb23f2
+     - 16
+     - GDS, whole sign-off, recorded
+     - 130,828
+     - 18,892
+     - -0.51 (sign-off)
+     - -0.002
+     - +6.5 (sign-off)
+     - 6%, up to 140%
+     - 0
+     - 572.40 x 143.10
+   * - p8
+     - 6aee612
+     - 16
+     - GDS, whole sign-off, recorded
+     - 127,635
+     - 18,892
+     - +4.85 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 5%, up to 139%
+     - 0
+     - 572.40 x 143.10
 
 Trial synthesis at other SLOTS values
 -------------------------------------
