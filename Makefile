@@ -109,7 +109,7 @@ $(FLOW)/grt/inputs.md5: $(call odb,stitch) FORCE
 $(FLOW)/route/inputs.md5: $(call odb,grt) FORCE
 	$(call stamp,$(call odb,grt) flow/route.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/eco/inputs.md5: $(call odb,route) FORCE
-	$(call stamp,$(call odb,route) flow/eco.tcl flow/eco_hold.tcl flow/eco_hold_ff.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
+	$(call stamp,$(call odb,route) flow/eco.tcl flow/eco_hold.tcl flow/eco_hold_ff.tcl flow/eco_spef.tcl flow/eco_spef_slew.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/final/inputs.md5: $(call odb,eco) FORCE
 	$(call stamp,$(call odb,eco) flow/final.tcl flow/settings.tcl)
 $(FLOW)/%/reports.md5: $(FLOW)/%/$(DESIGN).odb FORCE
@@ -156,6 +156,11 @@ $(call odb,eco): $(FLOW)/eco/inputs.md5
 	@grep "^eco:" $(FLOW)/eco/hold_log.txt
 	@$(LAYOUT) flow/eco_hold_ff.tcl > $(FLOW)/eco/hold_ff_log.txt 2>&1 || { tail -30 $(FLOW)/eco/hold_ff_log.txt; exit 1; }
 	@grep "^eco:" $(FLOW)/eco/hold_ff_log.txt
+	@for round in 1 2; do \
+		$(OPENROAD) flow/eco_spef.tcl > $(FLOW)/eco/spef_$$round.log 2>&1 || { tail -30 $(FLOW)/eco/spef_$$round.log; exit 1; }; \
+		$(LAYOUT) flow/eco_spef_slew.tcl > $(FLOW)/eco/spef_slew_$$round.log 2>&1 || { tail -30 $(FLOW)/eco/spef_slew_$$round.log; exit 1; }; \
+		grep "^eco:" $(FLOW)/eco/spef_slew_$$round.log; \
+	done
 
 $(call odb,final): $(FLOW)/final/inputs.md5
 	$(call run_stage,final,$(LAYOUT) flow/final.tcl)

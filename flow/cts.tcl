@@ -30,6 +30,21 @@ report_clock_skew
 # setup at SS; hold waits for the scan chains, which are stitched along the leaves of this tree
 repair_design
 repair_timing -setup
+
+# The repairs size some gates down again (29 to ICGx1, x2 or x3 in p8), and the three at ICGx1 gave 52 to 60 ps
+# of slew and the latest sink (skew 61.2 ps at SS). Gates below ICGx4 go back to it, and every gate then keeps
+# its size through the later repairs and the power recovery.
+set weak_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![string match ICG* $master_name]} continue
+    if {[regexp {^ICGx[123]_} $master_name]} {
+        $inst swapMaster $gate_master
+        incr weak_gates
+    }
+    $inst setDoNotTouch 1
+}
+puts "cts: $weak_gates clock gates back to ICGx4"
 detailed_placement
 check_placement -verbose
 

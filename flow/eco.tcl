@@ -11,10 +11,12 @@ set_wire_values
 set_dont_use $dont_use_cells
 
 # The last setup, slew and capacitance misses on the routed wires, each round routed again. Sign-off read up to
-# 2 ps below the flow's extraction on earlier layouts, so the ECO keeps 10 ps in hand.
+# 2 ps below the flow's extraction on earlier layouts, so the ECO keeps 10 ps in hand. A round is kept for any
+# gain, since a first round that missed by 4 ps was undone whole for too little gain.
 remove_fillers
-repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -skip_hold -more_rounds -setup_margin 10
+repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -skip_hold -more_rounds -all_gains -setup_margin 10
 
+reroute_loops
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -12,6 +12,7 @@ set_dont_use $dont_use_cells
 remove_fillers
 repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -hold_margin $hold_margin -skip_design
 
+reroute_loops
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

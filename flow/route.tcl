@@ -15,6 +15,8 @@ detailed_route -output_drc $build_dir/route/drc.rpt
 # repairs on extracted wires, each round routed again
 repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -hold_margin $hold_margin
 
+reroute_loops
+
 # Every row is filled. Decaps would be added after the wires and could break spacing to them, so the gaps get
 # plain fillers only.
 filler_placement $filler_cells

@@ -44,6 +44,11 @@ proc scan_enable_collect {port_net} {
             } elseif {$inverted} {
                 error "scan_enable: [$inst getName] ($master) takes scan_en inverted"
             } else {
+                # the clock gates are dont_touch from the tree on, and their SE pins move to the new leaves too
+                if {[$inst isDoNotTouch]} {
+                    $inst setDoNotTouch 0
+                    lappend ::scan_enable_held $inst
+                }
                 lappend loads $iterm
             }
         }
@@ -68,6 +73,7 @@ set scan_port [$block findBTerm $scan_enable_port]
 if {$scan_port eq "NULL"} { error "scan_enable: no port $scan_enable_port" }
 set scan_port_net [$scan_port getNet]
 
+set scan_enable_held {}
 set tree_net $scan_port_net
 lassign [scan_enable_collect $tree_net] scan_loads scan_removed
 foreach iterm $scan_loads { $iterm disconnect }
@@ -89,6 +95,20 @@ foreach iterm $scan_loads {
     set x [expr {$x / double($dbu)}]
     set y [expr {$y / double($dbu)}]
     dict lappend bands [expr {$y > $tier_middle ? "north" : "south"}] [list $x $y $iterm]
+}
+
+# Loads in the register port fence get leaves of their own, and these leaves and the spine buffers over the
+# fence join its group. A buffer outside the group is legalized out of the fence, and in p8 four SE pins there
+# read 70.3 to 71.1 ps at SS.
+set fence_group [$block findGroup west_end]
+if {$fence_group eq "NULL"} { error "scan_enable: no group west_end" }
+set fence_east 0.0
+foreach box [[$fence_group getRegion] getBoundaries] {
+    set fence_east [expr {max($fence_east, [$box xMax] / double($dbu))}]
+}
+proc scan_enable_fenced {iterm} {
+    set group [[$iterm getInst] getGroup]
+    expr {$group ne "NULL" && [$group getName] eq "west_end"}
 }
 
 set leaf_master [scan_enable_master $scan_enable_leaf_cell]
@@ -117,15 +137,23 @@ dict for {band loads} $bands {
     set ys [lsort -real [lmap load $loads { lindex $load 1 }]]
     set band_y [lindex $ys [expr {[llength $ys] / 2}]]
 
-    # leaves: runs of SE pins in x order, each buffer at its run's median
+    # leaves: runs of SE pins in x order, each buffer at its run's median, fenced and free loads apart
+    set runs {}
+    foreach fenced {1 0} {
+        set part [lsearch -all -inline -index 3 [lmap load $loads { list {*}$load [scan_enable_fenced [lindex $load 2]] }] $fenced]
+        for {set first 0} {$first < [llength $part]} {incr first $scan_enable_leaf_pins} {
+            lappend runs [list $fenced [lrange $part $first [expr {$first + $scan_enable_leaf_pins - 1}]]]
+        }
+    }
     set leaves {}
-    for {set first 0} {$first < [llength $loads]} {incr first $scan_enable_leaf_pins} {
-        set run [lrange $loads $first [expr {$first + $scan_enable_leaf_pins - 1}]]
+    foreach entry $runs {
+        lassign $entry fenced run
         set xs [lsort -real [lmap load $run { lindex $load 0 }]]
         set ry [lsort -real [lmap load $run { lindex $load 1 }]]
         set x [lindex $xs [expr {[llength $xs] / 2}]]
         set y [lindex $ry [expr {[llength $ry] / 2}]]
         set leaf [scan_enable_cell $leaf_master scan_en_leaf_${band}_$leaf_count $x $y]
+        if {$fenced} { $fence_group addInst $leaf }
         set net [scan_enable_net scan_en_leaf_${band}_${leaf_count}_net]
         [$leaf findITerm Y] connect $net
         foreach load $run { [lindex $load 2] connect $net }
@@ -150,6 +178,7 @@ dict for {band loads} $bands {
         if {![llength $span]} continue
         set x [expr {$span_left + $scan_enable_spine_pitch / 2.0}]
         set spine [scan_enable_cell $spine_master scan_en_spine_${band}_$spine_count $x $band_y]
+        if {$x < $fence_east} { $fence_group addInst $spine }
         set net [scan_enable_net scan_en_spine_${band}_${spine_count}_net]
         [$spine findITerm A] connect $driver_net
         [$spine findITerm Y] connect $net
@@ -161,7 +190,7 @@ dict for {band loads} $bands {
     }
 }
 
-foreach inst $scan_cells { $inst setDoNotTouch 1 }
+foreach inst [concat $scan_cells $scan_enable_held] { $inst setDoNotTouch 1 }
 foreach net [concat [list $tree_net] $scan_nets] { $net setDoNotTouch 1 }
 puts [format "scan_enable: %d SE loads, %d old buffers removed, %d leaf and %d spine buffers, tier middle %.1f um" \
     [llength $scan_loads] $scan_removed $leaf_count $spine_count $tier_middle]

@@ -83,6 +83,9 @@ set cts_buffer_distance 40
 # hold repair, in ps
 set hold_margin -0.5
 
+# share of the 70 ps slew limit kept in hand by the last repairs, which read sign-off's extraction, in percent
+set eco_spef_slew_margin 5
+
 # routing
 set rcx_rules $platform_dir/rcx_patterns.rules
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -150,6 +153,23 @@ proc clock_trunk_nets {} {
         lappend queue {*}$next
     }
     return $trunks
+}
+
+# Nets whose wires close a loop are routed again without their wide rule: a wide clock trunk tapered into a
+# clock gate's pin closed a loop on M1 there (clknet_leaf_13_clk), and routed again with the rule it did so again.
+proc reroute_loops {} {
+    with_output_to_variable wiring { check_wiring -verbose }
+    set looped [lsort -unique [lmap {match name} [regexp -all -inline -line {^Loop (\S+) } $wiring] { set name }]]
+    if {![llength $looped]} return
+    puts "reroute_loops: [llength $looped] nets with a loop routed again: $looped"
+    global_route -start_incremental
+    foreach name $looped {
+        set net [[ord::get_db_block] findNet $name]
+        odb::dbWire_destroy [$net getWire]
+        $net setNonDefaultRule NULL
+    }
+    global_route -end_incremental
+    detailed_route
 }
 
 # signal nets with two pins or more and no wire

@@ -221,6 +221,12 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# The chain ends' new wires to the scan_out pins reach across the die (chain 0 ends in the register port fence,
+# about 550 um from its pin), so setup is repaired before hold as well. After the hold passes a setup repair
+# that started 500 ps short was taken back whole for the hold slack that it cost.
+estimate_parasitics -placement
+repair_timing -setup
+
 # Hold at FF in functional mode, then of the shift paths with scan_en held high, so that every scan flop takes SI
 # from its neighbour. The functional clocks are faster than the shift clocks, which does not matter for hold. Ends
 # that meet hold get no padding: the flow times FF with the slow corner's ageing on the capture clock, which is

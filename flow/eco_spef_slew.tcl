@@ -1,0 +1,68 @@
+source flow/settings.tcl
+
+# Slew at SS on the extraction that sign-off makes, with a share of the limit in hand. Signal nets across the
+# macro tier that miss it take the wide rule on M6 and M7 and are routed again, since no row in the tier takes a
+# buffer. Other nets are repaired by sizing and buffers, and the changed nets routed again.
+read_corner SS
+read_db $build_dir/eco/$design.odb
+set ::timing_role slow
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_wire_values
+set_dont_use $dont_use_cells
+read_spef $build_dir/eco/signoff_like.spef
+set slew_aim [expr {70.0 * (100 - $eco_spef_slew_margin) / 100}]
+
+set tier_low 1e9
+set tier_high -1e9
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set tier_low [expr {min($tier_low, [$box yMin])}]
+    set tier_high [expr {max($tier_high, [$box yMax])}]
+}
+set wide_crossings {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getNonDefaultRule] ne "NULL"} continue
+    set below 0
+    set above 0
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {$y < $tier_low} { set below 1 }
+        if {$y > $tier_high} { set above 1 }
+        if {[$iterm isInputSignal]} { lappend pins [$iterm getName] }
+    }
+    if {!$below || !$above || ![llength $pins]} continue
+    set worst [tcl::mathfunc::max 0 {*}[lmap pin [get_pins -quiet $pins] { get_property $pin slew_max }]]
+    if {$worst > $slew_aim} { lappend wide_crossings $net }
+}
+
+remove_fillers
+global_route -start_incremental
+foreach net $wide_crossings {
+    assign_ndr -ndr clock_wide -net [$net getName]
+    odb::dbWire_destroy [$net getWire]
+}
+if {[llength $wide_crossings]} { set_net_routing -layers M6-M7 $wide_crossings }
+repair_design -slew_margin $eco_spef_slew_margin
+detailed_placement
+global_route -end_incremental
+detailed_route
+
+reroute_loops
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+set wiring_faults [check_wiring]
+detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
+set router_faults [count_router_violations $build_dir/eco/drc.rpt]
+set unrouted [unrouted_nets]
+puts "eco: slew at SS on sign-off's extraction to [format %.1f $slew_aim] ps, [llength $wide_crossings] crossings wider,\
+wiring faults $wiring_faults, router faults $router_faults, unrouted nets $unrouted"
+write_route_summary eco $router_faults $wiring_faults $unrouted
+
+save_stage eco
+
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_worst_slack -max
