@@ -45,7 +45,13 @@ no test input is kept as data.
      - queues that hold valid and payload until the handshake
    * - register driver
      - Four-phase handshake in ``reg_clk``. The address, write flag and data
-       are driven one cycle before ``reg_req`` rises.
+       are driven one cycle before ``reg_req`` rises. Every register port
+       input, ``reg_rst_n`` included, changes on the falling edge of
+       ``reg_clk``. A change made by the driver just after a rising edge was
+       taken at that same edge by the register flops of the RTL and the
+       synthesized netlist, and one edge later by those of the routed
+       netlist, which put the routed netlist's runs out of step with the
+       RTL's from the first access on.
    * - reference model and scoreboard
      - see below
    * - watchdog
@@ -209,12 +215,20 @@ Runs
        next burst waits with each of its frames 16 bytes short for 900
        cycles. Then every slot is held by an 8 KB burst of port 3 without
        credit and with one read held, and an error on that read frees the
-       slots one at a time. In each round the freed slot takes bursts of
+       slots one at a time. The lists of these bursts are made of whole
+       512-byte blocks, so that none of them retries a read in the walker
+       while its window is full. In each round the freed slot takes bursts of
        three 32-byte entries whose list starts 32 bytes before the end of a
        512-byte block, so that the third data read waits for a second SGL
-       read. The first data read is held and fails one cycle later in each
-       case, from before the third read's request until 3 cycles after it,
-       while a burst of port 2 waits for the slot. The aborted burst must
+       read. The first data read is held and fails a chosen number of cycles
+       after the second SGL read is released, while a burst of port 2 waits
+       for the slot. The first case of a round, with the error long after the
+       third read, measures the delay from that release to the third read's
+       request. Each later case aims the error with one of the delays
+       measured so far at a landing not yet seen, first 0 to 3 cycles after
+       the third read's request until each has occurred, then 1 to 5 cycles
+       before it, with two tries for each delay. The descent stops at a
+       landing where every try cancelled the third read. The aborted burst must
        send no frame and log code 9, the waiting burst must issue no data
        read before the last completion of every read of the aborted burst,
        and its frames are checked byte for byte. A round fails unless the
@@ -483,6 +497,21 @@ Not covered
   abort request of the same slot, and a slot compare whose slot number is
   12 only with its valid bit set), and one only slows the walker (loop
   overhead 36.5 cycles, inside the frame interval bound).
+* Walker retries of a waiting read. A slot whose window is full and whose
+  next read is 32 bytes or less passes the walker's rough room test at
+  once, fails the exact test and waits again, so it takes the walker for a
+  7-cycle op again and again until room is returned. In the errors run,
+  before the holding bursts' lists were made of 512-byte blocks, such
+  slots put the third read of the second-abort case 26 to 47 cycles after
+  the SGL release, against 17 or 22 without them, and the delay changed
+  from case to case. No run measures how far such retries slow other
+  slots, and ``xrdy_to_read_cycles`` is taken without them.
+* The RTL from an all-ones start state stops at the frame builder's
+  assertions in the first ``clk`` cycle, because those assertions are
+  enabled by the synchronized reset, which is high in that state until the
+  reset reaches it. Sign-off does not run the RTL from all ones, and the
+  netlists carry no assertions. With assertions off
+  (``+verilator+noassert``) the errors run passes from that state.
 
 Running locally
 ---------------

@@ -531,7 +531,9 @@ module hempstead_wde_tb;
     if (outputs_judged && reg_quiet && reg_cycle > reg_quiet_since + REG_SLACK && reg_ack) fail("reg_ack high with no access in flight");
   end
 
-  // one four-phase access, with done low when a reset of the register port cut it
+  // One four-phase access, with done low when a reset of the register port cut it. The register port inputs
+  // change on the falling edge of reg_clk. A nonblocking write made by a task right after a rising edge was seen
+  // by the register flops at that same edge in some builds of the simulator and not in others.
   task automatic reg_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit done);
     int waited;
@@ -540,6 +542,7 @@ module hempstead_wde_tb;
     wait (!reg_busy);
     reg_busy = 1'b1;
     @(posedge reg_clk);
+    @(negedge reg_clk);
     reg_addr <= addr;
     reg_write <= write;
     reg_wdata <= wdata;
@@ -550,12 +553,14 @@ module hempstead_wde_tb;
       reg_quiet_since = reg_cycle;
       return;
     end
+    @(negedge reg_clk);
     reg_req <= 1'b1;
     reg_quiet = 1'b0;
     waited = 0;
     forever begin
       @(posedge reg_clk);
       if (reg_in_reset) begin
+        @(negedge reg_clk);
         reg_req <= 1'b0;
         reg_busy = 1'b0;
         reg_quiet = 1'b1;
@@ -565,6 +570,7 @@ module hempstead_wde_tb;
       if (reg_ack) break;
       if (++waited > REG_TIMEOUT) begin
         fail($sformatf("register %s of 0x%03h: no reg_ack after %0d reg_clk cycles", write ? "write" : "read", addr, waited));
+        @(negedge reg_clk);
         reg_req <= 1'b0;
         reg_busy = 1'b0;
         return;
@@ -572,6 +578,7 @@ module hempstead_wde_tb;
     end
     rdata = reg_rdata;
     reg_ack_cycle = cycle;
+    @(negedge reg_clk);
     reg_req <= 1'b0;
     waited = 0;
     forever begin
@@ -625,12 +632,14 @@ module hempstead_wde_tb;
 
   task automatic reg_reset(input int cycles);
     @(posedge reg_clk);
-    reg_rst_n <= 1'b0;
     reg_in_reset = 1'b1;
     reg_reset_fall = reg_cycle;
+    @(negedge reg_clk);
+    reg_rst_n <= 1'b0;
     repeat (cycles) @(posedge reg_clk);
-    reg_rst_n <= 1'b1;
     reg_reset_rise = reg_cycle + 1;
+    @(negedge reg_clk);
+    reg_rst_n <= 1'b1;
     @(posedge reg_clk);
     reg_in_reset = 1'b0;
   endtask
@@ -753,6 +762,7 @@ module hempstead_wde_tb;
   localparam int SEG_UNALIGNED = 1;
   localparam int SEG_LARGE = 2;
   localparam int SEG_SHORT = 3;
+  localparam int SEG_BLOCKS = 4;
 
   // writes an SGL covering data_len into host memory and returns its pointer
   function automatic longint unsigned build_sgl(int gen, int xid, int unsigned data_len, int style, int first_entry = 0,
@@ -767,6 +777,7 @@ module hempstead_wde_tb;
         SEG_LARGE: len = 32 * rng.range(64, 512);
         SEG_ALIGNED: len = 32 * rng.range(1, 160);
         SEG_SHORT: len = 32 * rng.range(4, 24);
+        SEG_BLOCKS: len = 512 * rng.range(1, 8);
         default: begin
           case (rng.below(6))
             0: len = rng.range(1, 31);
@@ -777,6 +788,7 @@ module hempstead_wde_tb;
       endcase
       if (covered + len > data_len && rng.percent(50)) len = data_len - covered;
       if (style == SEG_UNALIGNED) at += rng.range(1, 700);
+      else if (style == SEG_BLOCKS) at += 512 * rng.range(1, 8);
       else at += 32 * rng.range(1, 40);
       if (zero_every > 0 && n > 0 && n % zero_every == 0) begin
         model.mem.write_entry(ptr + 16 * n, at, 0, rng.next64());
@@ -1640,12 +1652,15 @@ module hempstead_wde_tb;
     host_latency = 40;
 
     // Every slot is held by a burst of port 3 with one read held, which fails when its round starts. The bursts are
-    // longer than a buffer region, so without credit they never issue their last read and keep the slot.
+    // longer than a buffer region, so without credit they never issue their last read and keep the slot. Their
+    // segments are whole 512-byte blocks. A read of 32 bytes or less that waits for room in a full window passes the
+    // walker's rough room test and is retried every few cycles, and such retries would move the third read of each
+    // case below by whole walker ops.
     reg_write_word(REG_BB_CREDIT + 12, 32'h0);
     credit_auto[3] = 0;
     for (int i = 0; i < SLOTS; i++) begin
       int xid = 100 + i;
-      ptr = build_sgl(2, xid, 8192, SEG_ALIGNED);
+      ptr = build_sgl(2, xid, 8192, SEG_BLOCKS);
       holds.push_back(add_rule(READ_DATA, 2, xid, 512, 0, 1000000, 0));
       push_record(xid, make_record(ptr, 8192, 16, 0, 24'h5A0000 + i, 3));
       holders.push_back(xid);
@@ -1667,6 +1682,13 @@ module hempstead_wde_tb;
 
     for (int round = 0; round < SLOTS; round++) begin
       int offset;
+      int order[9] = '{0, 1, 2, 3, -1, -2, -3, -4, -5};
+      int aim;
+      int tries;
+      bit issued;
+      int lag;
+      int unsigned choice;
+      int delays[$];
       bit landed[int];
       burst_c holder = model.ex[holders[round]].cur;
       landed.delete();
@@ -1680,10 +1702,22 @@ module hempstead_wde_tb;
       end
       if (!holder.done || !holder.aborted) fail($sformatf("second abort, round %0d: the holding burst was not aborted", round));
 
-      // The first case, with the error long after the burst's third read, gives the timing. The error then moves one
-      // cycle a case from about 4 cycles before that read until it lands 3 cycles after it.
+      // The first case, with the error long after the burst's third read, measures the delay from the release of the
+      // second SGL read to the third read's request. Later cases aim the error at landings not yet seen, first 0 to 3
+      // cycles after that request until each has occurred, then 1 to 5 cycles before it with two tries for each delay
+      // seen. The descent stops at a landing whose every try cancelled the read, because an earlier error cancels it
+      // as well. The first case's delay differs from the later ones', and other walker traffic can move it, so a case
+      // aims with one of the delays seen so far, chosen by a local generator rather than in turn so that the choice
+      // cannot keep step with a delay that alternates. The bench's own generator is not used here, because its draws
+      // would then depend on the order of processes within a cycle.
       offset = 80;
-      for (int attempt = 0; attempt < 24; attempt++) begin
+      aim = 0;
+      tries = 0;
+      issued = 0;
+      lag = 0;
+      choice = 32'h1234_5678 + 32'(round);
+      delays.delete();
+      for (int attempt = 0; attempt < 40; attempt++) begin
         int gen = 2 + cases / 180;
         int v = 140 + cases % 180;
         int n = 320 + cases % 180;
@@ -1784,18 +1818,29 @@ module hempstead_wde_tb;
         wait_cycles(20);
         check_log(name);
 
-        if (attempt == 0) begin
-          if (third.hit_read == null) begin
-            fail($sformatf("bench: %s, the third read was not issued", name));
-            break;
-          end
-          offset = int'(third.hit_read.issue_cycle - release_at) - 4 -
-                   int'(failing.hit_read.first_beat_cycle - failing.hit_read.due_cycle);
-          if (offset < 1) offset = 1;
-        end else begin
-          if (third.hit_read != null && d >= 3) break;
-          offset++;
+        if (third.hit_read != null) begin
+          int delay = int'(third.hit_read.issue_cycle - release_at);
+          bit known = 0;
+          foreach (delays[i]) if (delays[i] == delay) known = 1;
+          if (!known) delays.push_back(delay);
+          lag = int'(failing.hit_read.first_beat_cycle - failing.hit_read.due_cycle);
+        end else if (attempt == 0) begin
+          fail($sformatf("bench: %s, the third read was not issued", name));
+          break;
         end
+
+        // the next landing to aim at
+        if (attempt > 0 && third.hit_read != null) issued = 1;
+        while (aim < 9 && (landed.exists(order[aim]) || (order[aim] < 0 && tries >= 2 * delays.size()))) begin
+          aim = (landed.exists(order[aim]) || issued) ? aim + 1 : 9;
+          tries = 0;
+          issued = 0;
+        end
+        if (aim == 9) break;
+        choice = choice * 32'd1664525 + 32'd1013904223;
+        offset = delays[(choice >> 16) % delays.size()] + order[aim] - lag;
+        if (offset < 1) offset = 1;
+        tries++;
       end
       for (int d = 0; d <= 3; d++) begin
         if (!landed.exists(d)) fail($sformatf("bench: second abort, round %0d, no error landed %0d cycles after the read", round, d));
@@ -1804,7 +1849,7 @@ module hempstead_wde_tb;
       // a new burst of port 3 holds the slot again
       if (round < SLOTS - 1) begin
         int xid = 116 + round;
-        ptr = build_sgl(2, xid, 8192, SEG_ALIGNED);
+        ptr = build_sgl(2, xid, 8192, SEG_BLOCKS);
         push_record(xid, make_record(ptr, 8192, 16, 0, 24'h5D0000 + round, 3));
         wait_ctx_sent();
         quiet = 0;
@@ -2484,22 +2529,25 @@ module hempstead_wde_tb;
                                        output bit [31:0] rdata);
     int waited = 0;
     @(posedge reg_clk);
-    reg_rst_n <= 1'b0;
     reg_in_reset = 1'b1;
     reg_reset_fall = reg_cycle;
+    @(negedge reg_clk);
+    reg_rst_n <= 1'b0;
     reg_req <= 1'b0;
     repeat (cycles - 1) @(posedge reg_clk);
 
     // the cut access has let go of the port by now
     wait (!reg_busy);
     reg_busy = 1'b1;
+    @(negedge reg_clk);
     reg_addr <= addr;
     reg_write <= write;
     reg_wdata <= wdata;
     @(posedge reg_clk);
+    reg_reset_rise = reg_cycle + 1;
+    @(negedge reg_clk);
     reg_rst_n <= 1'b1;
     reg_req <= 1'b1;
-    reg_reset_rise = reg_cycle + 1;
     @(posedge reg_clk);
     reg_in_reset = 1'b0;
     reg_quiet = 1'b0;
@@ -2509,6 +2557,7 @@ module hempstead_wde_tb;
     end
     if (!reg_ack) fail($sformatf("access to 0x%03h in the first cycle after reg_rst_n: no reg_ack", addr));
     rdata = reg_rdata;
+    @(negedge reg_clk);
     reg_req <= 1'b0;
     waited = 0;
     while (reg_ack && waited < REG_TIMEOUT) begin
@@ -2678,10 +2727,12 @@ module hempstead_wde_tb;
     reg_busy = 1'b1;
     reg_quiet = 1'b0;
     @(posedge reg_clk);
+    @(negedge reg_clk);
     reg_addr <= addr;
     reg_write <= 1'b0;
     wait (rst_n === 1'b1);
     @(posedge reg_clk);
+    @(negedge reg_clk);
     reg_req <= 1'b1;
     @(posedge reg_clk);
     while (!reg_ack && waited < REG_TIMEOUT) begin
@@ -2690,6 +2741,7 @@ module hempstead_wde_tb;
     end
     if (!reg_ack) fail($sformatf("access to 0x%03h in the first cycle after rst_n: no reg_ack", addr));
     rdata = reg_rdata;
+    @(negedge reg_clk);
     reg_req <= 1'b0;
     waited = 0;
     while (reg_ack && waited < REG_TIMEOUT) begin
