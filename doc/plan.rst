@@ -546,14 +546,20 @@ larger. Its nets above the leaves are held to M6 and M7 in both routers, and
 those that reach more than 60 um take 0.16 um wires, the next width that the
 layers allow. The builder is asked for 25 ps of skew. The routed tree and
 the aged derate spread that further, so an aim of 35 ps gave 68.5 ps at SS
-late (run p6) and 25 ps gave 51.0 ps (run p7, R5) and 61.2 ps (run p8), at
-a latency of about 350 to 370 ps. The clock gates are ICGx4 before the tree is built,
-since each drives the root of a subtree and the clock input is 0.46 fF in
-every size.
+late (run p6), and 25 ps gave 51.0 ps (run p7, R5) and 61.2 ps (run p8), at
+a latency of about 350 to 440 ps. The clock gates are ICGx4 before the tree
+is built, since each drives the root of a subtree and the clock input is
+0.46 fF in every size. The repairs after the tree size some of them down
+again, so every gate below ICGx4 is swapped back after them, and all gates
+are then dont_touch. With that the skew was 50.1 ps at SS late and 38.7 ps
+at FF (run p9, S9).
 
-Where no rows lie between two of its buffers, across the tier and along the
-bands, the builder leaves nets of 90 to 160 um, and their far pins see 45 to
-62 ps at SS after routing. A planned trunk with a buffer at a fixed pitch
+Where no rows lie between two of its buffers, across the tier, the builder
+leaves nets of 90 to 160 um, and along the bands it leaves nets of 80 um
+and more in the data buffer's gated subtrees. Their far pins see 45 to
+64 ps at SS after routing. Along a band the wide M6 wires jog up to M7 at
+every column of the power grid's via ladders, every 5.4 um, so the wide
+rule gains little there. A planned trunk with a buffer at a fixed pitch
 needs buffer sites in the tier, which this floorplan does not have, and the
 builder balances nothing across nets that it is given as separate roots
 (run p7). The slew limit stays open there.
@@ -630,11 +636,12 @@ first stage of a synchronizer, because after capture that stage may be
 metastable and would drive ``scan_out`` directly. ``scan_en`` reaches 19,055 SE pins of
 1.05 fF through a planned tree built after stitching: a root at the east
 pin, a spine of BUFx16f along each band every 10 um from the east end, and
-795 BUFx12f leaves, each driving 24 SE pins in x order (about 30 fF). The
-tree is dont_touch, so no later repair or power recovery resizes it. In run
-p8 every SE pin met the 70 ps limit at SS, TT and FF except four inside the
-register port fence (70.3 to 71.1 ps at SS), whose leaf buffers stand
-outside the fence. In shift mode both resets are
+795 BUFx12f leaves, each driving up to 24 SE pins in x order (about 30 fF). The SE
+pins inside the register port fence have leaves of their own, which belong
+to the fence's group with the spine buffers over it, so that they are
+placed inside it. The tree is dont_touch, so no later repair or power
+recovery resizes it. In run p9 (S9) every SE pin met the 70 ps limit at
+SS, TT and FF in sign-off. In shift mode both resets are
 held inactive. A scan shift simulation checks each chain.
 
 Resets
