@@ -37,8 +37,8 @@ edge. Both must run during their resets. ``scan_en`` must be low in
 functional operation.
 
 Both clocks are propagated inside the block. Sign-off measured a ``clk``
-latency of 368 ps at SS in run p8 (layout of 6aee612), with a port skew of
-15.2 ps. The top balances its own registers at the neighbours' boundary
+latency of 369.5 ps at SS in run p10 (layout of 4b5d141, release 1.0),
+with a port skew of 15.9 ps. The top balances its own registers at the neighbours' boundary
 against the mean arrival that the hand-off SDC of the same layout gives. The
 figures follow the closure work on the clock tree and are to be taken again
 from each new hand-off build.
@@ -210,7 +210,7 @@ Scan
 The tester shifts both clocks at 200 MHz with ``scan_en`` high and both
 resets held inactive. Every flop of the block is a scan flop, and each chain
 runs from ``scan_in[k]`` to ``scan_out[k]`` on the east edge. The trace of the
-final netlist of the layout of 3bb23f2 (run p6) gives these chains.
+final netlist of release 1.0 (run p10) gives these chains.
 
 .. list-table::
    :header-rows: 1
@@ -239,10 +239,10 @@ the 1.5 ns of the table above.
 ``scan_en`` drives the SE pin of every scan flop and the test enable of every
 clock gate through a planned buffer tree inside the block: a root at the east
 pin, a spine of buffers every 10 um along each band and 795 leaf buffers of
-24 SE pins each. Both modes hold it by case analysis, so its delay through
-the tree is timed in neither mode. In sign-off of run p8 four SE pins inside
-the register port fence were at 70.3 to 71.1 ps at SS, just over the 70 ps
-limit, and every other SE pin was within it. The spine is a chain along each
+up to 24 SE pins each, those of the register port fence inside it. Both
+modes hold it by case analysis, so its delay through the tree is timed in
+neither mode. In sign-off of run p10 every SE pin was within the 70 ps
+limit at SS, TT and FF. The spine is a chain along each
 band, so the tester must leave several nanoseconds between a change of
 ``scan_en`` and the next clock edge, which the 5 ns shift period gives; the
 delay has not been measured on this tree.
@@ -263,14 +263,14 @@ typical corner, and the block is signed off to that limit measured from its
 M9 pins with every strap fed. That 3% is the block's share. The drop of the
 chip grid from the bumps to the block's pins adds to it, so the top must hold
 its own grid to what the chip's budget per rail leaves after the block's 3%.
-The block reached 1.20% (8.4 mV) in run p8, so 1.80 points of its share are
-unused, and the top may count on them only if the block's limit is lowered
+The block reached 1.48% (10.4 mV) on VDD in run p10, so 1.52 points of its
+share are unused, and the top may count on them only if the block's limit is lowered
 to match.
 
 The drop and the power of the block use 4 mW per 256x128 SRAM and 2.5 mW per
 256x64 SRAM at the main clock as the whole SRAM power, 21 x 4 + 13 x 2.5 =
 116.5 mW. The SRAM Liberty views that every run reads carry no power of their
-own. Sign-off of run p8 reported 158.1 mW for the block, of which 117.6 mW is
+own. Sign-off of run p10 reported 158.6 mW for the block, of which 117.7 mW is
 the SRAMs' stated power.
 
 Layers and keep-outs
@@ -318,7 +318,7 @@ handed off until the file is written again and the neighbours are told.
 Positions are in um from the lower left corner of the die, and the order runs
 west to east on the north and south edges and north to south on the west and
 east edges. The groups below are those of the file written from the layout of
-3bb23f2.
+3bb23f2, which the check found unchanged in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +393,8 @@ Hand-off views
 folder of the build (``handoff/`` beside ``final/``). None of them is kept in
 the repository. Each timing view is written in a layout session of its own
 with one corner loaded, so that no corner's delays reach another's view. For
-the layout of 3bb23f2 the build took about 35 s with 4 threads once the layout
-existed.
+the layout of release 1.0 (4b5d141, run S9 of p9, the same layout) the build
+took about 34 s with 4 threads once the layout existed.
 
 .. list-table::
    :header-rows: 1
@@ -420,12 +420,12 @@ existed.
        the extracted layout, written without the neighbours' driving cell
    * - netlist
      - ``hempstead_wde.v``, ``hempstead_wde_physical.v``
-     - the routed netlist without taps and fillers (130,862 cells for the
-       layout of 3bb23f2, the 34 SRAMs included) and with them (542,688)
+     - the routed netlist without taps and fillers (127,806 cells for the
+       layout of release 1.0, the 34 SRAMs included) and with them (548,861)
    * - SPEF
      - ``hempstead_wde.spef``
-     - the parasitics of the routed layout (135,586 nets for the layout of
-       3bb23f2)
+     - the parasitics of the routed layout (132,952 nets for the layout of
+       release 1.0)
    * - SDC
      - ``hempstead_wde.func.sdc``, ``hempstead_wde.shift.sdc``
      - the block's own constraints of each mode as the block was closed,

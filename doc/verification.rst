@@ -305,10 +305,10 @@ this change fails the errors run at seed 1 in round 7 alone, which is
 therefore the round of slot 7. There the error beat reaches the ports 5
 cycles before the third read's request, and the waiting burst issues its
 first data read 39 cycles before the last completion of the aborted burst.
-The RTL passes the same run. In a sign-off run of the bench and mutant
-checks with this testbench, the errors run catches the drawn mutant, and the
-mutant check gives 30 of 30 in the whole draw and 16 of 20 in the control
-draw.
+The copy also fails in round 7 at every seed from 2 to 20, and the RTL
+passes the errors run at seeds 1 to 20. In a sign-off run of the mutant
+check with this testbench, the errors run catches the drawn mutant, and the
+check gives 30 of 30 in the whole draw and 16 of 20 in the control draw.
 
 Figures
 -------

@@ -108,6 +108,30 @@ count.
      - 5%, up to 139%
      - 0
      - 572.40 x 143.10
+   * - p9 (S9)
+     - 4bdc358
+     - 16
+     - GDS, sign-off of slack and slew
+     - 127,772
+     - 18,892
+     - +6.4 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 6%, up to 133%
+     - 0
+     - 572.40 x 143.10
+   * - p10
+     - 4b5d141
+     - 16
+     - GDS, whole sign-off, recorded (release 1.0)
+     - 127,772
+     - 18,892
+     - +6.41 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 6%, up to 133%
+     - 0
+     - 572.40 x 143.10
 
 Trial synthesis at other SLOTS values
 -------------------------------------
