@@ -5,7 +5,9 @@ These runs started from the flow of p8 (6aee612) and took on the misses
 that p8 left: data slew in sign-off, clock skew and clock slew in the own
 checks. Every run is a whole flow at eight threads in the project's build
 folder. Runs S1 to S9 were made in that order; S6x was a copy of S5 with
-one change, in a second folder at eight threads. Sign-off figures come from
+one change, in a second folder at eight threads. S4 and S8 were stopped
+before the ECO once a change to them was decided, and S7 was S6 with the
+looped net routed again under its rule. Sign-off figures come from
 ``signoff run --only electrical,slack`` on the run's layout.
 
 Clock gates
