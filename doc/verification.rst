@@ -574,6 +574,17 @@ check reads the layout or netlist and never writes it back.
      - ``scripts/handoff/pin_order.py``
      - the final DEF and ``doc/pin_order.csv``
      - every pin on its edge, in its place and layer, as the committed table
+   * - ``check-floorplan``
+     - ``scripts/check_floorplan.tcl``
+     - the placed DEF and the floorplan's DEF
+     - outline, starting utilization, macro columns, orientation and order,
+       channels alike and clear of cells, pins on their edges and layers
+   * - ``check-placement-legal``
+     - ``scripts/checks/placement_legal.tcl``
+     - the DEF of ``CHECK_STAGE``
+     - region members inside their boxes, and OpenROAD's
+       ``check_placement`` clean with the region in place (stands in for
+       sign-off's legality check, see below)
 
 The clock network is traced from the ports ``clk`` and ``reg_clk``
 through buffers, inverters, other combinational cells and clock gates
@@ -586,6 +597,21 @@ judges the larger of the two spreads. Both read the constraints of the mode
 with ``::clock_tree_built`` set, so the clocks are propagated. A layout
 with wires is extracted with the kit's rules, and one without is estimated
 from placement, which the report states.
+
+Sign-off's legality check stops in OpenROAD's ``check_placement`` on this
+layout (``vector::_M_range_check``, in ``checkRegionOverlap``). That
+function takes a region member's row as its height above the core divided
+by its own height, and looks the index up among the rows that exist. The
+macro tier leaves 316 of the core's 514 row positions without a row, so
+the index of any member of the register port's region in the north band
+runs past the list of 198 row positions. The own check reads the layout,
+adds in memory a row one site wide at the core's west edge at each empty
+row position, and runs ``check_placement`` with the region in place, which
+then judges placement, rows, site alignment, overlaps, padding and region
+membership over every instance. An instance that touches one of the added
+rows fails the check, since it lies where the layout has no row. On the
+release layout of p10 it passes with 2,086 region members and 316 rows
+added.
 
 The pin-order check was run on a copy of the final DEF of the layout of
 3bb23f2 in which ``tests/cases/swap_pins.py`` had exchanged the places of
@@ -660,3 +686,15 @@ Each check was seen to fail once on a bad input:
   one SI is tied low, and the shift simulation of that netlist failed
   against the table traced from the intact ``scan_small.v``. The same
   was seen on a copy of the stitched netlist with one SI tied low.
+* The placement check failed (exit 1) on two copies of the final DEF of
+  the release layout that ``tests/cases/move_cell.py`` made: with the
+  register port's flop ``u_regs.access_done`` moved to x 300.024 um in the
+  south band, the own box test and ``check_placement``'s region, overlap
+  and padding tests named it; with the walker flop ``u_walker.address[0]``
+  moved into the tier at the core's west edge (2.160, 59.940 um), the
+  check named it as lying where the layout has no row, and
+  ``check_placement`` failed its row test. On a DEF that does not exist it
+  exits 2.
+* The floorplan check failed (exit 1) on a copy of the same DEF with the
+  first context record SRAM moved 0.108 um east (channels 6.534 to 6.642
+  um, not alike).
