@@ -35,7 +35,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* *
 NETLIST := $(FLOW)/synth/$(DESIGN).v
 odb = $(FLOW)/$(1)/$(DESIGN).odb
 
-.PHONY: all synth floorplan scan pins pdn place stitch cts grt route eco final gds flow early check-floorplan check-route check-floorplan-final picture model bench equivalence clean versions FORCE ci ci-function ci-flow ci-check-floorplan ci-early ci-equivalence ci-check-pin-order ci-test-pin-order trial-slots
+.PHONY: all synth floorplan scan pins pdn place stitch cts grt route eco final gds flow early check-floorplan check-route check-floorplan-final picture model bench equivalence clean versions FORCE ci ci-function ci-flow ci-check-floorplan ci-early ci-equivalence ci-check-pin-order ci-test-pin-order ci-check-placement-legal ci-test-placement-legal trial-slots
 all: flow
 FORCE:
 
@@ -215,7 +215,8 @@ include tools/checks.mk
 $(FLOW)/final/$(DESIGN).v: $(call odb,final) ;
 OWN_CHECKS := clock_slew clock_skew clock_wires slvt_share reset_x reset_x_netlist scan floorplan placement_legal
 
-.PHONY: checks check-clock-slew check-clock-skew check-clock-wires check-slvt check-placement-legal signoff
+.PHONY: checks check-clock-slew check-clock-skew check-clock-wires check-slvt check-placement-legal test-placement-legal \
+	signoff
 check-clock-slew check-clock-skew check-clock-wires check-slvt: THREADS = 2
 
 define corner_mode_check
@@ -246,6 +247,19 @@ check-placement-legal: $(call odb,$(CHECK_STAGE))
 	@mkdir -p $(CHECKS)
 	@CHECK_DEF=$(CHECK_LAYOUT).def $(OPENROAD) scripts/checks/placement_legal.tcl > $(CHECKS)/placement_legal.log 2>&1; \
 		status=$$?; grep "^placement_legal" $(CHECKS)/placement_legal.log || tail -5 $(CHECKS)/placement_legal.log; exit $$status
+
+# The legality check must fail on a copy of the final DEF with one walker flop moved into the macro tier at the
+# core's west edge, where the layout has no row.
+LEGAL_TEST := $(CHECKS)/legal_test
+LEGAL_TEST_CELL := u_walker.address\[0\]$$_DFFE_PP_
+test-placement-legal: $(call odb,$(CHECK_STAGE))
+	@mkdir -p $(LEGAL_TEST)
+	@python3 tests/cases/move_cell.py $(CHECK_LAYOUT).def $(LEGAL_TEST)/moved.def '$(LEGAL_TEST_CELL)' 2160 59940
+	@CHECK_DEF=$(LEGAL_TEST)/moved.def $(OPENROAD) scripts/checks/placement_legal.tcl > $(LEGAL_TEST)/moved.log 2>&1; \
+		status=$$?; rm -f $(LEGAL_TEST)/moved.def; grep "^placement_legal" $(LEGAL_TEST)/moved.log; \
+		test $$status -eq 1 && grep -qF 'placement_legal: $(LEGAL_TEST_CELL) lies where the layout has no row' $(LEGAL_TEST)/moved.log \
+		&& echo "test-placement-legal: PASS, the check failed on the moved flop" \
+		|| { echo "test-placement-legal: FAIL, the check did not fail as it must"; exit 1; }
 
 # Each own check runs; a miss that signoff/pending lists under the check's name is open, any other fails.
 checks:
@@ -291,11 +305,13 @@ trial-slots:
 	$(MAKE) synth FLOW=$(TRIAL) RTL_FILES="$(TRIAL)/rtl/wde_pkg.sv $(filter-out rtl/wde_pkg.sv,$(RTL_FILES))"
 
 # Continuous integration: the function checks with mutants and coverage, the flow at full size to the GDS, the
-# route check, the early sign-off on the placed layout, the floorplan check, the equivalence of the final netlist
-# and the pin order. Each step is run and counted. The function checks (4 cores) run beside the flow (THREADS, 8);
-# the steps after the flow share its stamps and run one at a time.
+# route check, the early sign-off on the placed layout, the floorplan check, the equivalence of the final netlist,
+# the pin order and the placement legality, each of the last two with its test on a bad input. Each step is run
+# and counted. The function checks (4 cores) run beside the flow (THREADS, 8); the steps after the flow share its
+# stamps and run one at a time.
 CI_BESIDE := function
-CI_STEPS := flow check-route check-floorplan early equivalence check-pin-order test-pin-order
+CI_STEPS := flow check-route check-floorplan early equivalence check-pin-order test-pin-order check-placement-legal \
+	test-placement-legal
 CI_LOGS := $(BUILD)/ci
 CI_FUNCTION_THREADS ?= 4
 
@@ -326,3 +342,5 @@ ci-early: early
 ci-equivalence: equivalence
 ci-check-pin-order: check-pin-order
 ci-test-pin-order: test-pin-order
+ci-check-placement-legal: check-placement-legal
+ci-test-placement-legal: test-placement-legal

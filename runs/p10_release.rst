@@ -19,7 +19,7 @@ SIGNOFF OPEN, 27 checks passed, the only open check on its pending row::
     not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The legality check stops in OpenROAD's ``check_placement`` with
-``vector::_M_range_check`` (index 490 of 200) on the register port's
+``vector::_M_range_check`` (index 450 of 200 in this run's log) on the register port's
 placement region, as in p5 to p8. The own check ``placement_legal`` stands
 in and passes (2,086 region members inside their boxes, then
 ``check_placement`` clean with the group emptied). The record check wrote
