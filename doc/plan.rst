@@ -542,9 +542,14 @@ corners and modes, and the tree is built to meet that at the slow corner.
 
 The tree is one tree for ``clk`` over the registers, the clock gates and the
 SRAM clock pins, built by the tree builder of SLVT buffers of BUFx8 and
-larger. Its nets above the leaves are held to M6 and M7 in both routers, and
-those that reach more than 60 um take 0.16 um wires, the next width that the
-layers allow. The builder is asked for 25 ps of skew. The routed tree and
+larger. Its nets above the leaves are held to M6 and M7 in both routers, at
+the layers' own width (0.032 um). Those that reach more than 60 um carry the
+rule ``clock_wide``, which keeps that width; it was meant to give them
+0.16 um, the next width that the layers allow, but up to release 1.0 it was
+created with a width argument that the command does not take, and a rule
+of 0.16 um left 567 router violations, mostly RectOnly and
+RightWayOnGridOnly on M6 where the wires jog past the power grid's via
+ladders (run C4 of p11). The builder is asked for 25 ps of skew. The routed tree and
 the aged derate spread that further, so an aim of 35 ps gave 68.5 ps at SS
 late (run p6), and 25 ps gave 51.0 ps (run p7, R5) and 61.2 ps (run p8), at
 a latency of about 350 to 440 ps. The clock gates are ICGx4 before the tree
@@ -557,12 +562,17 @@ at FF (run p9, S9).
 Where no rows lie between two of its buffers, across the tier, the builder
 leaves nets of 90 to 160 um, and along the bands it leaves nets of 80 um
 and more in the data buffer's gated subtrees. Their far pins see 45 to
-64 ps at SS after routing. Along a band the wide M6 wires jog up to M7 at
-every column of the power grid's via ladders, every 5.4 um, so the wide
-rule gains little there. A planned trunk with a buffer at a fixed pitch
-needs buffer sites in the tier, which this floorplan does not have, and the
-builder balances nothing across nets that it is given as separate roots
-(run p7). The slew limit stays open there.
+64 ps at SS after routing. Such a net is mostly the resistance of its
+0.032 um wire: along a band it jogs up to M7 at every column of the power
+grid's via ladders, every 5.4 um, and the own extraction gives each stretch
+between two ladders, with its jog and vias, 17 to 50 ohm (41 resistors,
+1.63 kohm over the 92 um of ``clknet_3_2_0__022425_`` in p10). A planned
+trunk with a buffer at a fixed pitch needs buffer sites in the tier, which
+this floorplan does not have, and the builder balances nothing across nets
+that it is given as separate roots (run p7). Repeaters after the tree,
+a tighter slew aim and a shorter buffer spacing in the builder, and real
+0.16 um wires did not close it either (runs C1 to C4 of p11). The slew
+limit stays open there.
 
 Each slot's records and each large unit each have a clock gate
 (``wde_clock_gate``), whose test enable is ``scan_en``. ``reg_clk`` clocks only

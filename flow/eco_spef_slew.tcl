@@ -1,8 +1,9 @@
 source flow/settings.tcl
 
 # Slew at SS on the extraction that sign-off makes, with a share of the limit in hand. Signal nets across the
-# macro tier that miss it take the wide rule on M6 and M7 and are routed again, since no row in the tier takes a
-# buffer. Other nets are repaired by sizing and buffers, and the changed nets routed again.
+# macro tier that miss it are routed again on M6 and M7 under the rule clock_wide (the layers' own width, see
+# grt.tcl), since no row in the tier takes a buffer. Other nets are repaired by sizing and buffers, and the changed
+# nets routed again.
 read_corner SS
 read_db $build_dir/eco/$design.odb
 set ::timing_role slow
@@ -58,7 +59,7 @@ set wiring_faults [check_wiring]
 detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
 set router_faults [count_router_violations $build_dir/eco/drc.rpt]
 set unrouted [unrouted_nets]
-puts "eco: slew at SS on sign-off's extraction to [format %.1f $slew_aim] ps, [llength $wide_crossings] crossings wider,\
+puts "eco: slew at SS on sign-off's extraction to [format %.1f $slew_aim] ps, [llength $wide_crossings] crossings on M6 and M7,\
 wiring faults $wiring_faults, router faults $router_faults, unrouted nets $unrouted"
 write_route_summary eco $router_faults $wiring_faults $unrouted
 

@@ -13,10 +13,14 @@ set trunks [clock_trunk_nets]
 puts "grt: [llength $trunks] clock trunk nets on M6 and M7"
 set_net_routing -layers M6-M7 $trunks
 
-# A trunk net that reaches far is mostly wire: at 130 um of M6 behind BUFx24 its far pins saw 51 ps at SS. Such
-# nets take the next width that the layers allow (0.16 um, a fifth of the resistance).
+# Trunk nets that reach over 60 um carry the rule clock_wide. It keeps every layer's own width and spacing: up to
+# run p10 it was created with a width argument that the command does not take (ODB-1009), so it never widened a
+# wire, and a rule of 0.16 um on M6 and M7 (a fifth of the resistance) left 567 router violations, most of them
+# RectOnly and RightWayOnGridOnly on M6 where the wide wires jog past the power grid's via ladders (run C4 of
+# p11). The rule still changes how the router ends these wires at their pins (tapers), so it is kept as the
+# release layout was routed with it.
 set wide_trunk_um 60.0
-create_ndr -name clock_wide -width {M6:0.16 M7:0.16}
+create_ndr -name clock_wide
 set wide_trunks 0
 foreach net $trunks {
     set driver [lsearch -inline -exact -index 0 [lmap iterm [$net getITerms] { list [$iterm isOutputSignal] $iterm }] 1]
@@ -32,7 +36,7 @@ foreach net $trunks {
         incr wide_trunks
     }
 }
-puts "grt: $wide_trunks trunk nets wider, reaching over $wide_trunk_um um"
+puts "grt: $wide_trunks trunk nets under clock_wide, reaching over $wide_trunk_um um"
 
 file mkdir $build_dir/grt
 global_route -congestion_report_file $build_dir/grt/congestion.rpt

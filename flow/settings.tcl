@@ -155,8 +155,9 @@ proc clock_trunk_nets {} {
     return $trunks
 }
 
-# Nets whose wires close a loop are routed again without their wide rule: a wide clock trunk tapered into a
-# clock gate's pin closed a loop on M1 there (clknet_leaf_13_clk), and routed again with the rule it did so again.
+# Nets whose wires close a loop are routed again without their rule (clock_wide, see grt.tcl): a clock trunk
+# under it tapered into a clock gate's pin closed a loop on M1 there (clknet_leaf_13_clk), and routed again with
+# the rule it did so again.
 proc reroute_loops {} {
     with_output_to_variable wiring { check_wiring -verbose }
     set looped [lsort -unique [lmap {match name} [regexp -all -inline -line {^Loop (\S+) } $wiring] { set name }]]

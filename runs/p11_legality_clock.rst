@@ -7,11 +7,14 @@ in OpenROAD's ``check_placement``, and the own clock slew check (17 pins
 over 45 ps at SS). Each run changed one file of the flow in a folder of its
 own. Runs L1 to L3 and C1 ran the whole flow at eight threads; C2 and C3
 took p10's stages up to placement and ran the rest at seven threads side by
-side, so that their figures show a trend and are not those of a layout that
-eight threads would give. Slack is the flow's final report (SS setup, FF
+side, and C4 took them up to the stitch stage and ran the rest at three
+threads beside CI, so that their figures show a trend and are not those of
+a layout that eight threads would give. Slack is the flow's final report (SS setup, FF
 hold, aged set-up, extracted); clock slew and skew are the own checks in
 mode func at SS. No run of p11 changed the landed layout, which is still
-that of p10.
+that of p10: with the corrected rule call below, the flow at eight threads
+wrote a final DEF byte for byte equal to p10's, as did CI's clean clone of
+4bf8fd7.
 
 Sign-off's legality check
 -------------------------
@@ -110,6 +113,39 @@ BUFx12f, 64.0 ps), and three cross the macro tier.
      - 9 over, worst 56.1 ps; 2,342 tree buffers, latency 366 to 398 ps
      - 63.4 ps (over 60)
      - +10.7 ps
+   * - C4
+     - the rule ``clock_wide`` with 0.16 um on M6 and M7 (see below)
+     - 125 over, worst 60.5 ps; 191 router violations left after the ECO
+     - not run
+     - -18.6 ps
+
+The wide rule
+-------------
+
+Every clock net above the leaves that reaches over 60 um, and every signal
+net across the tier that the ECO's last slew pass finds over 66.5 ps, gets
+the rule ``clock_wide``. In p10 all 146 nets with a rule (115 of
+``clock_wide``, 31 of the builder's) have only 0.032 um wire on M6 and M7:
+the rule was created with ``-width {M6:0.16 M7:0.16}``, which the command
+does not take (five ODB-1009 warnings in the global routing log), so it
+kept every layer's own width. The records of p7 and p9 and the plan spoke
+of 0.16 um wires; they now carry a correction. In p10 the 92 um net
+``clknet_3_2_0__022425_`` reads 1.63 kohm in 41 resistors of 17 to 50 ohm,
+one for each stretch of wire between two columns of the power grid's via
+ladders with its jog through M7.
+
+C4 gave the rule 0.16 um on M6 and M7 in the form that the command takes.
+Detailed routing then ended with 567 violations, 218 of them RectOnly and
+110 RightWayOnGridOnly on M6, where the wide wires jog past the via
+ladders, and 191 were still there after the ECO; 125 clock pins were over
+45 ps. The kit's rules for M6 leave a wide wire no way to step between
+tracks. The flow now creates the rule without a width, which is the rule
+that every earlier run had, says so beside it, and keeps it, since the
+router ends the ruled nets at their pins with tapers and the release
+layout was routed with it.
+
+Clock tree runs
+---------------
 
 Repeaters added after the tree come on some branches only, and the builder
 does not balance them: C1 halved the pins over but doubled the skew. A
@@ -117,9 +153,10 @@ tighter aim or a shorter distance inside the builder (C2, C3) makes a
 deeper tree with a later latency, which the aged derate multiplies, and
 moves the long nets to other branches rather than removing them; C3's
 worst pin is now on the main tree (``clkbuf_11_26__f_clk/A``). None closes
-the item without opening skew or setup, so the flow is unchanged and the
-clock slew row stays in signoff/pending with p10's figures. With the four
-attempts of p7 and p9, seven attempts are now recorded. What would remove
+the item without opening skew or setup, so the tree stage is unchanged and
+the clock slew row stays in signoff/pending with p10's figures. With the
+four attempts of p7 and p9, eight attempts are now recorded (the wide wires
+of p7 were the layers' own width, and C4 is the first with 0.16 um). What would remove
 the cause is a tree planned from the floorplan with buffer sites inside the
 tier for its crossings and band trunks held to buffers at a fixed pitch, and
 both need floorplan changes that restart placement and timing closure.

@@ -181,3 +181,11 @@ Results
      - p8
 
 R8 is the layout of 6aee612, signed off in run p8.
+
+Correction (run p11)
+--------------------
+
+The rule of runs xg and xh was created with ``-width {M6:0.16 M7:0.16}``,
+which the command does not take (ODB-1009 in the log), so it kept the
+layers' own width of 0.032 um: these runs never had 0.16 um wires. A rule
+that does give 0.16 um is in ``runs/p11_legality_clock.rst`` (run C4).

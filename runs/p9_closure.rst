@@ -129,3 +129,16 @@ wires jog up to M7 at every column of the power grid's via ladders, every
 the wide rule gains little there. Global routing in S9 still had 6% of the
 die over 115% of its tracks, worst 133% near (415.0, 26.2) um under the
 data buffer. Neither was changed in these runs.
+
+Correction (run p11)
+--------------------
+
+The rule called wide here, ``clock_wide``, kept the layers' own width of
+0.032 um: it was created with ``-width {M6:0.16 M7:0.16}``, which the
+command does not take (ODB-1009 in the log). The crossings of S3 and S5
+and the clock trunks were therefore routed on M6 and M7 at the normal
+width, and the 39 resistors of ``clknet_3_2_0__022425_`` are its stretches
+of 0.032 um wire between the via ladders, each with its jog and vias. The slew closure of S9
+comes from the repairs on OpenROAD's extraction and the M6 to M7 layer
+range, not from width. Run C4 of ``runs/p11_legality_clock.rst`` gave the
+rule 0.16 um.
