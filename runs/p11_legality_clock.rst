@@ -5,16 +5,16 @@ These runs started from the flow of release 1.0 (4b5d141, run p10) and took
 on the two items that p10 left open: sign-off's legality check, which stops
 in OpenROAD's ``check_placement``, and the own clock slew check (17 pins
 over 45 ps at SS). Each run changed one file of the flow in a folder of its
-own. Runs L1 to L3 and C1 ran the whole flow at eight threads; C2 and C3
-took p10's stages up to placement and ran the rest at seven threads side by
-side, and C4 took them up to the stitch stage and ran the rest at three
-threads beside CI, so that their figures show a trend and are not those of
-a layout that eight threads would give. Slack is the flow's final report (SS setup, FF
-hold, aged set-up, extracted); clock slew and skew are the own checks in
-mode func at SS. No run of p11 changed the landed layout, which is still
-that of p10: with the corrected rule call below, the flow at eight threads
-wrote a final DEF byte for byte equal to p10's, as did CI's clean clone of
-4bf8fd7.
+own. Runs L1 to L3 ran the flow from the floorplan on, at eight threads. C1
+to C3 took p10's stages up to placement and ran the rest, C1 at eight
+threads and C2 and C3 at seven side by side; C4 took them up to the stitch
+stage and ran the rest at three threads beside CI. Figures of C2 to C4 show
+a trend and are not those of a layout that eight threads would give. Slack
+is the flow's final report (SS setup, FF hold, aged set-up, extracted);
+clock slew and skew are the own checks in mode func at SS. No run of p11
+changed the landed layout, which is still that of p10: with the corrected
+rule call below, the flow at eight threads wrote a final DEF byte for byte
+equal to p10's, as did CI's clean clone of 4bf8fd7.
 
 Sign-off's legality check
 -------------------------
