@@ -133,6 +133,10 @@ count.
      - 0
      - 572.40 x 143.10
 
+Run p12 (``runs/p12_signoff.rst``) is ``make signoff`` on a clean clone of
+8e181ac, whose flow rebuilt p10's layout byte for byte; its figures are
+p10's.
+
 The runs of p11 (``runs/p11_legality_clock.rst``) were side runs on the flow
 of 4b5d141, each with one change for the legality check or the clock slew;
 none was landed, and the layout of record is still that of p10.
