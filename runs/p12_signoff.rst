@@ -5,8 +5,8 @@ p12: whole sign-off of 8e181ac
 ``clock_wide`` created in the form that its command takes, run p11), with
 an empty build folder. The flow at eight threads wrote a final DEF and a
 final netlist byte for byte equal to those of release 1.0 (run p10), and
-106 of sign-off's 107 figures equal p10's; the other is the RTL
-simulation's time (9.53 against 9.26 s).
+106 of sign-off's 107 figures equal p10's in both runs below; the other
+is the RTL simulation's time (9.53 and 9.97 s against 9.26 s).
 
 Run 1, beside CI
 ----------------
@@ -45,6 +45,20 @@ members, 316 rows added in memory, ``check_placement`` clean) passed.
 Run 2, alone
 ------------
 
-A second ``make signoff`` on the same clone with nothing else running was
-under way when this record was written; its rtl check had passed, 6 of 6
-items, reading the RTL once.
+A second ``make signoff`` on the same clone, with nothing else running,
+took 102 minutes (the flow's stages were current, so the sign-off began at
+once) and ended::
+
+    OPEN  placement    3 of 4 items passed, 51 s
+    PASS  rtl          6 of 6 items passed, 4216 s
+    PASS  slack        36 of 36 items passed, 4331 s
+    PASS  electrical   13 of 13 items passed, 4329 s
+    PASS  drc          3 of 3 items passed, 5912 s
+    PASS  mutants      2 of 2 items passed, 5996 s
+    SIGNOFF OPEN hempstead_wde (not signed off): 27 passed; open: placement;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+    own checks: 0 failed, 1 open
+
+Its rtl check read the RTL once, as in p10. All 107 figures equal p10's
+but the RTL simulation's time (9.97 s), and ``runs/signoff.csv`` was
+rewritten unchanged. The own checks gave the figures of run 1.
