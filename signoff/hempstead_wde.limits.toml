@@ -6,6 +6,8 @@ cells = 150000
 
 [limits]
 ir_drop_pct = 3
+# maximum transition on clock nets in the aged set-up; the command judges it at the registers' clock pins
+clock_slew_ps = 45
 
 [timing]
 max_slew_ns = 0.070

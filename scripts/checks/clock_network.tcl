@@ -1,5 +1,5 @@
 # usage: sourced by the clock checks after flow/settings.tcl. CHECK_DB names the layout (.odb or .def),
-# CHECK_CORNER the corner (SS or FF), CHECK_MODE the mode (func or shift), CHECK_DIR the report folder.
+# CHECK_CORNER the corner (SS, TT or FF), CHECK_MODE the mode (func or shift), CHECK_DIR the report folder.
 set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/final/$design.odb"}]
 set check_corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
 set check_mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
@@ -14,7 +14,7 @@ proc cannot_run {message} {
 
 # the layout at one corner and mode, clocks propagated, with extracted wires where it is routed
 proc load_layout {} {
-    if {$::check_corner ni {SS FF}} { cannot_run "corner $::check_corner is not SS or FF" }
+    if {$::check_corner ni {SS TT FF}} { cannot_run "corner $::check_corner is not SS, TT or FF" }
     if {$::check_mode ni {func shift}} { cannot_run "mode $::check_mode is not func or shift" }
     foreach file [list $::check_db constraints/$::check_mode.sdc $::extraction_rules] {
         if {![file readable $file]} { cannot_run "cannot read $file" }
@@ -28,7 +28,7 @@ proc load_layout {} {
     } else {
         read_db $::check_db
     }
-    set ::timing_role [dict get {SS slow FF fast} $::check_corner]
+    set ::timing_role [dict get {SS slow TT typical FF fast} $::check_corner]
     set ::clock_tree_built 1
     read_sdc constraints/$::check_mode.sdc
     set_wire_values

@@ -1,4 +1,4 @@
-# usage: CHECK_DB=<layout> CHECK_CORNER=SS|FF CHECK_MODE=func|shift, run in the layout tool.
+# usage: CHECK_DB=<layout> CHECK_CORNER=SS|TT|FF CHECK_MODE=func|shift, run in the layout tool.
 # Exits 1 when a clock's skew is over the limit, 2 when it cannot run.
 source flow/settings.tcl
 set check_name clock_skew
