@@ -35,7 +35,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* *
 NETLIST := $(FLOW)/synth/$(DESIGN).v
 odb = $(FLOW)/$(1)/$(DESIGN).odb
 
-.PHONY: all synth floorplan scan pins pdn place stitch cts grt route eco final gds flow early check-floorplan check-route check-floorplan-final picture model bench equivalence clean versions FORCE ci ci-function ci-flow ci-check-floorplan ci-early ci-equivalence ci-check-pin-order ci-test-pin-order ci-check-placement-legal ci-test-placement-legal trial-slots
+.PHONY: all synth floorplan scan pins pdn place stitch cts grt route eco final gds flow early check-floorplan check-route check-floorplan-final picture model bench equivalence clean versions FORCE ci ci-function ci-flow ci-check-floorplan ci-early ci-equivalence ci-test-gate-copies ci-check-pin-order ci-test-pin-order ci-check-placement-legal ci-test-placement-legal trial-slots
 all: flow
 FORCE:
 
@@ -101,15 +101,15 @@ $(FLOW)/pdn/inputs.md5: $(call odb,pins) FORCE
 $(FLOW)/place/inputs.md5: $(call odb,pdn) FORCE
 	$(call stamp,$(call odb,pdn) flow/place.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/cts/inputs.md5: $(call odb,place) FORCE
-	$(call stamp,$(call odb,place) flow/cts.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
+	$(call stamp,$(call odb,place) $(LAYOUT_HOOK) flow/cts.tcl flow/clock_gates.tcl flow/clock_top.tcl flow/clock_balance.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/stitch/inputs.md5: $(call odb,cts) FORCE
-	$(call stamp,$(call odb,cts) flow/stitch.tcl flow/scan_enable.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
+	$(call stamp,$(call odb,cts) $(LAYOUT_HOOK) flow/stitch.tcl flow/scan_enable.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/grt/inputs.md5: $(call odb,stitch) FORCE
-	$(call stamp,$(call odb,stitch) flow/grt.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
+	$(call stamp,$(call odb,stitch) $(LAYOUT_HOOK) flow/grt.tcl flow/clock_report.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/route/inputs.md5: $(call odb,grt) FORCE
-	$(call stamp,$(call odb,grt) flow/route.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
+	$(call stamp,$(call odb,grt) $(LAYOUT_HOOK) flow/route.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/eco/inputs.md5: $(call odb,route) FORCE
-	$(call stamp,$(call odb,route) flow/eco.tcl flow/eco_hold.tcl flow/eco_hold_ff.tcl flow/eco_spef.tcl flow/eco_spef_slew.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
+	$(call stamp,$(call odb,route) $(LAYOUT_HOOK) flow/eco.tcl flow/eco_hold.tcl flow/eco_hold_ff.tcl flow/eco_spef.tcl flow/eco_spef_slew.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/final/inputs.md5: $(call odb,eco) FORCE
 	$(call stamp,$(call odb,eco) flow/final.tcl flow/settings.tcl)
 $(FLOW)/%/reports.md5: $(FLOW)/%/$(DESIGN).odb FORCE
@@ -143,7 +143,7 @@ $(call odb,cts): $(FLOW)/cts/inputs.md5
 
 $(call odb,grt): $(FLOW)/grt/inputs.md5
 	$(call run_stage,grt,$(LAYOUT) flow/grt.tcl)
-	@grep "^worst slack\|^tns\|GRT-9012\|GRT-9014" $(FLOW)/grt/log.txt || true
+	@grep "^worst slack\|^tns\|GRT-9012\|GRT-9014\|^grt: clock slew" $(FLOW)/grt/log.txt || true
 
 $(call odb,route): $(FLOW)/route/inputs.md5
 	$(call run_stage,route,$(LAYOUT) flow/route.tcl)
@@ -205,7 +205,7 @@ picture-routed: final
 # own checks: what the sign-off command does not measure, on the final layout and netlist
 CHECK_STAGE ?= final
 CHECK_LAYOUT = $(FLOW)/$(CHECK_STAGE)/$(DESIGN)
-CHECK_CORNERS := SS FF
+CHECK_CORNERS := SS TT FF
 CHECK_MODES := func shift
 RESET_X_NETLIST := $(CHECK_LAYOUT).v
 SCAN_NETLIST := $(CHECK_LAYOUT).v
@@ -279,8 +279,11 @@ signoff: final
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/full
 	$(MAKE) --no-print-directory checks
 
-# equivalence of the synthesized and last flow netlists with the RTL
+# equivalence of the synthesized, clock tree and final netlists with the RTL
 include tools/equivalence.mk
+
+# the stages after the tree build on a proven netlist
+$(call odb,stitch): | $(EQUIVALENCE)/cts.pass
 
 equivalence: $(EQUIVALENCE_CHECKS)
 
@@ -305,13 +308,13 @@ trial-slots:
 	$(MAKE) synth FLOW=$(TRIAL) RTL_FILES="$(TRIAL)/rtl/wde_pkg.sv $(filter-out rtl/wde_pkg.sv,$(RTL_FILES))"
 
 # Continuous integration: the function checks with mutants and coverage, the flow at full size to the GDS, the
-# route check, the early sign-off on the placed layout, the floorplan check, the equivalence of the final netlist,
-# the pin order and the placement legality, each of the last two with its test on a bad input. Each step is run
-# and counted. The function checks (4 cores) run beside the flow (THREADS, 8); the steps after the flow share its
+# route check, the early sign-off on the placed layout, the floorplan check, the equivalence of the clock tree and
+# final netlists, the gate copies' join, the pin order and the placement legality, each of the last three with its
+# test on a bad input. Each step is run and counted. The function checks (4 cores) run beside the flow (THREADS, 8); the steps after the flow share its
 # stamps and run one at a time.
 CI_BESIDE := function
-CI_STEPS := flow check-route check-floorplan early equivalence check-pin-order test-pin-order check-placement-legal \
-	test-placement-legal
+CI_STEPS := flow check-route check-floorplan early equivalence test-gate-copies check-pin-order test-pin-order \
+	check-placement-legal test-placement-legal
 CI_LOGS := $(BUILD)/ci
 CI_FUNCTION_THREADS ?= 4
 
@@ -340,6 +343,7 @@ ci-check-route: check-route
 ci-check-floorplan: check-floorplan
 ci-early: early
 ci-equivalence: equivalence
+ci-test-gate-copies: test-gate-copies
 ci-check-pin-order: check-pin-order
 ci-test-pin-order: test-pin-order
 ci-check-placement-legal: check-placement-legal

@@ -4,6 +4,7 @@ source flow/settings.tcl
 # paths read up to 20 ps better than sign-off, which times one corner a session. Hold was repaired at FF before.
 read_corner SS
 read_db $build_dir/route/$design.odb
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 set ::timing_role slow
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -3,6 +3,7 @@ source flow/settings.tcl
 # Hold at FF after the setup ECO, in a session of both corners so that the repair sees what it costs setup at SS.
 read_corners
 read_db $build_dir/eco/$design.odb
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 set ::timing_role slow
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -5,6 +5,7 @@ source flow/settings.tcl
 # hold pass is made at FF alone, as sign-off times it.
 read_corner FF
 read_db $build_dir/eco/$design.odb
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 set ::timing_role fast
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

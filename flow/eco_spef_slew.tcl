@@ -6,6 +6,7 @@ source flow/settings.tcl
 # nets routed again.
 read_corner SS
 read_db $build_dir/eco/$design.odb
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 set ::timing_role slow
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

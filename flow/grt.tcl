@@ -2,6 +2,7 @@ source flow/settings.tcl
 
 read_corners
 read_db $build_dir/stitch/$design.odb
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 set ::timing_role slow
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -59,5 +60,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
+
+# clock pins on the global routes' layers
+source flow/clock_report.tcl
+lassign [write_clock_slew $build_dir/grt/clock_slew.rpt 45.0] pins over worst
+puts [format "grt: clock slew at %d pins, %d over 45 ps, worst %.1f ps" $pins $over $worst]
 
 save_stage grt

@@ -2,6 +2,7 @@ source flow/settings.tcl
 
 read_corners
 read_db $build_dir/cts/$design.odb
+if {[info exists ::env(LAYOUT_HOOK)]} { source $::env(LAYOUT_HOOK) }
 set ::timing_role slow
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
