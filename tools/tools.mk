@@ -7,6 +7,9 @@ SYNTH_EFFORT ?= medium
 LAYOUT_TOOL := laypnr
 LAYOUT = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit
 
+# its own repair settings, sourced by the stages from the clock tree on
+export LAYOUT_HOOK := tools/layout_hook.tcl
+
 # simulation and equivalence
 SIMULATOR_TOOL := poppy
 EQUIVALENCE_TOOL := eqcheck
