@@ -38,7 +38,8 @@ def main():
     hold = read_pairs(hold_path, ["wns_ps", "tns_ps"])
     rows = pending_rows(pending_path)
 
-    # each miss with the sign-off item that would list it
+    # Each miss with the row that would list it: routing misses under sign-off's items, and slack misses of the
+    # flow's own reports under keys of their own, since sign-off times on an extraction of its own.
     misses = []
     if summary["router_violations"] > 0:
         misses.append(("hempstead_wde:routing:rules", f"{summary['router_violations']:.0f} router violations"))
@@ -46,9 +47,9 @@ def main():
         misses.append(("hempstead_wde:routing:opens",
                        f"{summary['wiring_faults']:.0f} wiring faults, {summary['unrouted_nets']:.0f} unrouted nets"))
     if setup["wns_ps"] < 0:
-        misses.append(("hempstead_wde:slack:setup/func/slow", f"setup WNS {setup['wns_ps']:.1f} ps at SS"))
+        misses.append(("route_check:setup", f"setup WNS {setup['wns_ps']:.1f} ps at SS"))
     if hold["wns_ps"] < 0:
-        misses.append(("hempstead_wde:slack:hold/func/fast", f"hold WNS {hold['wns_ps']:.1f} ps at FF"))
+        misses.append(("route_check:hold", f"hold WNS {hold['wns_ps']:.1f} ps at FF"))
 
     failed = 0
     for key, figure in misses:
