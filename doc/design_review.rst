@@ -5,6 +5,8 @@ The plan was reviewed before design work started, and reviewed again after
 it had been changed by the first review's fixes. Each review worked concrete
 cases through the plan and reported only faults that it could show. R1 to
 R15 are the findings of the first review and S1 to S6 those of the second.
+K1 to K5 are cases against the clock structure of release 1.0, worked
+before the structure of release 1.1 was designed.
 Each row gives the failing case, its severity, how the design stands and the
 test or run that covers it. Tests are named by their purpose, and the
 verification chapter gives the testbench file of each.
@@ -234,6 +236,68 @@ verification chapter gives the testbench file of each.
      - sustained workload at SLOTS = 16, seed 1 (``loop_overhead_cycles``).
        The same workload built at SLOTS = 24 gives a frame interval of 92.43
        cycles at seed 1, over the bound of 86.8.
+   * - K1
+     - The placement estimate prices clock wire at 51.4 ohm/um, about four
+       times M6 (11.9 ohm/um), so a tree judged there is built to the wrong
+       slew and delay. Judged at global route with the layers' own values,
+       release 1.0 read 66 clock pins over 45 ps where the extracted layout
+       has 17.
+     - medium
+     - Fixed. The global route stage reports the slew at every clock pin on
+       the layers' values, and an aim of 35 ps there keeps 10 ps for what
+       routing adds. On release 1.0, 409 pins over 35 ps read on average
+       4.5 ps less once extracted (deviation 2.5 ps), and at most 9.9 ps more,
+       on a band trunk that jogs at the via ladders.
+     - run C0 of p13 (correlation); ``grt/clock_slew.rpt`` of every run
+   * - K2
+     - A trunk along a band jogs up to M7 at every via ladder column, which
+       adds half again to its resistance (1.63 kohm over 92 um).
+     - high
+     - The cause is the ladders' M6 pads, 54 nm tall, which count as wide in
+       the spacing table and keep wires 72 nm away: 20 of every 135 M6
+       tracks are clean along a band, the global route's rows of 9 tracks
+       hold none in 7 of about 47, and signals take about 65% of the clean
+       tracks. The planned top's branches are kept short enough to meet the
+       limit with the jogs (a 71 um branch read 43.5 to 46.5 ps routed, a
+       47 um one stays under 41 ps). Reserving clean tracks for the trunks
+       before signal routing was not done.
+     - runs T8, T10 and T11 of p13; the track survey in p13
+   * - K3
+     - The tier holds no row, so a net that crosses it runs 86 um or more
+       without a buffer.
+     - medium
+     - No buffer sites. Each crossing is one M7 wire from a BUFx24 on the row
+       next to the tier to the row next to it on the other side (86 um):
+       one at the centre of each of the eight stretches for ``clk``, each to
+       one tap, and one at the west end for ``reg_clk``. Such a crossing read
+       40.7 ps at global route, against 50.2 ps routed for one of 113 um from
+       the middle of a band (run T7). The placement legality check's tool row
+       is unchanged, since the tier still holds no row.
+     - runs T7 and T9 of p13, and the release run
+   * - K4
+     - A planned top over separate subtrees is not balanced by the tree
+       builder: release 1.0's attempt (run xf of p7) gave 588 ps of skew.
+     - high
+     - Fixed. Each tap's subtree is built as a clock of its own, with the
+       builder balancing the gates inside it, and a balancing step adds
+       delay cells in front of the early taps until their latest sinks lie
+       within 15 ps, measured again after each round. Balancing single
+       gates instead, with the tap's nets given to the builder, spread
+       291 to 758 ps and needed 5,904 delay cells in one round (run T2).
+     - ``clock_balance`` lines of the tree stage's log; clock skew check
+   * - K5
+     - A clock gate whose registers lie in both bands is placed at their
+       centre, in the tier, and its subtree crosses the tier and runs along
+       the bands on nets of 90 to 190 um.
+     - high
+     - Fixed. A flow script copies each gate once for every part of a band,
+       35.5 um wide, that holds at least 4 of its loads, and cuts a part of
+       more than 128 loads in two. The equivalence tool gave no answer on a
+       netlist with copies in any job setting tried, so the proof's copy of
+       the netlist joins each gate copy to its gate once a script shows that
+       the copy's clock, enable and test enable carry the gate's by
+       structure. That script refuses a copy whose enable is rewired.
+     - equivalence of the clock tree and final netlists; ``test-gate-copies``
 
 Slot loop at 16 slots
 ---------------------

@@ -399,6 +399,67 @@ SLOTS are recorded in runs/. The limits allow a ceiling of twice the planned
 cell count, and the sign-off machine fits about 110,000 synthesized cells in
 one level.
 
+The layout adds about as many cells again as synthesis gives. The table
+counts the placed cells of release 1.0 (run p12, equal to p10) and of
+release 1.1 (run p14) by kind, as ``scripts/cell_kinds.py`` sorts them by
+name, master and the stage whose layout first holds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - 1.0
+     - 1.1
+     - added by (1.1)
+   * - logic of the netlist
+     - 58,385
+     - 51,233
+     - synthesis; sized by every repair, and some cells replaced by rebuilt
+       logic
+   * - logic rebuilt by the setup repairs
+     - 7,397
+     - 16,165
+     - placement 1,005, tree 5,340, stitch 8,132, global route 1,688
+   * - clock gates and copies
+     - 163
+     - 163 + 449
+     - synthesis; copies by the tree stage's script
+   * - clock buffers
+     - 1,853
+     - 5,140 + 51 + 28
+     - the tree builder; the planned top; the delay cells that balance it
+   * - hold cells
+     - 8,334
+     - 7,855
+     - hold repair: tree 411, stitch 6,560, global route 571, ECO 313
+   * - repair buffers
+     - 49,843
+     - 46,527
+     - slew, capacitance and setup repairs: placement 25,444 (most inside
+       timing-driven placement), tree 7,461, stitch 9,885, global route
+       3,338, route and ECO 399
+   * - scan_en tree and lock-up latch
+     - 906
+     - 926
+     - stitch
+   * - port buffers and tie copies
+     - 891
+     - 857
+     - placement
+   * - placed cells
+     - 127,772
+     - 129,394
+     -
+   * - taps and end caps
+     - 2,627
+     - 2,627
+     - floorplan
+
+Release 1.0 has 8,907 more INVx1 than synthesis gives: 11,161 repair
+inverters (7,404 of them from timing-driven placement, which buffers with
+inverter pairs) and 820 in rebuilt logic, less 3,074 of the netlist's own
+that the repairs sized up or removed.
+
 Floorplan
 ---------
 
@@ -458,6 +519,10 @@ script therefore derives the channel width from the measured cell area.
 Macro obstructions stop at M4, so signals cross the tier on M5 to M7. No SRAM
 I/O register is placed in a channel, and the band registers stand 30 to 80 um
 of wire from the macro pins.
+
+The tier holds no rows, so no cell stands in it. Each clock crosses it on
+M7 without a buffer: ``clk`` once at the centre of each of eight stretches
+and ``reg_clk`` once at the west end (Clocks).
 
 .. list-table:: Tier from west to east
    :header-rows: 1
@@ -530,49 +595,85 @@ fast corner. The crossings between the two clocks go through ``wde_sync`` as
 levels of a four-phase handshake, and their paths are bounded by one clk
 period.
 
-``clk`` enters at the middle of the north edge. Its trunks run on M6 along
-the length of the block and on M7 across it, and every clock net above the
-leaf level stays on M6 and M7 outside pin access. Leaf nets from the last
-buffers to the sinks use the signal layers below. The clock-wire-by-layer
-report gives the length of clock wire on each layer and must show no
-non-leaf clock wire below M6 outside pin access. Skew among all sinks,
-SRAM clock pins included, is at most 60 ps, and the SRAM pins may lead by
-about 30 ps within it. Clock pins see at most 45 ps of slew at all
-corners and modes, and the tree is built to meet that at the slow corner.
+Every clock net above the leaves stays on M6 and M7 outside pin access, and
+leaf nets from the last buffers to the sinks use the signal layers below.
+The clock-wire-by-layer report must show no non-leaf clock wire below M6
+outside pin access. Skew among all sinks, SRAM clock pins included, is at
+most 60 ps, and the SRAM pins may lead by about 30 ps within it. Every pin
+of both clock networks sees at most 45 ps of slew at SS, TT and FF in both
+modes.
 
-The tree is one tree for ``clk`` over the registers, the clock gates and the
-SRAM clock pins, built by the tree builder of SLVT buffers of BUFx8 and
-larger. Its nets above the leaves are held to M6 and M7 in both routers, at
-the layers' own width (0.032 um). Those that reach more than 60 um carry the
-rule ``clock_wide``, which keeps that width; it was meant to give them
-0.16 um, the next width that the layers allow, but up to release 1.0 it was
-created with a width argument that the command does not take, and a rule
-of 0.16 um left 567 router violations, mostly RectOnly and
-RightWayOnGridOnly on M6 where the wires jog past the power grid's via
-ladders (run C4 of p11). The builder is asked for 25 ps of skew. The routed tree and
-the aged derate spread that further, so an aim of 35 ps gave 68.5 ps at SS
-late (run p6), and 25 ps gave 51.0 ps (run p7, R5) and 61.2 ps (run p8), at
-a latency of about 350 to 440 ps. The clock gates are ICGx4 before the tree
-is built, since each drives the root of a subtree and the clock input is
-0.46 fF in every size. The repairs after the tree size some of them down
-again, so every gate below ICGx4 is swapped back after them, and all gates
-are then dont_touch. With that the skew was 50.1 ps at SS late and 38.7 ps
-at FF (run p9, S9).
+Clock tree
+~~~~~~~~~~
 
-Where no rows lie between two of its buffers, across the tier, the builder
-leaves nets of 90 to 160 um, and along the bands it leaves nets of 80 um
-and more in the data buffer's gated subtrees. Their far pins see 45 to
-64 ps at SS after routing. Such a net is mostly the resistance of its
-0.032 um wire: along a band it jogs up to M7 at every column of the power
-grid's via ladders, every 5.4 um, and the own extraction gives each stretch
-between two ladders, with its jog and vias, 17 to 50 ohm (41 resistors,
-1.63 kohm over the 92 um of ``clknet_3_2_0__022425_`` in p10). A planned
-trunk with a buffer at a fixed pitch needs buffer sites in the tier, which
-this floorplan does not have, and the builder balances nothing across nets
-that it is given as separate roots (run p7). Repeaters after the tree,
-a tighter slew aim and a shorter buffer spacing in the builder, and real
-0.16 um wires did not close it either (runs C1 to C4 of p11). The slew
-limit stays open there.
+The tree of ``clk`` has a planned top, built by script, and subtrees below
+it made by the tree builder.
+
+The top is a binary tree of equal branches along the north band. The core
+is cut into eight stretches, 568.08 / 8 = 71.01 um wide, and each stretch
+has a tap in each band at its centre, 16 taps in all. A root BUFx24 stands
+under the ``clk`` pin in the middle of the north band. From it the tree
+starts at the middle of the core and halves its span at each level, 142, 71
+and 35.5 um, so that every stretch's centre is the same number of stages
+and microns from the root. Every branch has a BUFx24 of its own where it
+starts. At each stretch's centre one BUFx24 is the north band's tap, and a
+second, on the north band's row next to the tier, crosses the tier on M7
+to the south band's tap on the row next to the tier on the other side
+(86 um). A path between the bands at one stretch therefore shares the clock
+up to the last branch. With a tree for each band from one root, such paths
+shared only the root, and their launch and capture differed by about 90 ps
+under the derates (record p13).
+
+The longest branch without a repeater follows from the layers and the cell.
+A BUFx24 at SS gives 9.9 ps plus 0.55 ps/fF of transition and has 2.35 fF
+of input. M6 has 11.9 ohm and 0.176 fF a micron. A branch of length L to two
+BUFx24 inputs then ends at about::
+
+   9.9 + 0.55 (0.176 L + 4.7) + 2.2 x 0.0119 L (0.088 L + 4.7)  ps
+
+the driver's transition plus the wire's, which gives 39.8 ps at 71 um and
+28 ps at 47 um. At global route a 71 um branch read 34 to 40 ps, but routed
+along a band it read 43.5 to 46.5 ps, since the trunk jogs up to M7 at the
+via ladders (design review K2). Branches are therefore cut by repeaters into
+segments of at most 50 um: 47.3 um on the first level and 35.5 um on the
+second and third. That gives seven stages from the pin to a north tap and
+eight to a south tap. The crossings are the only longer wires. On M7
+(12.5 ohm and 0.147 fF a micron) without jogs, 86 um read 40.7 ps at global
+route from a driver that also fed its own band, and a crossing of 113 um,
+from the middle of a band, read 50.2 ps routed. No buffer sites are needed
+in the tier.
+
+Each clock gate is copied, by a flow script, once for every part of a band
+35.5 um wide that holds at least 4 of its loads, and a part with more than
+128 loads is cut in two. Smaller groups join a large one in the next part of
+the same band, or keep a copy of their own. Every copy stands at the centre
+of its loads and takes the gate's own clock, enable and test enable, so no
+gated subtree crosses the tier or runs along a band. A gate that drives
+more than one cell after the tree is built is an ICGx8DC, since smaller
+gates gave 45 to 53 ps at the first buffers below them, and all gates keep
+their size from then on.
+
+Each tap's subtree is built by the tree builder as if the tap were a clock
+of its own, and the builder balances the gated branches inside it. The
+subtrees differ in size and depth, so a balancing step then measures each
+tap's latency, as the late arrival of its latest register or SRAM clock pin
+at SS, and puts BUFx2 delay cells (about 20 ps each) in front of the early
+taps. The measure is repeated, four rounds at most, until the taps lie
+within 15 ps. The builder is asked for 25 ps of skew inside a tap and
+30 ps of slew at the registers, copies no cell of the tree, and drives at
+most six cells from any cell while it runs, since a gate copy that drove a
+dozen buffers read 61 ps at global route.
+
+``reg_clk`` clocks the register port's 77 flops at the west end of both
+bands. Its root stands beside its pin, and one BUFx24 on the south band's
+row next to the tier crosses the tier to a tap in each band. All four cells
+stand in the register port's fence, and the two taps are balanced in the
+same way.
+
+Every clock buffer is SLVT. The global route stage reports the slew at
+every clock pin with the layers' values, where the aim is 35 ps: on release
+1.0's layout, the routed and extracted slews of 409 pins read 4.5 ps below
+that estimate on average and at most 9.9 ps above it (design review K1).
 
 Each slot's records and each large unit each have a clock gate
 (``wde_clock_gate``), whose test enable is ``scan_en``. ``reg_clk`` clocks only
@@ -584,6 +685,13 @@ Power
 Signals use M1 to M7. M8 and M9 carry the power mesh, joined to the M1 rails
 and to the SRAMs' M4 power pins by via ladders. The block's power pins are
 the M9 straps.
+
+Each ladder puts an M6 pad 54 nm tall on every rail of its net, which the
+M6 spacing table counts as wide, so wires keep 72 nm from it. Along a band,
+20 of every 135 M6 tracks (32 rows) pass no pad: 64 tracks in the south
+band and 60 in the north. The clock's trunks jog past the pads elsewhere,
+and their branches are sized for that (Clocks). The grid is not changed
+for the clock, so the drop is that of release 1.0.
 
 Static IR drop must stay within 3% per rail at the typical corner, 21 mV of
 the nominal 0.7 V. It is computed with 4 mW per 256x128 and 2.5 mW per

@@ -543,8 +543,8 @@ check reads the layout or netlist and never writes it back.
      - rule
    * - ``check-clock-slew``
      - ``scripts/checks/clock_slew.tcl``
-     - the database of ``CHECK_STAGE`` (``final`` by default), at SS and FF
-       in modes func and shift
+     - the database of ``CHECK_STAGE`` (``final`` by default), at SS, TT and
+       FF in modes func and shift
      - slew at most 45 ps at every pin of the clock network
    * - ``check-clock-skew``
      - ``scripts/checks/clock_skew.tcl``
@@ -585,6 +585,11 @@ check reads the layout or netlist and never writes it back.
      - region members inside their boxes, and OpenROAD's
        ``check_placement`` clean with the region in place (stands in for
        sign-off's legality check, see below)
+   * - ``test-gate-copies``
+     - ``tools/compare_copy.py``, ``tests/cases/rewire_gate_copy.py``
+     - the clock tree stage's netlist, with the first gate copy's enable
+       moved to ``scan_en``
+     - the equivalence proof's join of the gate copies refuses that copy
 
 The clock network is traced from the ports ``clk`` and ``reg_clk``
 through buffers, inverters, other combinational cells and clock gates
@@ -612,6 +617,15 @@ membership over every instance. An instance that touches one of the added
 rows fails the check, since it lies where the layout has no row. On the
 release layout of p10 it passes with 2,086 region members and 316 rows
 added.
+
+The equivalence proof joins each copy of a clock gate to its gate before
+the checker reads the netlist, once each copy's clock, enable and test
+enable are shown to carry its gate's by structure (Tools, Equivalence,
+gives the rule). On the clock tree netlist of release 1.1 the
+join took 449 copies. With the first copy's enable moved to ``scan_en`` by
+``tests/cases/rewire_gate_copy.py`` it stops and names that copy, its
+enable's source and its gate's. ``make test-gate-copies`` repeats that in
+CI and passes only when the join is refused.
 
 The pin-order check was run on a copy of the final DEF of the layout of
 3bb23f2 in which ``tests/cases/swap_pins.py`` had exchanged the places of

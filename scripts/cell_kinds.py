@@ -249,8 +249,9 @@ KINDS = [
      lambda n, m, c, net: net and m.startswith("ICG")),
     ("clock gate copies", "flow/clock_gates.tcl, one for each part of a band (gate name, band, part)",
      lambda n, m, c, net: not net and m.startswith("ICG") and re.fullmatch(r".+_(north|south)_\d+(_\d+)?", n)),
-    ("clock top", "flow/clock_top.tcl (clock_root, clock_north_*, clock_south_*, clock_register_*)",
-     lambda n, m, c, net: not net and re.fullmatch(r"clock_(root|north_\w+|south_\w+|register_\w+)", n)
+    ("clock top", "flow/clock_top.tcl (clock_root, clock_level*, clock_crossing*, clock_north_tap*, "
+                  "clock_south_tap*, clock_register_*)",
+     lambda n, m, c, net: not net and re.fullmatch(r"clock_(root|level\w+|crossing\d+|north_\w+|south_\w+|register_\w+)", n)
      and is_buffer_or_inverter(m)),
     ("clock delay cells", "flow/clock_balance.tcl (clock_delay_*)",
      lambda n, m, c, net: not net and re.fullmatch(r"clock_delay_\d+", n) and is_buffer_or_inverter(m)),
