@@ -261,7 +261,7 @@ verification chapter gives the testbench file of each.
        limit with the jogs (a 71 um branch read 43.5 to 46.5 ps routed, a
        47 um one stays under 41 ps). Reserving clean tracks for the trunks
        before signal routing was not done.
-     - runs T8, T10 and T11 of p13; the track survey in p13
+     - runs T7, T9 and T10 of p13; the track survey in p13
    * - K3
      - The tier holds no row, so a net that crosses it runs 86 um or more
        without a buffer.

@@ -132,6 +132,18 @@ count.
      - 6%, up to 133%
      - 0
      - 572.40 x 143.10
+   * - p14
+     - fc00a4f
+     - 16
+     - GDS, whole sign-off, recorded (not released)
+     - 129,394
+     - 18,892
+     - +1.38 (sign-off)
+     - 0
+     - +5.68 (sign-off)
+     - 5%, up to 143%
+     - 0
+     - 572.40 x 143.10
 
 Run p12 (``runs/p12_signoff.rst``) is ``make signoff`` on a clean clone of
 8e181ac, whose flow rebuilt p10's layout byte for byte; its figures are
@@ -140,6 +152,10 @@ p10's.
 The runs of p11 (``runs/p11_legality_clock.rst``) were side runs on the flow
 of 4b5d141, each with one change for the legality check or the clock slew;
 none was landed, and the layout of record is still that of p10.
+
+The runs of p13 (``runs/p13_clock_structure.rst``) designed the clock
+structure of the head on p10's placement, and p14 (``runs/p14_release.rst``)
+is ``make signoff`` on a clean clone of fc00a4f, which builds it.
 
 Trial synthesis at other SLOTS values
 -------------------------------------
