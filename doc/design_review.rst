@@ -6,7 +6,7 @@ it had been changed by the first review's fixes. Each review worked concrete
 cases through the plan and reported only faults that it could show. R1 to
 R15 are the findings of the first review and S1 to S6 those of the second.
 K1 to K5 are cases against the clock structure of release 1.0, worked
-before the structure of release 1.1 was designed.
+before the clock structure of the head was designed.
 Each row gives the failing case, its severity, how the design stands and the
 test or run that covers it. Tests are named by their purpose, and the
 verification chapter gives the testbench file of each.

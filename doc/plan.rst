@@ -401,7 +401,7 @@ one level.
 
 The layout adds about as many cells again as synthesis gives. The table
 counts the placed cells of release 1.0 (run p12, equal to p10) and of
-release 1.1 (run p14) by kind, as ``scripts/cell_kinds.py`` sorts them by
+the head's layout (run p14) by kind, as ``scripts/cell_kinds.py`` sorts them by
 name, master and the stage whose layout first holds them.
 
 .. list-table::
@@ -409,8 +409,8 @@ name, master and the stage whose layout first holds them.
 
    * - kind
      - 1.0
-     - 1.1
-     - added by (1.1)
+     - p14
+     - added by (p14)
    * - logic of the netlist
      - 58,385
      - 51,233

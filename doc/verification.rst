@@ -621,7 +621,7 @@ added.
 The equivalence proof joins each copy of a clock gate to its gate before
 the checker reads the netlist, once each copy's clock, enable and test
 enable are shown to carry its gate's by structure (Tools, Equivalence,
-gives the rule). On the clock tree netlist of release 1.1 the
+gives the rule). On the clock tree netlist of run p14 the
 join took 449 copies. With the first copy's enable moved to ``scan_en`` by
 ``tests/cases/rewire_gate_copy.py`` it stops and names that copy, its
 enable's source and its gate's. ``make test-gate-copies`` repeats that in

@@ -1,5 +1,5 @@
-p13: clock structure of release 1.1
-===================================
+p13: clock structure after release 1.0
+======================================
 
 These runs designed the clock structure that the plan describes (Clocks)
 on the placement of release 1.0 (run p10): each run took p10's stages up
@@ -242,7 +242,7 @@ SS), and the flow's final report read -2.0 ps of setup at one endpoint
 that ends in a hold buffer of the global route stage, whose hold at FF has
 29.6 ps). An ECO setup margin of 20 ps in place of 10 left -1.9 ps. T20 at
 seven threads and the release run p14 at eight wrote the same final DEF.
-Its configuration is the flow of release 1.1.
+Its configuration is the flow of the head (fc00a4f).
 
 Gate copies and the equivalence proof
 -------------------------------------
