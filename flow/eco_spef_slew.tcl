@@ -15,6 +15,17 @@ set_dont_use $dont_use_cells
 read_spef $build_dir/eco/signoff_like.spef
 set slew_aim [expr {70.0 * (100 - $eco_spef_slew_margin) / 100}]
 
+# Each round routes the repaired nets again, and in crowded places the new routes can detour, so rounds go on
+# until one finds no pin over the aim.
+set pins_over 0
+foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin slew_max] > $slew_aim} { incr pins_over }
+}
+if {!$pins_over} {
+    puts "eco: slew at SS on sign-off's extraction to [format %.1f $slew_aim] ps, 0 pins over, nothing repaired"
+    exit
+}
+
 set tier_low 1e9
 set tier_high -1e9
 foreach inst [[ord::get_db_block] getInsts] {
@@ -60,7 +71,7 @@ set wiring_faults [check_wiring]
 detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
 set router_faults [count_router_violations $build_dir/eco/drc.rpt]
 set unrouted [unrouted_nets]
-puts "eco: slew at SS on sign-off's extraction to [format %.1f $slew_aim] ps, [llength $wide_crossings] crossings on M6 and M7,\
+puts "eco: slew at SS on sign-off's extraction to [format %.1f $slew_aim] ps, $pins_over pins over, [llength $wide_crossings] crossings on M6 and M7,\
 wiring faults $wiring_faults, router faults $router_faults, unrouted nets $unrouted"
 write_route_summary eco $router_faults $wiring_faults $unrouted
 

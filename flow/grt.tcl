@@ -46,6 +46,10 @@ estimate_parasitics -global_routing
 # repairs on the routed estimate, then the routes of what they moved
 global_route -start_incremental
 repair_design
+
+# Sizes and buffers first, then other thresholds for what they leave. In one pass the repair swapped 16,745 cells
+# to SLVT, which took the share to 29% (run p14); after the first pass 128 ends missed.
+repair_timing -setup -skip_vt_swap
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports scan_en]
