@@ -109,7 +109,7 @@ $(FLOW)/grt/inputs.md5: $(call odb,stitch) FORCE
 $(FLOW)/route/inputs.md5: $(call odb,grt) FORCE
 	$(call stamp,$(call odb,grt) $(LAYOUT_HOOK) flow/route.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/eco/inputs.md5: $(call odb,route) FORCE
-	$(call stamp,$(call odb,route) $(LAYOUT_HOOK) flow/eco.tcl flow/eco_hold.tcl flow/eco_hold_ff.tcl flow/eco_spef.tcl flow/eco_spef_slew.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
+	$(call stamp,$(call odb,route) $(LAYOUT_HOOK) flow/eco.tcl flow/eco_hold.tcl flow/eco_hold_ff.tcl flow/eco_spef.tcl flow/eco_spef_slew.tcl flow/eco_clock.tcl flow/settings.tcl $(FLOW_SDC_FILES) $(SRAM_VIEWS))
 $(FLOW)/final/inputs.md5: $(call odb,eco) FORCE
 	$(call stamp,$(call odb,eco) flow/final.tcl flow/settings.tcl)
 $(FLOW)/%/reports.md5: $(FLOW)/%/$(DESIGN).odb FORCE
@@ -162,6 +162,8 @@ $(call odb,eco): $(FLOW)/eco/inputs.md5
 		grep "^eco:" $(FLOW)/eco/spef_slew_$$round.log; \
 		if grep -q "^eco: slew .* 0 pins over" $(FLOW)/eco/spef_slew_$$round.log; then break; fi; \
 	done
+	@$(LAYOUT) flow/eco_clock.tcl > $(FLOW)/eco/clock_log.txt 2>&1 || { tail -30 $(FLOW)/eco/clock_log.txt; exit 1; }
+	@grep "^eco:" $(FLOW)/eco/clock_log.txt
 
 $(call odb,final): $(FLOW)/final/inputs.md5
 	$(call run_stage,final,$(LAYOUT) flow/final.tcl)
