@@ -144,6 +144,18 @@ count.
      - 5%, up to 143%
      - 0
      - 572.40 x 143.10
+   * - p15
+     - 7701f98
+     - 16
+     - GDS, whole sign-off, recorded, release 1.1
+     - 129,575
+     - 18,892
+     - +2.90 (sign-off)
+     - 0
+     - +6.6 (sign-off)
+     - 5%, up to 142%
+     - 0
+     - 572.40 x 143.10
 
 Run p12 (``runs/p12_signoff.rst``) is ``make signoff`` on a clean clone of
 8e181ac, whose flow rebuilt p10's layout byte for byte; its figures are
@@ -155,7 +167,10 @@ none was landed, and the layout of record is still that of p10.
 
 The runs of p13 (``runs/p13_clock_structure.rst``) designed the clock
 structure of the head on p10's placement, and p14 (``runs/p14_release.rst``)
-is ``make signoff`` on a clean clone of fc00a4f, which builds it.
+is ``make signoff`` on a clean clone of fc00a4f, which builds it. The runs
+U1 to U6 of p15 (``runs/p15_slew_slvt.rst``) closed its data slew and SLVT
+share and kept its clock trunks on M6 and M7, and p15's release run of
+7701f98 is release 1.1.
 
 Trial synthesis at other SLOTS values
 -------------------------------------
