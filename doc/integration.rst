@@ -37,8 +37,10 @@ edge. Both must run during their resets. ``scan_en`` must be low in
 functional operation.
 
 Both clocks are propagated inside the block. Sign-off measured a ``clk``
-latency of 369.5 ps at SS in run p10 (layout of 4b5d141, release 1.0),
-with a port skew of 15.9 ps. The top balances its own registers at the neighbours' boundary
+latency of 421.6 ps at SS, 324.5 ps at TT and 279.1 ps at FF in run p15
+(layout of 7701f98, release 1.1), with a port skew of 14.4 ps, and a
+``reg_clk`` latency of 147.4, 111.3 and 94.6 ps. Release 1.0 had 369.5 ps
+for ``clk`` at SS. The top balances its own registers at the neighbours' boundary
 against the mean arrival that the hand-off SDC of the same layout gives. The
 figures follow the closure work on the clock tree and are to be taken again
 from each new hand-off build.
@@ -210,7 +212,7 @@ Scan
 The tester shifts both clocks at 200 MHz with ``scan_en`` high and both
 resets held inactive. Every flop of the block is a scan flop, and each chain
 runs from ``scan_in[k]`` to ``scan_out[k]`` on the east edge. The trace of the
-final netlist of release 1.0 (run p10) gives these chains.
+final netlist of release 1.1 (run p15) gives these chains.
 
 .. list-table::
    :header-rows: 1
@@ -238,10 +240,10 @@ the 1.5 ns of the table above.
 
 ``scan_en`` drives the SE pin of every scan flop and the test enable of every
 clock gate through a planned buffer tree inside the block: a root at the east
-pin, a spine of buffers every 10 um along each band and 795 leaf buffers of
+pin, a spine of buffers every 10 um along each band and 815 leaf buffers of
 up to 24 SE pins each, those of the register port fence inside it. Both
 modes hold it by case analysis, so its delay through the tree is timed in
-neither mode. In sign-off of run p10 every SE pin was within the 70 ps
+neither mode. In sign-off of run p15 every SE pin was within the 70 ps
 limit at SS, TT and FF. The spine is a chain along each
 band, so the tester must leave several nanoseconds between a change of
 ``scan_en`` and the next clock edge, which the 5 ns shift period gives; the
@@ -263,15 +265,15 @@ typical corner, and the block is signed off to that limit measured from its
 M9 pins with every strap fed. That 3% is the block's share. The drop of the
 chip grid from the bumps to the block's pins adds to it, so the top must hold
 its own grid to what the chip's budget per rail leaves after the block's 3%.
-The block reached 1.48% (10.4 mV) on VDD in run p10, so 1.52 points of its
-share are unused, and the top may count on them only if the block's limit is lowered
+The block reached 1.74% (12.2 mV) on VDD and 1.51% on VSS in run p15, so
+1.26 points of its share are unused, and the top may count on them only if the block's limit is lowered
 to match.
 
 The drop and the power of the block use 4 mW per 256x128 SRAM and 2.5 mW per
 256x64 SRAM at the main clock as the whole SRAM power, 21 x 4 + 13 x 2.5 =
 116.5 mW. The SRAM Liberty views that every run reads carry no power of their
-own. Sign-off of run p10 reported 158.6 mW for the block, of which 117.7 mW is
-the SRAMs' stated power.
+own. Sign-off of run p15 reported 180.3 mW for the block, of which 117.7 mW is
+the SRAMs' stated power and 34.5 mW the clock network.
 
 Layers and keep-outs
 --------------------
@@ -318,7 +320,7 @@ handed off until the file is written again and the neighbours are told.
 Positions are in um from the lower left corner of the die, and the order runs
 west to east on the north and south edges and north to south on the west and
 east edges. The groups below are those of the file written from the layout of
-3bb23f2, which the check found unchanged in release 1.0.
+3bb23f2, which the check found unchanged in releases 1.0 and 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +395,8 @@ Hand-off views
 folder of the build (``handoff/`` beside ``final/``). None of them is kept in
 the repository. Each timing view is written in a layout session of its own
 with one corner loaded, so that no corner's delays reach another's view. For
-the layout of release 1.0 (4b5d141, run S9 of p9, the same layout) the build
-took about 34 s with 4 threads once the layout existed.
+the layout of run U4 of the record p15 (release 1.1 but for one clock net)
+the build took 49 s with 2 threads once the layout existed.
 
 .. list-table::
    :header-rows: 1
@@ -420,12 +422,12 @@ took about 34 s with 4 threads once the layout existed.
        the extracted layout, written without the neighbours' driving cell
    * - netlist
      - ``hempstead_wde.v``, ``hempstead_wde_physical.v``
-     - the routed netlist without taps and fillers (127,806 cells for the
-       layout of release 1.0, the 34 SRAMs included) and with them (548,861)
+     - the routed netlist without taps and fillers (129,609 cells for the
+       layout of release 1.1, the 34 SRAMs included) and with them (515,373)
    * - SPEF
      - ``hempstead_wde.spef``
-     - the parasitics of the routed layout (132,952 nets for the layout of
-       release 1.0)
+     - the parasitics of the routed layout (134,649 nets for the layout of
+       release 1.1)
    * - SDC
      - ``hempstead_wde.func.sdc``, ``hempstead_wde.shift.sdc``
      - the block's own constraints of each mode as the block was closed,

@@ -401,7 +401,7 @@ one level.
 
 The layout adds about as many cells again as synthesis gives. The table
 counts the placed cells of release 1.0 (run p12, equal to p10) and of
-the head's layout (run p14) by kind, as ``scripts/cell_kinds.py`` sorts them by
+release 1.1 (run p15) by kind, as ``scripts/cell_kinds.py`` sorts them by
 name, master and the stage whose layout first holds them.
 
 .. list-table::
@@ -409,17 +409,17 @@ name, master and the stage whose layout first holds them.
 
    * - kind
      - 1.0
-     - p14
-     - added by (p14)
+     - 1.1
+     - added by (1.1)
    * - logic of the netlist
      - 58,385
-     - 51,233
+     - 51,067
      - synthesis; sized by every repair, and some cells replaced by rebuilt
        logic
    * - logic rebuilt by the setup repairs
      - 7,397
-     - 16,165
-     - placement 1,005, tree 5,340, stitch 8,132, global route 1,688
+     - 16,777
+     - placement 959, tree 5,114, stitch 7,585, global route 3,119
    * - clock gates and copies
      - 163
      - 163 + 449
@@ -430,14 +430,14 @@ name, master and the stage whose layout first holds them.
      - the tree builder; the planned top; the delay cells that balance it
    * - hold cells
      - 8,334
-     - 7,855
-     - hold repair: tree 411, stitch 6,560, global route 571, ECO 313
+     - 7,870
+     - hold repair: tree 412, stitch 6,556, global route 603, ECO 299
    * - repair buffers
      - 49,843
-     - 46,527
-     - slew, capacitance and setup repairs: placement 25,444 (most inside
-       timing-driven placement), tree 7,461, stitch 9,885, global route
-       3,338, route and ECO 399
+     - 46,247
+     - slew, capacitance and setup repairs: placement 25,220 (most inside
+       timing-driven placement), tree 7,370, stitch 9,514, global route
+       3,828, route and ECO 315
    * - scan_en tree and lock-up latch
      - 906
      - 926
@@ -448,12 +448,17 @@ name, master and the stage whose layout first holds them.
      - placement
    * - placed cells
      - 127,772
-     - 129,394
+     - 129,575
      -
    * - taps and end caps
      - 2,627
      - 2,627
      - floorplan
+
+Of release 1.1's 33,706 SLVT cells (26.01%), 5,191 are clock buffers and
+the tree's top. The setup repair on global routes first sizes and buffers
+and only then swaps thresholds for the ends that are left, because in one
+pass it swapped 16,745 cells and took the share to 29% (run p15).
 
 Release 1.0 has 8,907 more INVx1 than synthesis gives: 11,161 repair
 inverters (7,404 of them from timing-driven placement, which buffers with
