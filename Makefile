@@ -278,9 +278,12 @@ checks:
 
 # the whole sign-off of the final layout, then the own checks
 SIGNOFF_THREADS ?= 4
+# The own checks run after a failing verdict too; the target fails if either failed.
 signoff: final
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/full
-	$(MAKE) --no-print-directory checks
+	@signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/full; verdict=$$?; \
+	$(MAKE) --no-print-directory checks; checks=$$?; \
+	echo "make signoff: sign-off exit status $$verdict, own checks exit status $$checks"; \
+	test $$verdict -eq 0 -a $$checks -eq 0
 
 # equivalence of the synthesized, clock tree and final netlists with the RTL
 include tools/equivalence.mk
