@@ -706,6 +706,148 @@ sign-off reads copies of the SRAM Liberty views, built from the installed kit
 at build time, with their power groups removed and their timing unchanged.
 Cell power comes from the activity of the sustained workload run.
 
+Power by cell kind
+~~~~~~~~~~~~~~~~~~
+
+The table sums sign-off's power per instance of release 1.0 (run p12, whose
+layout is p10's) and release 1.1 (run p15) by the kinds of the cell table
+(Flops and cells), as ``scripts/power_kinds.py`` sorts them. Power is at TT
+with the activity of the sustained workload. The SRAMs' stated 116.5 mW is
+added by sign-off on top of these figures, so the totals are 158.6 and
+180.3 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells 1.0
+     - mW 1.0
+     - cells 1.1
+     - mW 1.1
+   * - clock tree buffers
+     - 1,853
+     - 11.8
+     - 5,140
+     - 31.8
+   * - planned top and delay cells
+     - 0
+     - 0
+     - 79
+     - 1.5
+   * - clock gates and copies
+     - 163
+     - 0.2
+     - 612
+     - 1.2
+   * - **clock network** (sign-off's clock power)
+     - 2,016
+     - 11.9
+     - 5,831
+     - 34.5
+   * - flops
+     - 18,892
+     - 13.8
+     - 18,892
+     - 13.8
+   * - repair buffers
+     - 49,843
+     - 11.4
+     - 46,247
+     - 10.7
+   * - logic of the netlist and rebuilt logic
+     - 46,890
+     - 2.4
+     - 48,952
+     - 2.6
+   * - hold cells
+     - 8,334
+     - 1.3
+     - 7,870
+     - 0.9
+   * - ports, ties, scan_en tree and lock-up latch
+     - 1,797
+     - 0.1
+     - 1,783
+     - 0.1
+   * - switching of the SRAM outputs' nets
+     - 34
+     - 1.2
+     - 34
+     - 1.2
+   * - **all but the SRAMs' stated power**
+     -
+     - 42.1
+     -
+     - 63.8
+
+Nearly all of the 22.6 mW that release 1.1 added is in the subtrees below
+the planned taps. Under the fanout limit of 6 the tree builder made 4,041
+leaf buffers with 4.8 sinks each (21.7 mW), where release 1.0 had 1,305
+with 14.5 sinks (8.0 mW). All 5,191 tree and top buffers are SLVT, and they
+draw 33.2 of the 34.5 mW. Flops draw the same 13.8 mW in both releases, so
+the clock pins of the registers are not a lever.
+
+The release 1.2 budget of 160 mW leaves 43.5 mW beside the stated SRAM
+power. With the rest at release 1.1's 29.3 mW, the clock network may take at
+most 14.2 mW, which the 14 mW target meets. The levers, and what each can
+give at most:
+
+* leaf clusters of about 20 sinks instead of 6, which takes the leaf count
+  back to release 1.0's and saves about 13 mW.
+* one gate size with the small clock pin (ICGx5, 2.1 fF at SS, against
+  5.7 fF for the DC sizes, 510 of them ICGx8DC), about 0.7 mW.
+* fewer branch and balancing buffers, with the rest of the 34.5 - 14 mW.
+* hold cells and repair buffers draw 11.6 mW together, and they are the
+  lever for cell count and area rather than power.
+
+Hold cells are sorted by the pin where their chain of buffers ends. The
+SRAM inputs take fewer than planned, because most SRAM input pins need no
+hold cell at all. Most chains end at flop data inputs, and about half of
+those start at an input port, whose hold window grows with the clock's
+insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - end of the chain
+     - hold cells 1.0
+     - endpoints 1.0
+     - hold cells 1.1
+     - endpoints 1.1
+   * - SRAM input
+     - 1,615
+     - 1,330
+     - 1,420
+     - 1,003
+   * - flop scan input (scan hop)
+     - 1,353
+     - 907
+     - 1,527
+     - 1,267
+   * - flop data input (functional path)
+     - 4,362
+     - 1,814
+     - 3,936
+     - 1,114
+   * - output port
+     - 67
+     - 64
+     - 381
+     - 131
+   * - logic input, or ends of several kinds
+     - 937
+     -
+     - 606
+     -
+   * - **all**
+     - 8,334
+     -
+     - 7,870
+     -
+
+In release 1.1, 1,923 of the 3,936 cells at flop data inputs start at an
+input port.
+
 Aged set-up
 -----------
 
