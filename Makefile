@@ -35,7 +35,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* *
 NETLIST := $(FLOW)/synth/$(DESIGN).v
 odb = $(FLOW)/$(1)/$(DESIGN).odb
 
-.PHONY: all synth floorplan scan pins pdn place stitch cts grt route eco final gds flow early check-floorplan check-route check-floorplan-final picture model bench equivalence clean versions FORCE ci ci-function ci-flow ci-check-floorplan ci-early ci-equivalence ci-test-gate-copies ci-check-pin-order ci-test-pin-order ci-check-placement-legal ci-test-placement-legal trial-slots
+.PHONY: power-report all synth floorplan scan pins pdn place stitch cts grt route eco final gds flow early check-floorplan check-route check-floorplan-final picture model bench equivalence clean versions FORCE ci ci-function ci-flow ci-check-floorplan ci-early ci-equivalence ci-test-gate-copies ci-check-pin-order ci-test-pin-order ci-check-placement-legal ci-test-placement-legal trial-slots
 all: flow
 FORCE:
 
@@ -181,6 +181,13 @@ $(FLOW)/%/timing_SS.rpt $(FLOW)/%/timing_FF.rpt: $(FLOW)/%/reports.md5
 	@REPORT_STAGE=$* REPORT_CORNER=SS $(LAYOUT) flow/report_timing.tcl > $(FLOW)/$*/timing_SS.log 2>&1 || { tail -20 $(FLOW)/$*/timing_SS.log; exit 1; }
 	@REPORT_STAGE=$* REPORT_CORNER=FF $(LAYOUT) flow/report_timing.tcl > $(FLOW)/$*/timing_FF.log 2>&1 || { tail -20 $(FLOW)/$*/timing_FF.log; exit 1; }
 	@head -4 $(FLOW)/$*/timing_SS.rpt; head -4 $(FLOW)/$*/timing_FF.rpt
+
+# the layout tool's power of a stage at TT, for judging a layout before sign-off
+POWER_STAGE ?= grt
+power-report: $(call odb,$(POWER_STAGE))
+	@POWER_STAGE=$(POWER_STAGE) $(LAYOUT) flow/power_report.tcl > $(FLOW)/$(POWER_STAGE)/power.log 2>&1 \
+		|| { tail -20 $(FLOW)/$(POWER_STAGE)/power.log; exit 1; }
+	@grep -A9 "^Group" $(FLOW)/$(POWER_STAGE)/power.log
 
 # checks and pictures
 early: place

@@ -8,11 +8,12 @@ read_sdc constraints/func.sdc
 set_wire_values
 set_dont_use $dont_use_cells
 
-# Every clock gate drives the root of a subtree, often a strong buffer tens of microns away, and ICGx1 gave up to
-# 70 ps there. Their clock input is the same 0.46 fF in every size, so all take ICGx4.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# Every gate takes ICGx5 before the tree is built, and the builder may pick no other size, since a swap after it
+# moves one branch against the rest. ICGx1 to ICGx5 load the clock with 2.1 fF at SS and the DC sizes with 5.7 fF;
+# 612 ICGx8DC gates and copies drew 1.2 mW at sign-off in release 1.1.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
         $inst swapMaster $gate_master
     }
 }
@@ -27,15 +28,18 @@ source flow/clock_gates.tcl
 # planned top, down to the taps
 set clock_trunk_buffer BUFx24_ASAP7_75t_SL
 set clock_tap_buffer BUFx24_ASAP7_75t_SL
-set clock_trunk_pitch 50.0
+# two stages fewer than at 50 um, about 40 ps less latency; no trunk pin read over 45 ps at global route
+set clock_trunk_pitch 75.0
 set clock_register_root_buffer BUFx12f_ASAP7_75t_SL
 set register_tap_offset 8.0
 source flow/clock_top.tcl
 detailed_placement
 
 # The tree builder makes each tap's subtree, gates included, as if the tap were a clock of its own, and the
-# register port's tree. Given the taps' nets instead, it balances nothing below a gate. A fanout limit while it
-# runs keeps a gate from driving a dozen buffers spread over its part of the band (61 ps at global route).
+# register port's tree. Given the taps' nets instead, it balances nothing below a gate. Each leaf is a BUFx8 with
+# at most 20 sinks, and no fanout limit binds the branches: under a limit of 6 the builder made 4,041 leaf buffers
+# of 4.8 sinks (21.7 mW at sign-off). A slew aim of 25 ps keeps the nets from the gates to their leaf buffers
+# near 45 ps at global route.
 set clock_period [get_property [get_clocks clk] period]
 set register_clock_period [get_property [get_clocks reg_clk] period]
 foreach clock [all_clocks] { delete_clock $clock }
@@ -49,29 +53,23 @@ foreach net $register_tap_nets {
         if {[$iterm isOutputSignal]} { create_clock -name [$net getName] -period $register_clock_period [sta::db_to_sta_pin $iterm] }
     }
 }
-set_max_fanout 6 [current_design]
+set_dont_use {ICGx1_* ICGx2_* ICGx3_* ICGx4_* ICG*DC_*}
+set cts_cluster_size 20
+set cts_leaf_buffer BUFx8_ASAP7_75t_SL
+set cts_branch_slew 25
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -max_skew $cts_max_skew -max_slew $cts_max_slew -distance_between_buffers $cts_buffer_distance -no_gate_clones
+    -max_skew $cts_max_skew -max_slew $cts_branch_slew -distance_between_buffers $cts_buffer_distance -no_gate_clones \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_buffer $cts_leaf_buffer
 foreach clock [all_clocks] { delete_clock $clock }
-set_max_fanout 1000000 [current_design]
 
-# A gate that drives more than one cell of its subtree takes the largest size, since ICGx4 to ICGx6p67DC gave 45
-# to 53 ps at the first buffers below them. Gates keep their sizes from here on.
-set strong_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
-set strong_gates 0
+# gates keep their size from here on
+set gates 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set loads 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {![$iterm isOutputSignal]} { incr loads }
-    }
-    if {$loads > 1} {
-        $inst swapMaster $strong_gate_master
-        incr strong_gates
-    }
     $inst setDoNotTouch 1
+    incr gates
 }
-puts "cts: $strong_gates clock gates at ICGx8DC"
+puts "cts: $gates clock gates held at their size"
 
 # latency balanced over the taps
 set ::clock_tree_built 1

@@ -1,10 +1,9 @@
 include = "signoff/hempstead_wde.limits.toml"
 design = "design.json"
 
-# The rtl check's proof on its first reading of the RTL took 2 minutes alone on release 1.1's final netlist (377 s
-# for the whole check, 146 points left to random cycles), but 66 minutes inside a whole run at -j 4 (p15), where
-# it passed, and was cut at about 72 minutes in another whole run (p12 run 1), after which the check read the RTL
-# a second way and failed. Whole runs took 92 to 150 minutes, so every tool's time-out is taken three times.
+# Whole runs took 92 to 150 minutes under load, so every tool's time-out is taken three times. This did not keep
+# the rtl check on its first reading of the RTL: with it, a whole run of release 1.1's layout still read the RTL a
+# second way after about 70 minutes of random cycles, which took 2 minutes alone (runs/p16_power.rst, run q1).
 patience = 3
 
 [files]
