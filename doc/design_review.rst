@@ -6,7 +6,8 @@ it had been changed by the first review's fixes. Each review worked concrete
 cases through the plan and reported only faults that it could show. R1 to
 R15 are the findings of the first review and S1 to S6 those of the second.
 K1 to K5 are cases against the clock structure of release 1.0, worked
-before the clock structure of the head was designed.
+before the clock structure of release 1.1 was designed, and P1 to P5 cases
+against the power and area recovery of release 1.2.
 Each row gives the failing case, its severity, how the design stands and the
 test or run that covers it. Tests are named by their purpose, and the
 verification chapter gives the testbench file of each.
@@ -298,6 +299,68 @@ verification chapter gives the testbench file of each.
        the copy's clock, enable and test enable carry the gate's by
        structure. That script refuses a copy whose enable is rewired.
      - equivalence of the clock tree and final netlists; ``test-gate-copies``
+   * - P1
+     - BUFx2 to BUFx6f in the builder's one buffer list would drive branch
+       nets too, where routed branches of 60 to 95 um behind BUFx4 and
+       BUFx6f read up to 62 ps at SS; small leaf drivers save nothing per
+       sink, and clusters sized to 45 ps repeat 1.1's 45.1 ps at global
+       route.
+     - high
+     - The builder's list stays at BUFx8 and larger. The fanout limit of 6
+       is gone, each leaf is a BUFx8 of at most 20 sinks, chosen before the
+       builder runs, and the branch slew aim is 25 ps. Clusters of 30 (V2)
+       and leaves picked by the builder (V4) read 50 to 65 ps at global
+       route. The subtrees hold 2,364 buffers against 5,140.
+     - runs V1 to V12 of p16 (clock slew at every pin at global route,
+       buffers by kind); own clock slew check at SS, TT and FF of the
+       release run
+   * - P2
+     - A gate size or threshold chosen per cell after the build moves one
+       branch inside a tap (an LVT BUFx8 is 6.6 ps slower at SS, ICGx4
+       11.4 ps slower than ICGx8DC at 10 fF), which the tap balancing does
+       not see, so skew and hold at FF break.
+     - high
+     - Every gate and copy is ICGx5 before the builder runs, the builder may
+       pick no other gate size, and gates keep their size after it. All
+       subtree buffers stay SLVT: LVT buffers chosen before the build (V10)
+       were sized up again by the builder and left 70 pins over 45 ps. No
+       cell is swapped after the build, so the balancing step stands as it
+       was.
+     - own clock skew check at SS, TT and FF and sign-off hold at FF of the
+       release run
+   * - P3
+     - Routing only what meets the targets at global route rejects 1.1
+       itself, which read -13.5 ps and 45.1 ps there, and no power figure
+       exists before sign-off.
+     - high
+     - Each target has its own aim at global route, from 1.1's pair of
+       figures. The layout tool's clock power (``make power-report``) is
+       0.739 of sign-off's on both 1.0 and 1.1, so 14 mW is 18.9 mW at the
+       tool. No candidate met every aim; V11 met setup, cells and slew as
+       1.1 did, and was released with its misses stated.
+     - correlation table in p16
+   * - P4
+     - Most hold cells may be structural at the 3,860 SRAM inputs, and
+       making the SRAM clock pins lead costs setup into the macros and skew
+       headroom.
+     - medium
+     - Hold cells were sorted by the end of their chains first (plan,
+       Power). Only 1,420 of release 1.1's 7,870 end at SRAM inputs, and
+       most end at flop data inputs, half of them from input ports, whose
+       hold need follows the insertion delay. No SRAM clock pin was made to
+       lead, and the hold repair, its margin and the barred hold cells are
+       unchanged. The new tree alone took the hold cells at global route
+       from 7,571 to 5,334.
+     - hold cells by end of chain, release 1.1 and the release run
+   * - P5
+     - The targets did not add up: 15 mW of clock with 1.1's other
+       28.1 mW is 160.8 mW, and 18,371.5 um2 is run p8's area, not release
+       1.0's.
+     - medium
+     - The clock budget is 14 mW, the total 160 mW and the area
+       18,515.9 um2 (p10). The plan's power breakdown gives each lever's
+       share.
+     - breakdown table in the plan (Power)
 
 Slot loop at 16 slots
 ---------------------
