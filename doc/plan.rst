@@ -400,9 +400,10 @@ cell count, and the sign-off machine fits about 110,000 synthesized cells in
 one level.
 
 The layout adds about as many cells again as synthesis gives. The table
-counts the placed cells of release 1.0 (run p12, equal to p10) and of
-release 1.1 (run p15) by kind, as ``scripts/cell_kinds.py`` sorts them by
-name, master and the stage whose layout first holds them.
+counts the placed cells of release 1.0 (run p12, equal to p10), release
+1.1 (run p15) and release 1.2 (run p16) by kind, as
+``scripts/cell_kinds.py`` sorts them by name, master and the stage whose
+layout first holds them.
 
 .. list-table::
    :header-rows: 1
@@ -410,47 +411,58 @@ name, master and the stage whose layout first holds them.
    * - kind
      - 1.0
      - 1.1
+     - 1.2
      - added by (1.1)
    * - logic of the netlist
      - 58,385
      - 51,067
+     - 46,685
      - synthesis; sized by every repair, and some cells replaced by rebuilt
        logic
    * - logic rebuilt by the setup repairs
      - 7,397
      - 16,777
+     - 23,939
      - placement 959, tree 5,114, stitch 7,585, global route 3,119
    * - clock gates and copies
      - 163
+     - 163 + 449
      - 163 + 449
      - synthesis; copies by the tree stage's script
    * - clock buffers
      - 1,853
      - 5,140 + 51 + 28
+     - 2,364 + 45 + 36
      - the tree builder; the planned top; the delay cells that balance it
    * - hold cells
      - 8,334
      - 7,870
+     - 5,345
      - hold repair: tree 412, stitch 6,556, global route 603, ECO 299
    * - repair buffers
      - 49,843
      - 46,247
+     - 42,983
      - slew, capacitance and setup repairs: placement 25,220 (most inside
        timing-driven placement), tree 7,370, stitch 9,514, global route
        3,828, route and ECO 315
    * - scan_en tree and lock-up latch
      - 906
      - 926
+     - 926
      - stitch
    * - port buffers and tie copies
      - 891
      - 857
+     - 900
      - placement
    * - placed cells
      - 127,772
      - 129,575
+     - 123,835
      -
    * - taps and end caps
+     - 2,627
      - 2,627
      - 2,627
      - floorplan
@@ -639,24 +651,26 @@ BUFx24 inputs then ends at about::
 the driver's transition plus the wire's, which gives 39.8 ps at 71 um and
 28 ps at 47 um. At global route a 71 um branch read 34 to 40 ps, but routed
 along a band it read 43.5 to 46.5 ps, since the trunk jogs up to M7 at the
-via ladders (design review K2). Branches are therefore cut by repeaters into
-segments of at most 50 um: 47.3 um on the first level and 35.5 um on the
-second and third. That gives seven stages from the pin to a north tap and
-eight to a south tap. The crossings are the only longer wires. On M7
-(12.5 ohm and 0.147 fF a micron) without jogs, 86 um read 40.7 ps at global
-route from a driver that also fed its own band, and a crossing of 113 um,
-from the middle of a band, read 50.2 ps routed. No buffer sites are needed
-in the tier.
+via ladders (design review K2). Release 1.1 therefore cut branches by
+repeaters into segments of at most 50 um (seven stages from the pin to a
+north tap). Release 1.2 cuts them at most every 75 um, 71.5 um on the
+first and second levels and 35.5 um on the third, which takes two BUFx24
+stages and about 40 ps out of every tap's latency. The crossings are the
+only longer wires. On M7 (12.5 ohm and 0.147 fF a micron) without jogs,
+86 um read 40.7 ps at global route from a driver that also fed its own
+band, and a crossing of 113 um, from the middle of a band, read 50.2 ps
+routed. No buffer sites are needed in the tier.
 
 Each clock gate is copied, by a flow script, once for every part of a band
 35.5 um wide that holds at least 4 of its loads, and a part with more than
 128 loads is cut in two. Smaller groups join a large one in the next part of
 the same band, or keep a copy of their own. Every copy stands at the centre
 of its loads and takes the gate's own clock, enable and test enable, so no
-gated subtree crosses the tier or runs along a band. A gate that drives
-more than one cell after the tree is built is an ICGx8DC, since smaller
-gates gave 45 to 53 ps at the first buffers below them, and all gates keep
-their size from then on.
+gated subtree crosses the tier or runs along a band. Every gate and copy is
+an ICGx5 before the tree is built, whose clock pin is 2.1 fF at SS against
+5.7 fF for the DC sizes, and keeps that size: the builder may pick no other
+gate, because a size changed after the build moves one branch against the
+rest of its tap.
 
 Each tap's subtree is built by the tree builder as if the tap were a clock
 of its own, and the builder balances the gated branches inside it. The
@@ -664,10 +678,13 @@ subtrees differ in size and depth, so a balancing step then measures each
 tap's latency, as the late arrival of its latest register or SRAM clock pin
 at SS, and puts BUFx2 delay cells (about 20 ps each) in front of the early
 taps. The measure is repeated, four rounds at most, until the taps lie
-within 15 ps. The builder is asked for 25 ps of skew inside a tap and
-30 ps of slew at the registers, copies no cell of the tree, and drives at
-most six cells from any cell while it runs, since a gate copy that drove a
-dozen buffers read 61 ps at global route.
+within 15 ps. The builder is asked for 25 ps of skew inside a tap, copies
+no cell of the tree, and builds from BUFx8 to BUFx24. Each leaf is a BUFx8
+that drives at most 20 sinks, near 30 ps at SS with its wire, and the
+branches aim at 25 ps, which keeps the nets from the gates to their leaf
+buffers near 45 ps at global route. No fanout limit binds the branches.
+Release 1.1 built under a limit of 6 on every net, which gave 4,041 leaf
+buffers of 4.8 sinks and 31.8 mW in the subtrees (Power).
 
 ``reg_clk`` clocks the register port's 77 flops at the west end of both
 bands. Its root stands beside its pin, and one BUFx24 on the south band's

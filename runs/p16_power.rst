@@ -232,9 +232,228 @@ with 70 pins over 45 ps. Trunk repeaters every 75 um instead of 50 take two
 BUFx24 stages out of the planned top and about 40 ps out of every tap's
 latency, with no trunk pin among the slowest.
 
+Area
+----
+
+V11 leaves 18,819.4 um2 at global route, against an aim of 18,468 um2. Its
+clock cells take 716.3 um2 (1.1: 1,752.1), but the setup repairs rebuilt
+more logic than in 1.1 (23,939 cells and 2,594.6 um2, against 16,777 and
+1,828.4 um2), most of it while the scan chains were stitched. Four runs on
+V11's tree tried the repairs' own area settings, which the layout tool's
+hook sets for every stage from the tree on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change against V11
+     - setup at GRT (ps)
+     - clock slew at GRT
+     - cells, area (um2), SLVT at GRT
+   * - V13
+     - power recovery at global route with 15 ps of setup margin
+     - +1.2
+     - 46.3, 5
+     - unchanged: the recovery resized no cell
+   * - V14
+     - repairs spend slack beyond the target on area and power
+     - -69.8
+     - 48.3, 6
+     - 123,697, 18,702.0, 17.8%
+   * - V15
+     - V14, and 1% of the period worth 8% of area instead of 20%
+     - -15.9
+     - 44.9, 0
+     - 125,207, 18,474.5, 23.5%
+   * - V16
+     - 1% of the period worth 8% of area instead of 20%
+     - -3.0
+     - 45.8, 5
+     - 128,919, 18,831.9, 26.1%
+
+Only V15 comes near the area aim, and it misses the setup aim by 2.4 ps.
+V16 trades sizing for 6,370 more repair buffers and saves no area. None
+was adopted.
+
 V11 meets the setup and cell aims and reads 46.3 ps at its worst clock pin
 (five pins over 45 ps, where 1.1 read 45.1 ps and one pin). It misses the
 clock power aim (22.2 against 18.9 mW at the tool, about 16.4 mW at
 sign-off by the ratio) and the area aim (18,819.4 against 18,468 um2), and
 its latency is about 30 ps below p15's, which is not enough for 369.5 ps.
 It was routed and signed off as the release run.
+
+Release run
+-----------
+
+The release run was ``make signoff`` on a clean clone of 19d9597 (THREADS=8,
+sign-off at ``-j 4``), with nothing else on the machine while the sign-off
+ran. The flow took a few minutes, because the layout tool answered the
+stages it had run before from its own cache. The whole sign-off took 107
+minutes, and ended SIGNOFF OPEN with 27 checks passed and only the legality
+tool row open. The rtl check passed on its first reading, 146 points on
+random cycles as before, in 4,362 s from the start. Every own check passed
+(0 failed, 0 open). The commit message of 19d9597 gives 2,445 subtree
+buffers; the count is 2,364.
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 4362 s
+   PASS  electrical   13 of 13 items passed, 3683 s
+   PASS  power        4 of 4 items passed, 3792 s
+   SIGNOFF OPEN hempstead_wde (not signed off): 27 passed; open: placement; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   clock_slew func SS: 25041 pins, worst 44.1 ps at clkbuf_leaf_1__022495_/Y, 0 over 45 ps
+   clock_skew func SS clk: 18850 sinks, skew 45.4 ps, within 60 ps
+   own checks: 0 failed, 0 open
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (p10)
+     - release 1.1 (p15)
+     - release 1.2 (p16)
+     - target of 1.2
+   * - clock network power (sign-off)
+     - 11.9 mW
+     - 34.5 mW
+     - 17.6 mW
+     - at most 14 mW, missed
+   * - total power (sign-off)
+     - 158.6 mW
+     - 180.3 mW
+     - 164.5 mW
+     - at most 160 mW, missed
+   * - cell area
+     - 18,515.9 um2
+     - 19,517.7 um2
+     - 18,833.3 um2
+     - at most 18,515.9 um2, missed
+   * - placed cells
+     - 127,772
+     - 129,575
+     - 123,835
+     - at most 127,772, met
+   * - ``clk`` latency at SS, TT, FF (sign-off)
+     - 369.5 ps at SS
+     - 421.6, 324.5, 279.1 ps
+     - 395.9, 304.2, 260.9 ps
+     - below 369.5 ps at SS, missed
+   * - ``reg_clk`` latency at SS, TT, FF
+     -
+     - 147.4, 111.3, 94.6 ps
+     - 139.5, 105.0, 88.9 ps
+     -
+   * - clock skew (own check, SS, TT, FF), ``clk``
+     - 50.1 ps at SS
+     - 45.5, 31.4, 26.4 ps
+     - 45.4, 35.0, 35.1 ps
+     - 60 ps, kept
+   * - clock skew, ``reg_clk``
+     - 4.9 ps
+     - 30.5, 18.5, 12.2 ps
+     - 17.1, 11.0, 7.5 ps
+     - 60 ps, kept
+   * - sign-off clock skew, port skew at SS
+     -
+     - 37.9, 14.4 ps
+     - 43.4, 21.6 ps
+     - within the limits (port skew 34.5 ps)
+   * - clock slew, worst at SS, TT, FF (own check, every clock pin)
+     - 64.0 ps at SS, 17 over
+     - 40.1, 31.4, 30.9 ps, 0 over
+     - 44.1, 38.0, 37.4 ps, 0 of 25,041 over
+     - 45 ps, kept
+   * - setup WNS, func, SS, TT, FF
+     - +6.41 ps at SS
+     - +2.90, +113.7, +140.2 ps
+     - +14.9, +115.6, +124.6 ps
+     - met, kept
+   * - setup WNS, shift, SS, TT, FF
+     - +2.383 ns at SS
+     - +2.431, +2.445, +2.452 ns
+     - +2.413, +2.436, +2.445 ns
+     - met, kept
+   * - hold WNS, both modes, SS, TT, FF
+     - +6.9 ps at FF
+     - +19.9, +13.6, +6.6 ps
+     - +13.0, +9.8, +5.4 ps
+     - met, kept
+   * - data slew, worst at SS
+     - 68.6 ps
+     - 66.5 ps
+     - 67.75 ps, 0 over 70 ps
+     - kept
+   * - SLVT share (own check)
+     - 22.56%
+     - 26.01%
+     - 23.52% (29,125 cells)
+     - at most 28%, kept
+   * - IR drop, VDD and VSS
+     - 1.48%
+     - 1.74%, 1.51%
+     - 1.27% (8.9 mV), 1.29% (9.0 mV)
+     - 3%, kept
+   * - DRC, LVS, router violations
+     - 0, pass, 0
+     - 0, pass, 0
+     - 0 (97,086 markers in stock-broken rules), pass, 0
+     - kept
+   * - non-leaf clock wire below M6
+     - none
+     - none
+     - none (3,059 clock nets)
+     - kept
+   * - utilization
+     - 72.6%
+     - 73.8%
+     - 73.0%
+     -
+
+The clock network's 17.6 mW is 2,364 subtree buffers (15.5 mW), the planned
+top and delay cells (1.4 mW) and 612 ICGx5 gates and copies (0.7 mW). The
+layout tool's 22.2 mW at global route put it at 16.4 mW by 1.1's ratio; the
+routed tree read 0.795 of the tool's figure rather than 0.739. The leaf
+buffers drive 9.4 sinks on average, not 20, because 16,497 of the 18,927
+clock pins sit behind the 612 gates and copies, 383 of which clock 20
+registers or fewer, and every gate's net needs leaves of its own. Merging
+copies (V9) was the lever against that, and it cost setup. The rest of the
+power moved little (flops 14.2 mW, repair buffers 11.2 mW, logic 3.0 mW,
+hold cells 0.7 mW), so the total misses 160 mW by 4.5 mW, of which 3.6 mW
+is the clock's miss.
+
+Area fell by 684 um2 in all: the clock cells by 1,033 um2 (718.9 against
+1,752.1 um2) and the hold cells by 182 um2, but the rebuilt logic grew by
+766 um2 and the repair buffers by 149 um2, so 18,833.3 um2 is 317 um2 over
+the target. The
+latency fell by 25.7 ps at SS with two fewer trunk stages, short of the
+52 ps needed; the subtrees below the taps keep about 110 to 160 ps, and a
+gated branch is longer than an ungated one by the gate.
+
+The global router gave no congestion warning on the release layout, where
+p15's first global route had reported 5% of the die over 115% of its
+tracks, up to 142%. No congestion map was made for it.
+
+Hold cells by where their chains end, 1.1 and 1.2: SRAM inputs 1,420 and
+1,094, scan inputs 1,527 and 711, flop data inputs 3,936 and 2,839, output
+ports 381 and 291, other ends 606 and 410. The drop comes from the tree
+alone: no hold setting changed.
+
+``make handoff`` on the release build: check_lef PASS (988 signal pins and
+2 power pins on M9), pin order PASS, 123,869 cells without taps and fillers
+and 533,198 with them, SPEF of 128,816 nets, 1,956 timing groups per
+corner, and a mean clock arrival at SS of 390.5 ps on ``clk`` and 138.6 ps
+on ``reg_clk`` in the written constraints.
+
+Not done
+--------
+
+* The hold repair's margin, corner and cell list, the barred hold delay
+  cells and the SRAM clock pins' lead were not tried (issue item 2); the
+  hold cells fell with the tree alone.
+* The repair buffers were not classified by net, and the placement stage's
+  buffering was not changed (item 3). Only the repairs' area settings were
+  tried (V13 to V16).
+* No leaf driver was resized after the build: leaves are BUFx8 by the
+  builder's own choice of cell.
+* The 35 ps clock slew aim at global route was not met by any candidate,
+  nor by release 1.1.

@@ -156,6 +156,18 @@ count.
      - 5%, up to 142%
      - 0
      - 572.40 x 143.10
+   * - p16
+     - 19d9597
+     - 16
+     - GDS, whole sign-off, recorded, release 1.2
+     - 123,835
+     - 18,892
+     - +14.9 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - no congestion warning
+     - 0
+     - 572.40 x 143.10
 
 Run p12 (``runs/p12_signoff.rst``) is ``make signoff`` on a clean clone of
 8e181ac, whose flow rebuilt p10's layout byte for byte; its figures are
@@ -170,7 +182,9 @@ structure of the head on p10's placement, and p14 (``runs/p14_release.rst``)
 is ``make signoff`` on a clean clone of fc00a4f, which builds it. The runs
 U1 to U6 of p15 (``runs/p15_slew_slvt.rst``) closed its data slew and SLVT
 share and kept its clock trunks on M6 and M7, and p15's release run of
-7701f98 is release 1.1.
+7701f98 is release 1.1. The runs V1 to V16 of p16 (``runs/p16_power.rst``)
+rebuilt the clock subtrees on p15's placement for power and area, and
+p16's release run of 19d9597 is release 1.2.
 
 Trial synthesis at other SLOTS values
 -------------------------------------
