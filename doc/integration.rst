@@ -37,10 +37,10 @@ edge. Both must run during their resets. ``scan_en`` must be low in
 functional operation.
 
 Both clocks are propagated inside the block. Sign-off measured a ``clk``
-latency of 421.6 ps at SS, 324.5 ps at TT and 279.1 ps at FF in run p15
-(layout of 7701f98, release 1.1), with a port skew of 14.4 ps, and a
-``reg_clk`` latency of 147.4, 111.3 and 94.6 ps. Release 1.0 had 369.5 ps
-for ``clk`` at SS. The top balances its own registers at the neighbours' boundary
+latency of 395.9 ps at SS, 304.2 ps at TT and 260.9 ps at FF in run p16
+(layout of 19d9597, release 1.2), with a port skew of 21.6 ps, and a
+``reg_clk`` latency of 139.5, 105.0 and 88.9 ps. Release 1.1 had 421.6 ps
+and release 1.0 369.5 ps for ``clk`` at SS. The top balances its own registers at the neighbours' boundary
 against the mean arrival that the hand-off SDC of the same layout gives. The
 figures follow the closure work on the clock tree and are to be taken again
 from each new hand-off build.
@@ -212,7 +212,7 @@ Scan
 The tester shifts both clocks at 200 MHz with ``scan_en`` high and both
 resets held inactive. Every flop of the block is a scan flop, and each chain
 runs from ``scan_in[k]`` to ``scan_out[k]`` on the east edge. The trace of the
-final netlist of release 1.1 (run p15) gives these chains.
+final netlist of release 1.2 (run p16) gives these chains.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +243,7 @@ clock gate through a planned buffer tree inside the block: a root at the east
 pin, a spine of buffers every 10 um along each band and 815 leaf buffers of
 up to 24 SE pins each, those of the register port fence inside it. Both
 modes hold it by case analysis, so its delay through the tree is timed in
-neither mode. In sign-off of run p15 every SE pin was within the 70 ps
+neither mode. In sign-off of run p16 every SE pin was within the 70 ps
 limit at SS, TT and FF. The spine is a chain along each
 band, so the tester must leave several nanoseconds between a change of
 ``scan_en`` and the next clock edge, which the 5 ns shift period gives; the
@@ -265,15 +265,16 @@ typical corner, and the block is signed off to that limit measured from its
 M9 pins with every strap fed. That 3% is the block's share. The drop of the
 chip grid from the bumps to the block's pins adds to it, so the top must hold
 its own grid to what the chip's budget per rail leaves after the block's 3%.
-The block reached 1.74% (12.2 mV) on VDD and 1.51% on VSS in run p15, so
-1.26 points of its share are unused, and the top may count on them only if the block's limit is lowered
+The block reached 1.27% (8.9 mV) on VDD and 1.29% on VSS in run p16, so
+1.71 points of its share are unused, and the top may count on them only if the block's limit is lowered
 to match.
 
 The drop and the power of the block use 4 mW per 256x128 SRAM and 2.5 mW per
 256x64 SRAM at the main clock as the whole SRAM power, 21 x 4 + 13 x 2.5 =
 116.5 mW. The SRAM Liberty views that every run reads carry no power of their
-own. Sign-off of run p15 reported 180.3 mW for the block, of which 117.7 mW is
-the SRAMs' stated power and 34.5 mW the clock network.
+own. Sign-off of run p16 reported 164.5 mW for the block, of which 117.7 mW is
+the SRAMs' stated power and 17.6 mW the clock network (release 1.1: 180.3
+and 34.5 mW).
 
 Layers and keep-outs
 --------------------
@@ -320,7 +321,7 @@ handed off until the file is written again and the neighbours are told.
 Positions are in um from the lower left corner of the die, and the order runs
 west to east on the north and south edges and north to south on the west and
 east edges. The groups below are those of the file written from the layout of
-3bb23f2, which the check found unchanged in releases 1.0 and 1.1.
+3bb23f2, which the check found unchanged in releases 1.0, 1.1 and 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +396,8 @@ Hand-off views
 folder of the build (``handoff/`` beside ``final/``). None of them is kept in
 the repository. Each timing view is written in a layout session of its own
 with one corner loaded, so that no corner's delays reach another's view. For
-the layout of run U4 of the record p15 (release 1.1 but for one clock net)
-the build took 49 s with 2 threads once the layout existed.
+the layout of release 1.2 (run p16) the build took 28 s with 4 threads once
+the layout existed.
 
 .. list-table::
    :header-rows: 1
@@ -422,12 +423,12 @@ the build took 49 s with 2 threads once the layout existed.
        the extracted layout, written without the neighbours' driving cell
    * - netlist
      - ``hempstead_wde.v``, ``hempstead_wde_physical.v``
-     - the routed netlist without taps and fillers (129,609 cells for the
-       layout of release 1.1, the 34 SRAMs included) and with them (515,373)
+     - the routed netlist without taps and fillers (123,869 cells for the
+       layout of release 1.2, the 34 SRAMs included) and with them (533,198)
    * - SPEF
      - ``hempstead_wde.spef``
-     - the parasitics of the routed layout (134,649 nets for the layout of
-       release 1.1)
+     - the parasitics of the routed layout (128,816 nets for the layout of
+       release 1.2)
    * - SDC
      - ``hempstead_wde.func.sdc``, ``hempstead_wde.shift.sdc``
      - the block's own constraints of each mode as the block was closed,
