@@ -865,6 +865,16 @@ insertion delay.
 In release 1.1, 1,923 of the 3,936 cells at flop data inputs start at an
 input port.
 
+Release 1.2 (run p16) draws 164.5 mW, of which 17.6 mW is the clock network:
+15.5 mW in 2,364 subtree buffers, 1.4 mW in the planned top and delay cells
+and 0.7 mW in 612 ICGx5 gates and copies. Its leaf buffers drive 9.4 sinks
+on average rather than 20, because 16,497 of the 18,927 clock pins sit
+behind the gates and copies, 383 of which clock 20 registers or fewer, and
+each gate's net needs leaves of its own. The rest draws 30.4 mW (flops
+14.2, repair buffers 11.2, logic 3.0, hold cells 0.7 and the SRAM outputs'
+nets 1.2 mW). Its 5,345 hold cells end at SRAM inputs (1,094), scan inputs
+(711), flop data inputs (2,839), output ports (291) and other pins (410).
+
 Aged set-up
 -----------
 
