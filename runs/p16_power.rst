@@ -275,6 +275,16 @@ Only V15 comes near the area aim, and it misses the setup aim by 2.4 ps.
 V16 trades sizing for 6,370 more repair buffers and saves no area. None
 was adopted.
 
+V17 was run on 19d9597's flow after the release run had started, with the
+branch slew aim at 30 ps instead of 25 ps, to see whether fewer branch
+levels shorten the latency. They do not (424.2 to 448.2 ps after balancing,
+against V11's 421.7 to 446.9 ps), but the layout met three aims at global
+route: setup -12.3 ps, 18,429.2 um2 of cells (122,380 cells, SLVT 25.5%)
+and 21.6 mW of clock power at the tool, with the worst clock pin at
+47.3 ps (one pin over 45 ps, as in release 1.1 at that stage). It was not
+routed or signed off in this job, because a release run on it could not
+end within the session; it is the next candidate for the area target.
+
 V11 meets the setup and cell aims and reads 46.3 ps at its worst clock pin
 (five pins over 45 ps, where 1.1 read 45.1 ps and one pin). It misses the
 clock power aim (22.2 against 18.9 mW at the tool, about 16.4 mW at
