@@ -278,10 +278,11 @@ was adopted.
 V17 was run on 19d9597's flow after the release run had started, with the
 branch slew aim at 30 ps instead of 25 ps, to see whether fewer branch
 levels shorten the latency. They do not (424.2 to 448.2 ps after balancing,
-against V11's 421.7 to 446.9 ps), but the layout met three aims at global
-route: setup -12.3 ps, 18,429.2 um2 of cells (122,380 cells, SLVT 25.5%)
-and 21.6 mW of clock power at the tool, with the worst clock pin at
-47.3 ps (one pin over 45 ps, as in release 1.1 at that stage). It was not
+against V11's 421.7 to 446.9 ps), but the layout met the setup, area and
+cell aims at global route: setup -12.3 ps and 18,429.2 um2 of cells
+(122,380 cells, SLVT 25.5%). Its clock power read 21.6 mW at the tool,
+still over the aim, and its worst clock pin 47.3 ps (one pin over 45 ps,
+as in release 1.1 at that stage). It was not
 routed or signed off in this job, because a release run on it could not
 end within the session; it is the next candidate for the area target.
 
