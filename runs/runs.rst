@@ -182,7 +182,7 @@ structure of the head on p10's placement, and p14 (``runs/p14_release.rst``)
 is ``make signoff`` on a clean clone of fc00a4f, which builds it. The runs
 U1 to U6 of p15 (``runs/p15_slew_slvt.rst``) closed its data slew and SLVT
 share and kept its clock trunks on M6 and M7, and p15's release run of
-7701f98 is release 1.1. The runs V1 to V16 of p16 (``runs/p16_power.rst``)
+7701f98 is release 1.1. The runs V1 to V17 of p16 (``runs/p16_power.rst``)
 rebuilt the clock subtrees on p15's placement for power and area, and
 p16's release run of 19d9597 is release 1.2.
 
