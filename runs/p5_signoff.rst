@@ -12,7 +12,7 @@ Changes since p4
 
 The global route stage read the database from before stitching, so the
 routed layouts of p4 had no scan chains and none of the stitch stage's hold
-cells. It reads the stitched database now; the eqcheck run on the routed
+cells. It reads the stitched database now; the equivalence run on the routed
 netlist showed it (18,909 SI pins open in the copy it compares).
 
 The walker kept a slot asleep after its in-flight room came back, because
