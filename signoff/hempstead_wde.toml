@@ -66,14 +66,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_rst_sync.stage"]
 modes = ["func"]
-reason = "asynchronous reset input into the three-stage reset synchronizer of clk"
+reason = "asynchronous reset input into the two-stage reset synchronizer of clk, whose output every unit registers once more outside this crossing"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_rst_sync.stage"]
 modes = ["func"]
-reason = "asynchronous reset input into the three-stage reset synchronizer of reg_clk"
+reason = "asynchronous reset input into the two-stage reset synchronizer of reg_clk"
 
 # east edge in functional mode: scan ports carry no traffic there, and keep the tester's share of the main period
 [[timing.port]]
