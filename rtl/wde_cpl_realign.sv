@@ -137,6 +137,7 @@ module wde_cpl_realign
 
   // in-flight return
   logic                       last_taken;
+  logic                       last_accepted;
   logic [1:0]                 lasts_waiting;
   logic                       tail_valid;
   logic                       tail_data;
@@ -572,15 +573,18 @@ module wde_cpl_realign
   // ends, frees and reports
   assign end_now = beat_go & beat_last & !p_drain & p_known & !(data_go & flush_needed);
 
+  // the tag returns two cycles after the last beat is taken, when the tag table has judged the first beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_end_valid <= 1'b0;
+      last_accepted <= 1'b0;
       free_valid <= 1'b0;
       unknown_tag_valid <= 1'b0;
       cpl_error_seen <= 1'b0;
     end else begin
       cpl_end_valid <= end_now | flush_go;
-      free_valid <= beat_go & beat_last & p_known;
+      last_accepted <= last_taken;
+      free_valid <= last_accepted;
       unknown_tag_valid <= beat_go & beat_first & !beat_drain & !record[REC_W];
       cpl_error_seen <= beat_go & beat_last & !p_drain & p_error;
     end
@@ -598,7 +602,7 @@ module wde_cpl_realign
       cpl_end_error <= p_error;
       cpl_end_entries <= p_entries;
     end
-    free_tag <= beat_tag;
+    free_tag <= in_tag;
     unknown_tag <= beat_tag;
   end
 

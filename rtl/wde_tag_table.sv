@@ -54,6 +54,8 @@ module wde_tag_table
   logic               read_wait;
   logic               known;
   logic               known_wait;
+  logic               free_known;
+  logic               free_go;
   logic               write_clk;
   logic               read_clk;
 
@@ -107,7 +109,7 @@ module wde_tag_table
         tag_next <= {group, found_index};
         free[{group, found_index}] <= 1'b0;
       end
-      if (free_valid) begin
+      if (free_go) begin
         free[free_tag] <= 1'b1;
       end
     end
@@ -177,8 +179,15 @@ module wde_tag_table
     .rdata  (ram_rdata)
   );
 
-  // a reserved candidate is not yet outstanding
-  assign known = !free[ram_addr] & !(tag_avail & (tag_next == ram_addr));
+  // A completion's tag returns two cycles after its last beat is taken, only if its first beat found the tag
+  // outstanding. That judgement is known_wait for a one-beat completion and record_known for a longer one.
+  assign free_known = read_wait ? known_wait : record_known;
+  assign free_go = free_valid & free_known;
+
+  // neither the reserved candidate nor the tag returning in this cycle is outstanding
+  assign known = !free[ram_addr]
+               & !(tag_avail & (tag_next == ram_addr))
+               & !(free_go & (free_tag == ram_addr));
 
   always_ff @(posedge clk) begin
     known_wait <= known;
@@ -207,6 +216,7 @@ module wde_tag_table
 
   a_one_access: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen) !(lookup_valid && write_go));
   a_write_free: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen) !(tag_write_valid && write_pending));
+  a_free_taken: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen) !(free_go && free[free_tag]));
   a_take_avail: assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || !reset_seen) !(tag_take && !tag_avail));
 
 endmodule
