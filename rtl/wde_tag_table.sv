@@ -28,7 +28,11 @@ module wde_tag_table
 
   // end of a completion
   input  logic              free_valid,
-  input  logic [TAG_W-1:0]  free_tag
+  input  logic [TAG_W-1:0]  free_tag,
+
+  // read waiting for its handshake
+  input  logic              host_rd_valid,
+  input  logic [TAG_W-1:0]  host_rd_tag
 );
 
   localparam int GROUPS = TAGS / 16;
@@ -184,9 +188,10 @@ module wde_tag_table
   assign free_known = read_wait ? known_wait : record_known;
   assign free_go = free_valid & free_known;
 
-  // neither the reserved candidate nor the tag returning in this cycle is outstanding
+  // the reserved candidate, the read waiting on host_rd_* and the tag returning in this cycle are not outstanding
   assign known = !free[ram_addr]
                & !(tag_avail & (tag_next == ram_addr))
+               & !(host_rd_valid & (host_rd_tag == ram_addr))
                & !(free_go & (free_tag == ram_addr));
 
   always_ff @(posedge clk) begin
