@@ -639,7 +639,9 @@ module hempstead_wde
     .record_data      (record_data),
     .record_known     (record_known),
     .free_valid       (free_tag_valid),
-    .free_tag         (free_tag)
+    .free_tag         (free_tag),
+    .host_rd_valid    (host_rd_valid),
+    .host_rd_tag      (host_rd_tag)
   );
 
   wde_cpl_realign #(.RECORD_W(RECORD_W)) u_cpl_realign (
