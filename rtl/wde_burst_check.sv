@@ -134,6 +134,9 @@ module wde_burst_check
   op_t        op;
   logic [XID_W-1:0] op_xid;
   logic [1:0] op_bank;
+  logic       op_close;
+  logic       op_aborted;
+  logic       op_by_port;
   logic       idle;
   logic       proceed;
 
@@ -141,6 +144,8 @@ module wde_burst_check
 
   // burst end, registered here because the frame builder lies at the other end of the band
   // The copy drops with the take and the frame builder's request a cycle later, so a request is never seen twice.
+  // The end is taken in the cycle after its grant, so the next end is held by the time the engine is idle again
+  // and a row of ends is served back to back, ahead of every record and transfer-ready.
   logic             end_held;
   logic [XID_W-1:0] end_held_xid;
   logic             end_held_close;
@@ -232,6 +237,17 @@ module wde_burst_check
       op <= grant_op;
       op_xid <= grant_xid;
       op_bank <= grant_xid[9:8];
+      op_close <= end_held_close;
+      op_aborted <= end_held_aborted;
+      op_by_port <= end_held_by_port;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_take <= 1'b0;
+    end else begin
+      end_take <= grant && grant_op == OP_END;
     end
   end
 
@@ -391,9 +407,9 @@ module wde_burst_check
       end
       OP_END: begin
         write_state = 1'b1;
-        report = end_held_aborted;
-        report_code = end_held_by_port ? 4'd11 : 4'd9;
-        new_state[61] = is_open && !end_held_close;
+        report = op_aborted;
+        report_code = op_by_port ? 4'd11 : 4'd9;
+        new_state[61] = is_open && !op_close;
         new_state[62] = 1'b0;
       end
       default: begin
@@ -415,7 +431,6 @@ module wde_burst_check
   assign xrdy_take = finish && op == OP_XRDY;
   assign ctx_take = finish && op == OP_CTX;
   assign walkback_ready = finish && op == OP_WALK;
-  assign end_take = finish && op == OP_END;
   assign abort_take = finish && op == OP_ABORT;
 
   // store inputs

@@ -1093,7 +1093,8 @@ module wde_frame_build
   end
 
   // The request is chosen only while none is presented, so the take from the context engine reaches nothing but
-  // the pending bits. A burst end then waits a cycle after the one before, which ends are far too rare to notice.
+  // the pending bits. The next end is presented two cycles after a take, while the engine still works on the end
+  // that it took.
   logic [SLOTS-1:0]  end_onehot;
   logic              end_found;
   logic [SLOT_W-1:0] end_index;
