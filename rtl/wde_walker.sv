@@ -213,6 +213,7 @@ module wde_walker
   logic [12:0]         sel_index;
   logic [23:0]         sel_walk_offset;
   logic [4:0]          sel_desc_count;
+  logic                sel_sgl_pending;
   logic [4:0]          sel_want;
   logic                sel_frame_busy;
 
@@ -259,6 +260,7 @@ module wde_walker
   logic [13:0]         entry_low_sum;
   logic [5:0]          block_room;
   logic [5:0]          window_room;
+  logic                sgl_ends_block;
   logic [4:0]          entries_next;
   logic [9:0]          lane_sum;
   logic [4:0]          first_lane;
@@ -287,6 +289,8 @@ module wde_walker
   logic                update_advance;
   logic                update_idle;
   logic                update_block;
+  logic                update_sgl_wait;
+  logic                update_beyond;
   logic [4:0]          block_units;
 
   // limit for a blocked slot's bytes in flight plus its waiting read, with the returning bytes already gone
@@ -321,6 +325,7 @@ module wde_walker
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic [1:0]          state;
     logic                sgl_pending;
+    logic                sgl_wait;
     logic                stop;
     logic                kill;
     logic [XID_W-1:0]    xid;
@@ -393,6 +398,7 @@ module wde_walker
       if (!rst_n) begin
         state <= ST_IDLE;
         sgl_pending <= 1'b0;
+        sgl_wait <= 1'b0;
         stop <= 1'b0;
         kill <= 1'b0;
         waiting <= '0;
@@ -413,6 +419,15 @@ module wde_walker
           sgl_pending <= 1'b1;
         end else if (end_sgl) begin
           sgl_pending <= 1'b0;
+        end
+
+        // after a read that ends its block, the next SGL read waits until the burst is seen to need a further entry
+        if (load) begin
+          sgl_wait <= 1'b0;
+        end else if (mine && update_sgl) begin
+          sgl_wait <= update_sgl_wait;
+        end else if (mine && update_beyond) begin
+          sgl_wait <= 1'b0;
         end
 
         if (load || (mine && update_idle)) begin
@@ -512,7 +527,7 @@ module wde_walker
     assign want_abort = kill & !sgl_pending;
     assign want_release = !kill & (state == ST_READ) & stop;
     assign want_start = !kill & (state == ST_START) & !frame_busy[s];
-    assign want_sgl = !kill & !sgl_pending
+    assign want_sgl = !kill & !sgl_pending & !sgl_wait
                     & ((state == ST_FETCH) | (((state == ST_START) | ((state == ST_READ) & !stop)) & (desc_count <= 5'd8)));
     // the size in 32-byte units overstates a read by up to a line and 31 bytes, so the slot comes back
     // when that much less room is free and the engine makes the exact test
@@ -555,6 +570,7 @@ module wde_walker
     sel_index = '0;
     sel_walk_offset = '0;
     sel_desc_count = '0;
+    sel_sgl_pending = 1'b0;
     sel_want = '0;
     sel_frame_busy = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -570,6 +586,7 @@ module wde_walker
         sel_index = sel_index | slot_index[s];
         sel_walk_offset = sel_walk_offset | slot_walk_offset[s];
         sel_desc_count = sel_desc_count | slot_desc_count[s];
+        sel_sgl_pending = sel_sgl_pending | slot_sgl_pending[s];
         sel_want = sel_want | slot_want[s];
         sel_frame_busy = sel_frame_busy | frame_busy[s];
       end
@@ -710,6 +727,8 @@ module wde_walker
     update_advance <= decide_advance;
     update_idle <= decide_idle;
     update_block <= decide_block;
+    update_sgl_wait <= sgl_ends_block;
+    update_beyond <= (step == S_ISSUE) & (sel_desc_count == 5'd1) & !sel_sgl_pending & (walk_next < sel_bound);
     block_units <= 5'((11'(length) + 11'd31) >> 5);
   end
 
@@ -774,6 +793,9 @@ module wde_walker
   assign entry_low_sum = {1'b0, sel_sgl_ptr[12:0]} + {1'b0, first_entry};
   assign block_room = 6'd32 - 6'(address[8:4]);
   assign window_room = 6'd17 - 6'(sel_desc_count);
+
+  // the read ends its 512-byte block, or reaches the end of the longest list
+  assign sgl_ends_block = (6'(entries) == block_room) | ((14'(first_entry) + 14'(entries)) > 14'd8191);
 
   always_comb begin
     entries_next = 5'd16;
