@@ -114,7 +114,10 @@ send position. A burst takes the walker record first and, before its first
 data read, the frame record. The walker record is freed in the cycle after
 the burst's last data read is issued, so the next burst can fetch its SGL
 entries while the frame record still sends the previous burst's last frames.
-The new burst's data reads start when the frame record is free.
+The new burst's data reads start when the frame record is free. An SGL read
+that the previous burst still has outstanding belongs to that burst, so the
+new burst's first SGL read waits until it has returned, and an error on it
+aborts the previous burst if that burst is still in the frame record.
 
 Walker records are placed in the north band and frame records in the south
 band, so that no slot field has to cross the macro tier in each cycle. Descriptors are

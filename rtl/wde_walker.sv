@@ -179,7 +179,7 @@ module wde_walker
   logic [4:0]          slot_reads [SLOTS];
   logic [4:0]          slot_want [SLOTS];
   logic [SLOTS-1:0]    slot_any;
-  logic [SLOTS-1:0]    slot_started;
+  logic [SLOTS-1:0]    slot_sgl_started;
 
   // engine
   logic [3:0]          step;
@@ -345,6 +345,7 @@ module wde_walker
     logic                end_data;
     logic                end_sgl;
     logic                sgl_ok;
+    logic                inherited;
     logic                abort_here;
     logic                kill_here;
     logic                stop_set;
@@ -377,11 +378,13 @@ module wde_walker
     assign end_sgl = end_here & cpl_end_sgl;
     assign flight_here = flight_end_valid && (flight_end_slot == SLOT_W'(s));
     assign sgl_ok = end_sgl & !cpl_end_error & ((state == ST_START) | (state == ST_READ));
+    // an SGL read still out while the record is idle or fetching belongs to the burst that left the record
+    assign inherited = sgl_pending & ((state == ST_IDLE) | (state == ST_FETCH));
     assign abort_here = frame_abort_valid && (frame_abort_slot == SLOT_W'(s));
     assign kill_here = walker_kill_valid && (walker_kill_slot == SLOT_W'(s));
     assign started = (state == ST_READ) | (mine & update_start_decided);
     assign stop_set = started & (abort_here | (end_here & cpl_end_error));
-    assign kill_set = !started & ((state == ST_FETCH) | (state == ST_START)) & (kill_here | (end_sgl & cpl_end_error));
+    assign kill_set = !started & ((state == ST_FETCH) | (state == ST_START)) & (kill_here | (end_sgl & cpl_end_error & !inherited));
 
     assign free_lines = shared[WALK_FREE +: 8];
     assign in_flight = shared[WALK_FLIGHT +: 12];
@@ -540,7 +543,7 @@ module wde_walker
     assign want_data = !kill & !stop & (waiting == 5'd0) & (state == ST_READ) & (desc_count != 5'd0) & (reads != 5'(MAX_READS));
 
     assign slot_state[s] = state;
-    assign slot_started[s] = started;
+    assign slot_sgl_started[s] = started | inherited;
     assign slot_sgl_pending[s] = sgl_pending;
     assign slot_stop[s] = stop;
     assign slot_kill[s] = kill;
@@ -942,7 +945,7 @@ module wde_walker
       walker_release_valid <= decide_idle;
       walker_abort_valid <= loading & do_abort;
       frame_start_valid <= decide_start;
-      data_error_valid <= cpl_end_valid & cpl_end_error & (!cpl_end_sgl | slot_started[cpl_end_slot]);
+      data_error_valid <= cpl_end_valid & cpl_end_error & (!cpl_end_sgl | slot_sgl_started[cpl_end_slot]);
       if (decide_read && read_last) begin
         walkback_valid <= 1'b1;
       end else if (walkback_ready) begin
