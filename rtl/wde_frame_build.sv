@@ -79,9 +79,10 @@ module wde_frame_build
   localparam int SETTLE = 4;
 
   // Data beats wait in the read register and a queue of DATA_ENTRIES lines, and each holds a credit from its read
-  // until it is pushed to the output stage. A credit comes back LATENCY + 2 cycles after its read, so six credits
-  // keep one data beat every two cycles for frames of one beat, and three beats in four for long frames.
-  localparam int DATA_ENTRIES = 5;
+  // until it is pushed to the output stage. A credit comes back LATENCY + 2 cycles after its read, so LATENCY + 2
+  // credits carry a long frame at one beat a cycle. Six credits carry three beats in four (a long frame in about 87
+  // cycles), which the frame interval bound allows below 24 slots, so the queue is sized by SLOTS to save flops.
+  localparam int DATA_ENTRIES = SLOTS >= 24 ? LATENCY + 1 : 5;
   localparam int DATA_COUNT_W = $clog2(DATA_ENTRIES + 1);
   localparam int CREDITS = DATA_ENTRIES + 1;
   localparam int CREDIT_W = $clog2(CREDITS + 1);
