@@ -182,6 +182,8 @@ package wde_ref_pkg;
     bit [1:0] port = 0;
     segment_c seg[$];
     int block_segs[longint unsigned][$];
+    int last_entry = 0;
+    int readable_last = 0;
     bit open = 0;
     bit active = 0;
     longint unsigned expected = 0;
@@ -428,6 +430,9 @@ package wde_ref_pkg;
       if (old != null && old.cur != null && old.cur.aborted && (!old.cur.done || now_cycle <= old.cur.end_cycle + 64)) begin
         guard($sformatf("record for exchange %0d while its aborted burst drains", xid));
       end
+      if (old != null && old.ended && now_cycle <= old.end_cycle + BURST_END_WINDOW) begin
+        guard($sformatf("record for exchange %0d within 16 cycles of its burst end", xid));
+      end
       e = new();
       e.xid = xid;
       e.record = record;
@@ -455,6 +460,10 @@ package wde_ref_pkg;
         entry_addr += 16;
       end
       if (covered < e.data_len) fail($sformatf("bench: SGL of exchange %0d does not cover its length", xid));
+      // the list may be read up to 16 entries past the last entry needed, within that entry's 512-byte block
+      e.last_entry = e.data_len == 0 ? 0 : e.entry_at(e.data_len - 1);
+      e.readable_last = int'((((e.sgl_ptr + 16 * e.last_entry) | 511) + 1 - e.sgl_ptr) / 16) - 1;
+      if (e.readable_last > e.last_entry + SGL_READ_ENTRIES) e.readable_last = e.last_entry + SGL_READ_ENTRIES;
       foreach (e.seg[i]) begin
         if (e.seg[i].len != 0) begin
           for (longint unsigned blk = e.seg[i].addr >> 9; blk <= (e.seg[i].addr + e.seg[i].len - 1) >> 9; blk++) begin
@@ -634,6 +643,8 @@ package wde_ref_pkg;
         if (index < b.walk_expected) fail($sformatf("SGL read of exchange %0d starts at entry %0d, before the walk position %0d", e.xid, index, b.walk_expected));
         if (last > b.last_entry + SGL_READ_ENTRIES) fail($sformatf("SGL read of exchange %0d reaches entry %0d, more than 16 past the last needed %0d",
                                                                    e.xid, last, b.last_entry));
+        if (last > e.readable_last) fail($sformatf("SGL read of exchange %0d at entry %0d reaches entry %0d, past entry %0d, the end of what may be read after its last needed entry %0d",
+                                                   e.xid, index, last, e.readable_last, e.last_entry));
         return r;
       end
 
