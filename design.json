@@ -68,7 +68,12 @@
       "+test=sgl +seed=1",
       "+test=registers +seed=1",
       "+test=reset +seed=1",
-      "+test=reset_random +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
+      "+test=reset_random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=sgl_block +seed=1",
+      "+test=late_sgl +seed=1",
+      "+test=end_row +seed=1",
+      "+test=long_frames +seed=1",
+      "+test=stray_cpl +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -11,6 +11,9 @@ module hempstead_wde_tb;
   localparam int REG_SLACK = 3;
   localparam int REG_TIMEOUT = 1000;
 
+  // a full frame moves at one beat a cycle, as one frame every 66 cycles at 32 slots needs
+  localparam int LONG_FRAME_CYCLES = 66;
+
   // clocks and resets
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
@@ -162,6 +165,7 @@ module hempstead_wde_tb;
   // clk domain agents
 
   typedef struct {
+    longint unsigned due;
     int xid;
     bit [127:0] record;
   } ctx_item_t;
@@ -175,6 +179,7 @@ module hempstead_wde_tb;
   } xrdy_item_t;
 
   ctx_item_t ctx_queue[$];
+  ctx_item_t ctx_later[$];
   xrdy_item_t xrdy_queue[$];
   xrdy_item_t xrdy_later[$];
   int xrdy_accepted = 0;
@@ -189,6 +194,9 @@ module hempstead_wde_tb;
   int cpl_gap_pct = 0;
   int rd_stall_pct = 0;
   bit host_hold = 1'b0;
+  bit rd_hold = 1'b0;
+  bit sgl_fence = 1'b0;
+  int fenced_reads = 0;
 
   class host_rule_c;
     int kind = 0;
@@ -208,6 +216,9 @@ module hempstead_wde_tb;
   read_c host_pending[$];
   read_c host_current = null;
   read_c read_blocker = null;
+  read_c stray_after = null;
+  read_c stray_read = null;
+  int stray_delay = 1;
   int host_beat = 0;
   bit host_beat_shown = 1'b0;
   int host_reads_out_of_order = 0;
@@ -313,6 +324,20 @@ module hempstead_wde_tb;
     host_beat_shown = 1'b1;
   endfunction
 
+  // a one-beat completion on a tag, due at the given cycle, ahead of every other completion
+  function automatic read_c stray_completion(int tag, longint unsigned due);
+    read_c r = new();
+    r.addr = 64'h0;
+    r.len = 32;
+    r.tag = tag;
+    r.beats = 1;
+    r.injected = 1;
+    r.due_cycle = due;
+    host_pending.push_front(r);
+    model.expect_log(CODE_UNKNOWN_TAG, tag, 0, STREAM_COMPLETION);
+    return r;
+  endfunction
+
   // the agents of the clk domain run in one block, so that their order within a cycle is fixed
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -344,6 +369,11 @@ module hempstead_wde_tb;
         r = model.on_read(host_rd_addr, host_rd_len == 0 ? 1024 : host_rd_len, host_rd_tag);
         model.read_started(r);
         apply_rules(r);
+        // a host whose list ends at a mapped page end fails a read of the list past what may be read
+        if (sgl_fence && r.kind == READ_SGL && r.ex != null && r.addr + r.len > r.ex.sgl_ptr + 16 * (r.ex.readable_last + 1)) begin
+          r.error_beat = 0;
+          fenced_reads++;
+        end
         if (first_read_cycle == 0) first_read_cycle = now_cycle;
       end
       host_pending.push_back(r);
@@ -351,10 +381,18 @@ module hempstead_wde_tb;
     if (host_cpl_valid && host_cpl_ready && host_current != null) begin
       if (host_current.stale && clk_in_reset) stale_beats_in_reset++;
       if (host_current.stale && !clk_in_reset) stale_beats_after_reset++;
+      if (host_current.injected && host_beat == 0) begin
+        host_current.first_beat_cycle = now_cycle;
+        if (model.tags.exists(host_current.tag)) model.guard($sformatf("stray completion on tag %0d, which is outstanding", host_current.tag));
+      end
       model.on_cpl_beat(host_current, host_beat, host_cpl_error, host_cpl_last);
       host_beat_shown = 1'b0;
       if (host_cpl_last) begin
         host_completions++;
+        if (stray_after != null && host_current == stray_after) begin
+          stray_read = stray_completion(host_current.tag, now_cycle + stray_delay - 2);
+          stray_after = null;
+        end
         host_current = null;
       end else begin
         host_beat++;
@@ -428,6 +466,7 @@ module hempstead_wde_tb;
       ctx_queue.delete();
       xrdy_queue.delete();
       xrdy_later.delete();
+      ctx_later.delete();
       host_ctx_valid <= 1'b0;
       port_xrdy_valid <= 1'b0;
     end else if (clk_reset_left > 0) begin
@@ -442,6 +481,9 @@ module hempstead_wde_tb;
 
     // drive the next cycle
     if (!clk_in_reset) begin
+      while (ctx_later.size() > 0 && ctx_later[0].due <= now_cycle) begin
+        ctx_queue.push_back(ctx_later.pop_front());
+      end
       while (xrdy_later.size() > 0 && xrdy_later[0].due <= now_cycle) begin
         xrdy_queue.push_back(xrdy_later.pop_front());
       end
@@ -464,7 +506,7 @@ module hempstead_wde_tb;
     end
 
     if (read_blocker != null && read_blocker.last_beat_cycle != 0) read_blocker = null;
-    host_rd_ready <= !rng.percent(rd_stall_pct) && read_blocker == null;
+    host_rd_ready <= !rng.percent(rd_stall_pct) && read_blocker == null && !rd_hold;
     if (host_current == null) begin
       host_current = pick_completion();
       host_beat = 0;
@@ -655,7 +697,7 @@ module hempstead_wde_tb;
   endfunction
 
   function automatic bit engine_idle();
-    return model.live.size() == 0 && host_idle() && !model.in_frame && ctx_queue.size() == 0 &&
+    return model.live.size() == 0 && host_idle() && !model.in_frame && ctx_queue.size() == 0 && ctx_later.size() == 0 &&
            xrdy_queue.size() == 0 && xrdy_later.size() == 0 && !host_ctx_valid && !port_xrdy_valid;
   endfunction
 
@@ -707,6 +749,7 @@ module hempstead_wde_tb;
 
   task automatic push_record(input int xid, input bit [127:0] record);
     ctx_item_t c;
+    c.due = 0;
     c.xid = xid;
     c.record = record;
     ctx_queue.push_back(c);
@@ -951,6 +994,23 @@ module hempstead_wde_tb;
     fail_quiet = 0;
     if (fail_count == fails_before) fail("model self-check: a read across a 512-byte block was not caught");
     fail_count = fails_before;
+
+    // a list 352 bytes into a block whose last needed entry is 4 may be read to entry 9, and no further
+    begin
+      longint unsigned list = sgl_window(3, 9) + 64'h1000 + 352;
+      for (int i = 0; i < 5; i++) m.mem.write_entry(list + 16 * i, data_window(3, 9) + 64'h1000 * i, 100, 40'h0);
+      m.on_record(9, {list[63:4], 24'd500, 8'd1, 8'd0, 24'h090909, 2'd1, 2'b00});
+      if (m.ex[9].last_entry != 4 || m.ex[9].readable_last != 9) fail($sformatf("model self-check: readable list to entry %0d, worked 9",
+                                                                               m.ex[9].readable_last));
+      r = m.on_read(list, 160, 9);
+      if (fail_count != fails_before) fail("model self-check: an SGL read of entries 0 to 9 rejected");
+      fails_before = fail_count;
+      fail_quiet = 1;
+      r = m.on_read(list + 160, 16, 10);
+      fail_quiet = 0;
+      if (fail_count == fails_before) fail("model self-check: an SGL read of entry 10 was not caught");
+      fail_count = fails_before;
+    end
 
     // the check order on an exchange that is active
     code = m.on_xrdy(5, 16'h1, 4096, 0);
@@ -2522,6 +2582,544 @@ module hempstead_wde_tb;
     if (fail_count == 0) passed("walk_position_of_back_to_back_last_reads");
   endtask
 
+  // SGL reads against the block of the last needed entry
+
+  // transfer-ready and record later than a given cycle, in order of their due cycles
+  task automatic xrdy_at(input longint unsigned due, input int xid, input bit [15:0] rx_id, input bit [31:0] offset,
+                         input bit [31:0] length);
+    xrdy_item_t x;
+    int at = xrdy_later.size();
+    x.due = due;
+    x.xid = xid;
+    x.rx_id = rx_id;
+    x.offset = offset;
+    x.length = length;
+    while (at > 0 && xrdy_later[at - 1].due > due) at--;
+    xrdy_later.insert(at, x);
+  endtask
+
+  task automatic record_at(input longint unsigned due, input int xid, input bit [127:0] record);
+    ctx_item_t c;
+    int at = ctx_later.size();
+    c.due = due;
+    c.xid = xid;
+    c.record = record;
+    while (at > 0 && ctx_later[at - 1].due > due) at--;
+    ctx_later.insert(at, c);
+  endtask
+
+  task automatic test_sgl_block();
+    int xids[$];
+    longint unsigned cuts[int][$];
+    longint unsigned base;
+    longint unsigned ptr;
+    longint unsigned addrs[$];
+    int unsigned lens[$];
+    host_latency = 200;
+    host_jitter = 100;
+    start_run(1000);
+    for (int p = 0; p < 4; p++) credit_auto[p] = 1;
+    sgl_fence = 1;
+
+    // five entries from 352 bytes into a block, so that entries 0 to 9 share it, in two bursts
+    base = data_window(0, 10);
+    addrs = '{base + 64'h1_0000, base + 64'h2_0000 + 3, base + 64'h3_0000 + 64'h40, base + 64'h4_0000 + 17, base + 64'h5_0000};
+    lens = '{688, 2, 5813, 13, 3484};
+    ptr = write_sgl(sgl_window(0, 10) + 64'h1000 + 352, addrs, lens);
+    push_record(10, make_record(ptr, 10000, 0, 0, 24'h0A0A0A, 1));
+    xids.push_back(10);
+    cuts[10] = '{0, 5024, 10000};
+
+    // lists of 1 to 24 entries at any entry of a block, in one to three bursts
+    for (int k = 0; k < 24; k++) begin
+      int xid = 20 + k;
+      int n = rng.range(1, 24);
+      int bursts = rng.range(1, 3);
+      longint unsigned total = 0;
+      addrs.delete();
+      lens.delete();
+      for (int i = 0; i < n; i++) begin
+        int unsigned len = rng.percent(30) ? rng.range(1, 48) : rng.range(48, 2500);
+        addrs.push_back(data_window(0, xid) + 64'h1_0000 * (i + 1) + rng.below(512));
+        lens.push_back(len);
+        total += len;
+      end
+      ptr = write_sgl(sgl_window(0, xid) + 64'h1000 + 16 * rng.below(32), addrs, lens);
+      push_record(xid, make_record(ptr, total, 0, 0, 24'h200000 + k, k % 4));
+      xids.push_back(xid);
+      cuts[xid].push_back(0);
+      for (int j = 1; j < bursts; j++) begin
+        longint unsigned cut = cuts[xid][j - 1] + rng.range(1, (total - cuts[xid][j - 1]) / 2 + 1);
+        if (cut < total) cuts[xid].push_back(cut);
+      end
+      cuts[xid].push_back(total);
+    end
+    wait_ctx_sent();
+    for (int step = 0; step < 3; step++) begin
+      foreach (xids[i]) begin
+        int xid = xids[i];
+        if (cuts[xid].size() > step + 1) push_xrdy(xid, 16'h1000 + 16 * step + i, cuts[xid][step], cuts[xid][step + 1] - cuts[xid][step]);
+      end
+      wait_quiet($sformatf("SGL block, bursts %0d", step));
+      wait_cycles(20);
+    end
+    check_log("SGL block");
+
+    // 8,192 entries, most of zero length, so that the second burst walks the list's last block
+    host_latency = 30;
+    host_jitter = 0;
+    for (int v = 0; v < 2; v++) begin
+      int xid = 60 + v;
+      longint unsigned list = sgl_window(0, xid) + 64'h1000 + (v ? 352 : 0);
+      longint unsigned total = 0;
+      longint unsigned first_length = 0;
+      burst_c last_burst;
+      base = data_window(0, xid) + 64'h1_0000;
+      for (int i = 0; i < 8192; i++) begin
+        int unsigned len = (i < 4 || i >= 8180) ? rng.range(20, 100) : 0;
+        model.mem.write_entry(list + 16 * i, base + 64'h200 * i, len, rng.next64());
+        total += len;
+        if (i <= 8181) first_length = total;
+      end
+      push_record(xid, make_record(list, total, 0, 0, 24'h600000 + v, v));
+      wait_ctx_sent();
+      push_xrdy(xid, 16'h6000 + v, 0, first_length);
+      wait_quiet($sformatf("8,192 entries, first burst, list %0d bytes into a block", v ? 352 : 0), 400000);
+      wait_cycles(20);
+      push_xrdy(xid, 16'h6010 + v, first_length, total - first_length);
+      wait_quiet($sformatf("8,192 entries, last burst, list %0d bytes into a block", v ? 352 : 0));
+      wait_cycles(20);
+      last_burst = model.ex[xid].cur;
+      begin
+        string reads = "";
+        foreach (last_burst.sgl_first[k]) reads = {reads, $sformatf(" %0d+%0d", last_burst.sgl_first[k], last_burst.sgl_entries[k])};
+        $display("SGL block: exchange %0d, last burst needs entries %0d to %0d of %0d, may read to %0d, SGL reads (entry+count):%s",
+                 xid, last_burst.walk_expected, last_burst.last_entry, model.ex[xid].seg.size(), model.ex[xid].readable_last, reads);
+      end
+      if (last_burst.offset != first_length || !last_burst.done || last_burst.aborted)
+        fail($sformatf("8,192 entries: the last burst of exchange %0d was not sent whole", xid));
+    end
+    $display("SGL block: %0d SGL reads answered with an error for reaching past the readable list", fenced_reads);
+    check_log("SGL block, 8,192 entries");
+    check_counters("SGL block");
+    if (fail_count == 0) passed("sgl_reads_within_block_of_last_needed_entry");
+  endtask
+
+  // an SGL completion that lands after its burst gave up the slot
+
+  localparam int LATE_ERROR_AFTER_END = 0;
+  localparam int LATE_DATA_AFTER_END = 1;
+  localparam int LATE_ERROR_BEFORE_END = 2;
+
+  task automatic test_late_sgl();
+    string kinds[3] = '{"error after the burst's end", "good data after the burst's end", "error before the burst's end"};
+    int delays[3] = '{1000, 300, 40};
+    int cases = 0;
+    int arranged = 0;
+    longint unsigned ptr;
+    host_latency = 40;
+    start_run(1000);
+    for (int p = 0; p < 3; p++) credit_auto[p] = 1;
+
+    // every other slot is held by a burst of port 3, which has no credit
+    reg_write_word(REG_BB_CREDIT + 12, 32'h0);
+    credit_auto[3] = 0;
+    for (int i = 0; i < SLOTS - 1; i++) begin
+      ptr = build_sgl(0, 800 + i, 8192, SEG_ALIGNED);
+      push_record(800 + i, make_record(ptr, 8192, 16, 0, 24'h3F0000 + i, 3));
+    end
+    wait_ctx_sent(40000);
+    begin
+      int quiet = 0;
+      int waited = 0;
+      while (quiet < 300 && waited < 40000) begin
+        @(posedge clk);
+        waited++;
+        quiet = host_idle() ? quiet + 1 : 0;
+      end
+    end
+    expect_reg(REG_STATUS, 32'h0000_3F00, (SLOTS - 1) << 8, "every slot but one held by port 3");
+
+    for (int kind = 0; kind < 3; kind++) begin
+      foreach (delays[j]) begin
+        int v = 300 + 2 * cases;
+        int n = v + 1;
+        int waited = 0;
+        longint unsigned total = 0;
+        longint unsigned base = data_window(0, v) + 64'h1000;
+        longint unsigned addrs[$];
+        int unsigned lens[$];
+        longint unsigned held_at;
+        host_rule_c held;
+        burst_c victim;
+        burst_c next;
+        string name = $sformatf("late SGL, %s, %0d cycles", kinds[kind], delays[j]);
+
+        // entries of 32 to 64 bytes from 48 bytes before a block end, and a 64-byte burst that needs the first two
+        while (total < 3000) begin
+          int unsigned len = lens.size() == 0 ? rng.range(32, 63) : rng.range(32, 64);
+          if (total + len > 3000) len = 3000 - total;
+          addrs.push_back(base + 64'h100 * lens.size());
+          lens.push_back(len);
+          total += len;
+        end
+        ptr = write_sgl(sgl_window(0, v) + 64'h1000 - 48, addrs, lens);
+        held = add_rule(READ_SGL, 0, v, 0, 2, 1000000, kind == LATE_DATA_AFTER_END ? -1 : 0);
+        push_record(v, make_record(ptr, 3000, 0, 0, 24'h6A0000 + cases, kind == LATE_ERROR_BEFORE_END ? 3 : 1));
+        push_record(n, make_record(build_sgl(0, n, 2048, SEG_ALIGNED), 2048, 0, 0, 24'h6B0000 + cases, 1));
+        wait_ctx_sent();
+        push_xrdy(v, 16'h3000 + cases, 0, 64);
+        wait_xrdy_sent();
+        victim = model.ex[v].cur;
+        while (!victim.first_read_seen && waited < 5000) begin
+          @(posedge clk);
+          waited++;
+        end
+        push_xrdy(n, 16'h3100 + cases, 0, 2048);
+        wait_xrdy_sent();
+        next = model.ex[n].cur;
+
+        // the further SGL read is held while the burst ends, or while its frame waits for credit
+        waited = 0;
+        while (waited < 20000 && !(kind == LATE_ERROR_BEFORE_END ?
+               (victim.next_read_rel == 64 && victim.data_outstanding == 0 && host_current == null) : victim.done)) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (waited >= 20000) begin
+          fail($sformatf("bench: %s, exchange %0d's burst did not reach its end or its last data", name, v));
+          return;
+        end
+        cases++;
+        if (held.hit_read == null) begin
+          $display("%s: exchange %0d issued no SGL read past the entries its burst needs, so none was held", name, v);
+        end else begin
+          arranged++;
+          wait_cycles(delays[j]);
+          held.hit_read.due_cycle = cycle;
+          waited = 0;
+          while (held.hit_read.last_beat_cycle == 0 && waited < 1000) begin
+            @(posedge clk);
+            waited++;
+          end
+          held_at = held.hit_read.last_beat_cycle;
+          $display("%s: exchange %0d's SGL read of entries %0d to %0d issued at %0d, its burst's last data read at %0d, landed at %0d",
+                   name, v, (held.hit_read.addr - model.ex[v].sgl_ptr) / 16, (held.hit_read.addr + held.hit_read.len - model.ex[v].sgl_ptr) / 16 - 1,
+                   held.hit_read.issue_cycle, victim.first_data_cycle, held_at);
+        end
+
+        // the next burst in the slot goes on, and the error is charged to its own exchange
+        waited = 0;
+        while (!(next.done && victim.done) && waited < 8000) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (!next.done || next.aborted || next.next_frame != next.frames)
+          fail($sformatf("%s: exchange %0d's burst in the same slot was not sent (done %0d, aborted %0d, %0d of %0d frames)", name, n,
+                         next.done, next.aborted, next.next_frame, next.frames));
+        if (kind == LATE_ERROR_BEFORE_END && held.hit_read != null && !victim.aborted)
+          fail($sformatf("%s: exchange %0d's burst was not aborted by the error on its SGL read", name, v));
+        if (kind != LATE_ERROR_BEFORE_END && (!victim.done || victim.aborted))
+          fail($sformatf("%s: exchange %0d's burst was not sent whole", name, v));
+        wait_cycles(20);
+        check_log(name);
+      end
+    end
+    $display("late SGL: %0d of %0d cases held an SGL read past the burst's end or its last data", arranged, cases);
+
+    reg_write_word(REG_BB_CREDIT + 12, 32'd100);
+    credit_auto[3] = 1;
+    wait_quiet("late SGL", 100000);
+    check_log("late SGL");
+    check_counters("late SGL");
+    if (fail_count == 0) passed("late_sgl_completion_charged_to_its_own_burst");
+  endtask
+
+  // burst ends close together, each followed by its exchange's next transfer-ready or record
+
+  task automatic test_end_row();
+    int gaps_xrdy[$];
+    int gaps_record[$];
+    longint unsigned ptr;
+    host_latency = 60;
+    start_run(-1);
+    for (int round = 0; round < 4; round++) begin
+      int xids[$];
+      int unsigned first_len[int];
+      int unsigned second_len[int];
+      burst_c first[int];
+      bit by_xrdy[int];
+      bit scheduled[int];
+      int ended = 0;
+      int quiet = 0;
+      int waited = 0;
+
+      // SLOTS one-beat bursts on four ports, every port at zero credit
+      for (int p = 0; p < 4; p++) reg_write_word(REG_BB_CREDIT + 4 * p, 32'h0);
+      for (int i = 0; i < SLOTS; i++) begin
+        int xid = 400 + SLOTS * round + i;
+        first_len[xid] = rng.range(1, 32);
+        second_len[xid] = rng.range(1, 64);
+        ptr = build_sgl(0, xid, first_len[xid] + second_len[xid], SEG_UNALIGNED);
+        push_record(xid, make_record(ptr, first_len[xid] + second_len[xid], 0, 0, 24'h400000 + xid, i % 4));
+        by_xrdy[xid] = ((i + 5 * round) % SLOTS) < 12;
+        xids.push_back(xid);
+      end
+      wait_ctx_sent();
+      foreach (xids[i]) push_xrdy(xids[i], 16'h4000 + xids[i], 0, first_len[xids[i]]);
+      wait_xrdy_sent();
+      foreach (xids[i]) first[xids[i]] = model.ex[xids[i]].cur;
+      while (quiet < 100 && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+        quiet = host_idle() ? quiet + 1 : 0;
+        foreach (xids[i]) if (!first[xids[i]].first_read_seen || first[xids[i]].next_read_rel != first_len[xids[i]]) quiet = 0;
+      end
+      if (quiet < 100) begin
+        fail($sformatf("bench: end row, round %0d, the bursts did not read their data", round));
+        return;
+      end
+      expect_reg(REG_STATUS, 32'h0000_3F00, SLOTS << 8, $sformatf("end row, round %0d, every slot waits for credit", round));
+
+      // credit on every port at once, exactly enough for the round's two frames of each exchange
+      for (int i = 0; i < SLOTS; i++) begin
+        credit_due[i % 4].push_back(cycle);
+        credit_due[i % 4].push_back(cycle);
+      end
+
+      // the next transfer-ready or record of each exchange, 17 to 17 + 2 x SLOTS cycles after its burst's last beat
+      waited = 0;
+      while (ended < SLOTS && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+        foreach (xids[i]) begin
+          int xid = xids[i];
+          longint unsigned due;
+          if (scheduled.exists(xid) || !first[xid].done) continue;
+          scheduled[xid] = 1;
+          ended++;
+          due = first[xid].end_cycle + 15 + rng.range(1, 2 * SLOTS + 1);
+          if (by_xrdy[xid]) begin
+            xrdy_at(due, xid, 16'h4100 + xid, first_len[xid], second_len[xid]);
+          end else begin
+            int unsigned len = rng.range(1, 32);
+            ptr = build_sgl(1, xid, len, SEG_UNALIGNED);
+            record_at(due, xid, make_record(ptr, len, 1, 0, 24'h410000 + xid, i % 4));
+          end
+        end
+      end
+      if (ended < SLOTS) fail($sformatf("end row, round %0d: %0d of %0d first bursts ended", round, ended, SLOTS));
+
+      // each of them must pass and be sent
+      waited = 0;
+      while (waited < 5000) begin
+        bit all_sent = 1;
+        @(posedge clk);
+        waited++;
+        foreach (xids[i]) begin
+          burst_c b = model.ex[xids[i]].cur;
+          if (b == first[xids[i]] || !b.done) all_sent = 0;
+        end
+        if (all_sent && ctx_later.size() == 0 && xrdy_later.size() == 0) break;
+      end
+      foreach (xids[i]) begin
+        int xid = xids[i];
+        burst_c b = model.ex[xid].cur;
+        int gap = int'(b.create_cycle - first[xid].end_cycle);
+        if (b == first[xid]) begin
+          fail($sformatf("end row, round %0d: exchange %0d took no %s after its burst", round, xid, by_xrdy[xid] ? "transfer-ready" : "record"));
+        end else if (by_xrdy[xid]) begin
+          gaps_xrdy.push_back(gap);
+          if (!b.done) fail($sformatf("end row, round %0d: transfer-ready of exchange %0d at offset %0d, accepted %0d cycles after the last beat of its burst, was not sent",
+                                      round, xid, b.offset, gap));
+        end else begin
+          gaps_record.push_back(gap);
+          if (!b.done) fail($sformatf("end row, round %0d: record for exchange %0d, accepted %0d cycles after the last beat of its burst, did not send its first burst",
+                                      round, xid, gap));
+        end
+      end
+      check_log($sformatf("end row, round %0d", round));
+    end
+    gaps_xrdy.sort();
+    gaps_record.sort();
+    if (gaps_xrdy.size() > 0 && gaps_record.size() > 0)
+      $display("end row: %0d transfer-readies accepted %0d to %0d cycles and %0d records %0d to %0d cycles after their burst's last beat",
+               gaps_xrdy.size(), gaps_xrdy[0], gaps_xrdy[$], gaps_record.size(), gaps_record[0], gaps_record[$]);
+    wait_quiet("end row", 20000);
+    check_counters("end row");
+    if (fail_count == 0) passed("burst_ends_in_a_row_then_next_burst");
+  endtask
+
+  // frame rate on full frames
+
+  task automatic test_long_frames();
+    int widest = 0;
+    int widest_at = 0;
+    longint unsigned t0;
+    longint unsigned t1;
+    host_latency = 200;
+    start_run(255);
+    for (int p = 0; p < 4; p++) credit_auto[p] = 1;
+    frame_hold = 1;
+    for (int i = 0; i < SLOTS; i++) begin
+      int xid = 100 + 7 * i;
+      longint unsigned ptr = build_sgl(0, xid, FRAME_BYTES, SEG_ALIGNED);
+      push_record(xid, make_record(ptr, FRAME_BYTES, 4, 0, rng.below(1 << 24), i % 4));
+    end
+    wait_ctx_sent();
+    wait_drain();
+    begin
+      int quiet = 0;
+      int waited = 0;
+      while (quiet < 200 && waited < 40000) begin
+        @(posedge clk);
+        waited++;
+        quiet = (host_idle() && model.live.size() == SLOTS) ? quiet + 1 : 0;
+        foreach (model.live[i]) if (!model.live[i].first_read_seen || model.live[i].next_read_rel != FRAME_BYTES) quiet = 0;
+      end
+      if (quiet < 200) fail("bench: long frames, the frames' data did not land");
+    end
+    if (model.sof_cycles.size() != 0) fail("long frames: a frame left while port_frame_ready was low");
+    frame_hold = 0;
+    wait_quiet("long frames");
+    if (model.sof_cycles.size() != SLOTS) begin
+      fail($sformatf("long frames: %0d frames, expected %0d", model.sof_cycles.size(), SLOTS));
+      return;
+    end
+    t0 = model.sof_cycles[0];
+    t1 = model.sof_cycles[SLOTS - 1];
+    for (int i = 1; i < SLOTS; i++) begin
+      if (model.sof_cycles[i] - model.sof_cycles[i - 1] > widest) begin
+        widest = model.sof_cycles[i] - model.sof_cycles[i - 1];
+        widest_at = i;
+      end
+    end
+    $display("long frames: %0d frames from cycle %0d to %0d, widest gap %0d cycles before frame %0d", SLOTS, t0, t1, widest, widest_at);
+    $display("FIGURE long_frame_interval_cycles %0.2f", real'(t1 - t0) / (SLOTS - 1));
+    if (widest > LONG_FRAME_CYCLES) fail($sformatf("long frames: frames %0d and %0d start %0d cycles apart, more than %0d",
+                                                   widest_at - 1, widest_at, widest, LONG_FRAME_CYCLES));
+    check_log("long frames");
+    check_counters("long frames");
+    if (fail_count == 0) passed("long_frames_one_beat_a_cycle");
+  endtask
+
+  // completions on tags that are not outstanding
+
+  task automatic test_stray_cpl();
+    bit landed[int];
+    longint unsigned ptr;
+    host_latency = 40;
+    start_run(1000);
+    for (int p = 0; p < 4; p++) credit_auto[p] = 1;
+    wait_drain();
+
+    // a one-frame burst of three reads, and a stray beat on the tag of the last to land, 1 to 6 cycles after it
+    for (int k = 0; k < 24; k++) begin
+      int xid = 200 + k;
+      int last = rng.below(3);
+      int waited = 0;
+      int landing;
+      longint unsigned base = data_window(0, xid) + 64'h1000;
+      longint unsigned addrs[$];
+      int unsigned lens[$];
+      longint unsigned rel = 0;
+      host_rule_c part[3];
+      burst_c b;
+      string name;
+      addrs = '{base + rng.below(64), base + 64'h1000 + rng.below(64), base + 64'h2000 + rng.below(64)};
+      lens = '{rng.range(1, 400), rng.range(1, 400), rng.range(1, 400)};
+      ptr = write_sgl(sgl_window(0, xid), addrs, lens);
+      for (int j = 0; j < 3; j++) begin
+        part[j] = add_rule(READ_DATA, 0, xid, rel, 0, 1000000, -1);
+        rel += lens[j];
+      end
+      push_record(xid, make_record(ptr, rel, 4, 0, 24'h700000 + k, k % 4));
+      wait_ctx_sent();
+      while (!(part[0].hit_read != null && part[1].hit_read != null && part[2].hit_read != null) && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 5000) begin
+        fail($sformatf("bench: stray completion %0d, the three reads not issued", k));
+        return;
+      end
+      b = model.ex[xid].cur;
+      stray_read = null;
+      stray_delay = 1 + k % 6;
+      stray_after = part[last].hit_read;
+      for (int j = 0; j < 3; j++) part[j].hit_read.due_cycle = cycle + (j == last ? 30 : 4 + 4 * j);
+      waited = 0;
+      while (!(stray_read != null && stray_read.first_beat_cycle != 0) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (stray_read == null || stray_read.first_beat_cycle == 0) begin
+        fail($sformatf("bench: stray completion %0d not accepted", k));
+        return;
+      end
+      landing = int'(stray_read.first_beat_cycle - part[last].hit_read.last_beat_cycle);
+      landed[landing] = 1;
+      name = $sformatf("stray completion on tag %0d, %0d cycles after the last beat of its read", stray_read.tag, landing);
+      waited = 0;
+      while (!b.done && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!b.done) fail($sformatf("%s: exchange %0d's frame was not sent", name, xid));
+      $display("%s: exchange %0d's frame %s", name, xid, b.done ? "sent" : "not sent");
+      wait_cycles(20);
+      check_log(name);
+    end
+    for (int d = 1; d <= 3; d++) if (!landed.exists(d)) fail($sformatf("bench: no stray completion landed %0d cycles after its read's last beat", d));
+
+    // a stray beat on the tag of a read that waits for host_rd_ready
+    for (int k = 0; k < 12; k++) begin
+      int xid = 240 + k;
+      int unsigned len = rng.range(100, 4000);
+      int waited = 0;
+      int tag;
+      read_c stray;
+      burst_c b;
+      string name;
+      wait_quiet("before a stray completion on a waiting read", 20000);
+      ptr = build_sgl(0, xid, len, SEG_UNALIGNED);
+      rd_hold = 1;
+      push_record(xid, make_record(ptr, len, 8, 0, 24'h710000 + k, k % 4));
+      wait_ctx_sent();
+      while (!(host_rd_valid && rd_valid_q) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!host_rd_valid) begin
+        fail($sformatf("bench: stray completion on a waiting read %0d, no read presented", k));
+        rd_hold = 0;
+        return;
+      end
+      tag = host_rd_tag;
+      name = $sformatf("stray completion on tag %0d while its read waits, host_rd_ready %0d cycles later", tag, 3 * (k % 4));
+      stray = stray_completion(tag, cycle);
+      waited = 0;
+      while (stray.first_beat_cycle == 0 && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(3 * (k % 4));
+      rd_hold = 0;
+      b = model.ex[xid].cur;
+      waited = 0;
+      while (!b.done && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!b.done || b.aborted || b.next_frame != b.frames) fail($sformatf("%s: exchange %0d's burst not sent whole (%0d of %0d frames)", name, xid, b.next_frame, b.frames));
+      wait_quiet(name, 20000);
+      check_log(name);
+      if (fail_count != 0) return;
+    end
+    check_counters("stray completions");
+    if (fail_count == 0) passed("violation_code_10_stray_completion");
+  endtask
+
   // registers
 
   // an access whose request rises in the first reg_clk cycle after reg_rst_n rises
@@ -3074,6 +3672,11 @@ module hempstead_wde_tb;
       "registers": test_registers();
       "reset": test_reset();
       "reset_random": test_reset_random();
+      "sgl_block": test_sgl_block();
+      "late_sgl": test_late_sgl();
+      "end_row": test_end_row();
+      "long_frames": test_long_frames();
+      "stray_cpl": test_stray_cpl();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
