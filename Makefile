@@ -320,6 +320,27 @@ trial-slots:
 	sed 's/localparam int SLOTS = [0-9]*;/localparam int SLOTS = $(SLOTS_TRIAL);/' rtl/wde_pkg.sv > $(TRIAL)/rtl/wde_pkg.sv
 	$(MAKE) synth FLOW=$(TRIAL) RTL_FILES="$(TRIAL)/rtl/wde_pkg.sv $(filter-out rtl/wde_pkg.sv,$(RTL_FILES))"
 
+# The sustained workload at another SLOTS value, outside sign-off: make bench-slots SLOTS_TRIAL=32. It fails unless
+# the frame interval is within 1,996.8 / SLOTS + 3.6 and the loop overhead within SLOTS times that less the
+# 2,000-cycle latency, which at 32 slots is the 80 cycles of sending and last completion plus 32 for a + b.
+BENCH_TRIAL := $(BUILD)/bench/slots$(SLOTS_TRIAL)
+BENCH_FILES = tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tests/cases/clock_gate_cell.sv \
+	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+.PHONY: bench-slots
+bench-slots:
+	@mkdir -p $(BENCH_TRIAL)
+	sed 's/localparam int SLOTS = [0-9]*;/localparam int SLOTS = $(SLOTS_TRIAL);/' rtl/wde_pkg.sv > $(BENCH_TRIAL)/wde_pkg.sv
+	@$(SIMULATE) --top hempstead_wde_tb $(BENCH_TRIAL)/wde_pkg.sv $(filter-out rtl/wde_pkg.sv,$(RTL_FILES)) $(BENCH_FILES) \
+		+test=workload +seed=1 > $(BENCH_TRIAL)/workload.log 2>&1; status=$$?; \
+	grep "^FIGURE\|^BENCH" $(BENCH_TRIAL)/workload.log; \
+	test $$status -eq 0 && grep -q "^BENCH PASS" $(BENCH_TRIAL)/workload.log && \
+	awk -v slots=$(SLOTS_TRIAL) '$$1 == "FIGURE" { figure[$$2] = $$3 + 0 } \
+		END { bound = 1996.8 / slots + 3.6; budget = slots * bound - 2000; \
+			if (!("frame_interval_cycles" in figure) || !("loop_overhead_cycles" in figure)) { print "bench-slots: figures missing"; exit 1 } \
+			interval = figure["frame_interval_cycles"]; overhead = figure["loop_overhead_cycles"]; \
+			printf "bench-slots: SLOTS %d, frame interval %.2f against %.2f, loop overhead %.1f against %.1f\n", slots, interval, bound, overhead, budget; \
+			exit !(interval <= bound + 1e-9 && overhead <= budget + 1e-9) }' $(BENCH_TRIAL)/workload.log
+
 # Continuous integration: the function checks with mutants and coverage, the flow at full size to the GDS, the
 # route check, the early sign-off on the placed layout, the floorplan check, the equivalence of the clock tree and
 # final netlists, the gate copies' join, the pin order and the placement legality, each of the last three with its
