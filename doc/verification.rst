@@ -34,7 +34,10 @@ no test input is kept as data.
        random, so completions return out of order. Runs may add gaps in
        ``host_cpl_valid`` between beats and stalls of ``host_rd_ready``.
        Directed cases set the latency, an error beat or a read stall for a
-       chosen read.
+       chosen read. A run can also hold ``host_rd_ready`` low, answer with
+       an error beat every SGL read that reaches past what may be read of
+       the list, and send a one-beat completion on a chosen tag, at once or
+       a set number of cycles after the last beat of a chosen read.
    * - host memory
      - SGL entries as written by the test, and data that is a hash of the
        byte address, so that any shifted, swapped or stale byte shows
@@ -92,8 +95,9 @@ rules that the chapter does state:
   after an overflow the logged entries are the oldest of each stream.
 
 A stimulus that would make the outcome depend on timing that the chapter
-leaves open (a transfer-ready within 16 cycles of the burst end of its
-exchange, a record or transfer-ready while an aborted burst still drains, a
+leaves open (a transfer-ready or record within 16 cycles of the burst end
+of its exchange, a record or transfer-ready while an aborted burst still
+drains, a completion on a tag that is outstanding sent as a stray, a
 port abort while a burst of the port may still be queued) is refused by the
 model as a testbench fault, so every prediction is exact.
 
@@ -122,7 +126,9 @@ Checks in every run
      - length 1 to 512 within one 512-byte block, tag not outstanding, SGL
        reads on whole entries (at most 16) from the pointer, a burst's first
        read is an SGL read at its walk position, SGL reads at most 16 entries
-       past the last entry the burst needs, data reads in offset order and
+       past the last entry the burst needs, and none past the 16th entry
+       after the exchange's last needed entry or outside that entry's
+       512-byte block, data reads in offset order and
        contiguous, within a segment, a frame and the burst, at most 2,048
        bytes outstanding, and only from SGL entries delivered to that burst
    * - read cut points
@@ -150,7 +156,8 @@ Checks in every run
 
 Every run starts with hand-worked cases of the model itself (the SGL walk of
 case 1 below, the 24 header bytes of a last frame, the read sequence of case
-1, a read across a 512-byte block that must be rejected, the check order on
+1, a read across a 512-byte block that must be rejected, a list 352 bytes
+into a block that may be read to entry 9 and no further, the check order on
 an active and a closed exchange).
 
 Runs
@@ -294,6 +301,51 @@ Runs
        from the random power-up state, then ``rst_n`` alone at a random point
        of traffic, ``reg_rst_n`` alone against a write during traffic, and
        both together at a random offset within an access.
+   * - ``+test=sgl_block``
+     - A list of five entries (688, 2, 5,813, 13 and 3,484 bytes) from 352
+       bytes into a 512-byte block, so that entries 0 to 9 share that
+       block, sent by bursts of 5,024 and 4,976 bytes, and 24 lists of 1 to
+       24 entries from any entry of a block, each in one to three bursts.
+       Then two lists of 8,192 entries, of which entries 4 to 8,179 have
+       length 0, one from the start of a block and one 352 bytes into it,
+       each in two bursts, the second from entry 8,182. An SGL read that
+       reaches past what may be read is answered with ``host_cpl_error``.
+   * - ``+test=late_sgl``
+     - Every slot but one is held by a burst of port 3 without credit. In
+       each case an exchange of 3,000 bytes in entries of 32 to 64 bytes,
+       its list 48 bytes before the end of a block, takes a 64-byte burst,
+       whose second SGL read is held, and a 2,048-byte burst of another
+       exchange then waits for the slot. The held read lands 1,000, 300 or
+       40 cycles after the first burst ends, with an error on its first beat
+       or with good data, or with an error while the first burst's frame
+       waits for credit. The second burst must be sent whole with nothing
+       logged for it, the error is counted in CPL_ERRORS, and code 9 is
+       logged for the first exchange only when its burst had not ended. A
+       case in which the engine reads no SGL entry past those that the
+       burst needs holds no read, and the run prints it as such.
+   * - ``+test=end_row``
+     - In four rounds, SLOTS one-beat bursts on four ports wait with every
+       port at zero credit, and then every port gets the credit of the
+       round's frames at once, so the bursts end about two cycles apart. For
+       12 of the exchanges the next transfer-ready, at the expected offset,
+       is accepted 17 to 17 + 2 x SLOTS cycles after the last beat of the
+       exchange's own burst. For the others a new record with a first burst
+       is due in that window. Each must pass and be sent, with nothing
+       logged. Prints the range of the delays.
+   * - ``+test=long_frames``
+     - SLOTS first bursts of one 2,048-byte frame on four ports with
+       credit, held by ``port_frame_ready`` until every frame's data is
+       present, then released. The run fails when two frames start more
+       than 66 cycles apart. Prints ``long_frame_interval_cycles``.
+   * - ``+test=stray_cpl``
+     - 24 one-frame bursts of three data reads land their reads with a
+       chosen one last, and a one-beat completion on that read's tag follows
+       1 to 6 cycles after its last beat. The run fails unless 1, 2 and 3
+       cycles occur. Then 12 first bursts present their SGL read with
+       ``host_rd_ready`` low, a one-beat completion of random data arrives
+       on its tag, and ``host_rd_ready`` rises 0 to 9 cycles later. Each
+       stray completion must give code 10 with its tag, and every burst is
+       sent whole.
 
 Every run takes ``+seed=N``, with 1 as the default.
 
@@ -347,11 +399,16 @@ Figures
      - short_frames
      - cycles between the first and the last of the 32 header handshakes,
        divided by 31
+   * - ``long_frame_interval_cycles``
+     - long_frames
+     - cycles between the first and the last of the SLOTS header
+       handshakes, divided by SLOTS - 1
 
 The host latency is counted from the read request's handshake to the cycle
 in which the completion's first beat is first offered. The testbench does
 not judge the figures against their bounds, which the goals in the
-sign-off limits do.
+sign-off limits do. The long_frames run is the exception, because its limit
+of 66 cycles between two frame starts holds at every SLOTS value.
 
 Review findings and cases
 -------------------------
@@ -430,7 +487,8 @@ Review findings and cases
    * - P1, state word read-modify-writes that overlap
      - workload and sgl: the next transfer-ready of an exchange arrives 17
        to 32 cycles after its burst's last frame, and must pass. The sgl run
-       also checks the walk position of every burst. The 16 cycles that the
+       also checks the walk position of every burst. end_row does the same
+       with SLOTS burst ends about two cycles apart. The 16 cycles that the
        interface chapter leaves free are not tested.
    * - P2, bytes counted on arrival
      - sgl: the parts of one line land in consecutive completions, 1 or 2
@@ -471,6 +529,18 @@ The testbench applies these readings where the chapter leaves a detail open:
 * Register bits outside the named fields are not checked.
 * The transfer-ready queue holds 256 entries, and up to four more may sit in
   its input registers.
+* What may be read of a list after an exchange's last needed entry is taken
+  from the integration notes: up to 16 entries, within the 512-byte block
+  of that entry. A burst may therefore read entries that only a later burst
+  of its exchange needs.
+* The chapter gives the 16 cycles after a burst end for transfer-readies
+  alone. A record in those cycles is refused by the model in the same way,
+  because the exchange may still read as active then.
+* One 2,048-byte frame every 66 cycles at 32 slots needs the frame stream
+  to carry a full frame of 65 beats within 66 cycles, so long_frames holds
+  every SLOTS value to that.
+* An SGL completion that lands after its burst has ended concerns that
+  burst alone. Its error is counted in CPL_ERRORS and logs nothing.
 
 Not covered
 -----------
@@ -487,7 +557,14 @@ Not covered
 * Rule 2 before rule 7: the abort bit aborts the active burst, so the pair
   cannot be set up at the ports.
 * Completion errors on two reads of one burst, an error on a completion whose
-  tag is not outstanding, and credit counters beyond 16 bits.
+  tag is not outstanding, a stray completion of more than one beat, and
+  credit counters beyond 16 bits.
+* A late SGL completion needs an engine that reads entries past those that
+  the burst needs from another 512-byte block. An engine that never does so
+  has no SGL read out when its burst ends, and late_sgl then checks only
+  that the next burst in the slot is sent.
+* Whether a burst takes the slot as soon as the previous burst has issued
+  its last data read is not timed. late_sgl checks only that it is sent.
 * The frame interval at SLOTS = 12 in this bench, and scan, which the own
   scan shift simulation covers on the netlist. A build at SLOTS = 12 misses
   the bound by 0.10 cycles at seed 1 and 0.20 at seed 2 (R2 above).
@@ -524,6 +601,14 @@ The bench builds as sign-off builds it, from the project root::
     build/tb/obj/sim +test=workload +seed=1 +period_ns=0.689
 
 The kit clock gate cell needs a simulation model outside sign-off.
+
+``make bench-slots SLOTS_TRIAL=32`` runs the workload in the simulator with
+a copy of the package at that SLOTS value in ``build/bench``, outside
+sign-off. It fails unless ``frame_interval_cycles`` is at most
+1,996.8 / SLOTS + 3.6 and ``loop_overhead_cycles`` at most SLOTS times
+that bound less the 2,000-cycle latency. At 32 slots the second limit is
+112 cycles, the 80 cycles of sending and of the last completion's further
+beats in the plan's slot loop plus 32 for a + b.
 
 Own checks
 ----------
