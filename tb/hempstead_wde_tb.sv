@@ -2660,7 +2660,8 @@ module hempstead_wde_tb;
         int xid = xids[i];
         if (cuts[xid].size() > step + 1) push_xrdy(xid, 16'h1000 + 16 * step + i, cuts[xid][step], cuts[xid][step + 1] - cuts[xid][step]);
       end
-      wait_quiet($sformatf("SGL block, bursts %0d", step));
+      wait_quiet($sformatf("SGL block, bursts %0d", step), 40000);
+      if (!engine_idle()) return;
       wait_cycles(20);
     end
     check_log("SGL block");
@@ -2684,10 +2685,12 @@ module hempstead_wde_tb;
       push_record(xid, make_record(list, total, 0, 0, 24'h600000 + v, v));
       wait_ctx_sent();
       push_xrdy(xid, 16'h6000 + v, 0, first_length);
-      wait_quiet($sformatf("8,192 entries, first burst, list %0d bytes into a block", v ? 352 : 0), 400000);
+      wait_quiet($sformatf("8,192 entries, first burst, list %0d bytes into a block", v ? 352 : 0), 150000);
+      if (!engine_idle()) return;
       wait_cycles(20);
       push_xrdy(xid, 16'h6010 + v, first_length, total - first_length);
-      wait_quiet($sformatf("8,192 entries, last burst, list %0d bytes into a block", v ? 352 : 0));
+      wait_quiet($sformatf("8,192 entries, last burst, list %0d bytes into a block", v ? 352 : 0), 40000);
+      if (!engine_idle()) return;
       wait_cycles(20);
       last_burst = model.ex[xid].cur;
       begin
