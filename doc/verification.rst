@@ -317,8 +317,8 @@ Runs
        whose second SGL read is held, and a 2,048-byte burst of another
        exchange then waits for the slot. The held read lands 1,000, 300 or
        40 cycles after the first burst ends, with an error on its first beat
-       or with good data, or with an error while the first burst's frame
-       waits for credit. The second burst must be sent whole with nothing
+       or with good data, or with an error while the first burst's last
+       data read is held as well. The second burst must be sent whole with nothing
        logged for it, the error is counted in CPL_ERRORS, and code 9 is
        logged for the first exchange only when its burst had not ended. A
        case in which the engine reads no SGL entry past those that the

@@ -2754,6 +2754,7 @@ module hempstead_wde_tb;
         int unsigned lens[$];
         longint unsigned held_at;
         host_rule_c held;
+        host_rule_c last_data = null;
         burst_c victim;
         burst_c next;
         string name = $sformatf("late SGL, %s, %0d cycles", kinds[kind], delays[j]);
@@ -2768,7 +2769,8 @@ module hempstead_wde_tb;
         end
         ptr = write_sgl(sgl_window(0, v) + 64'h1000 - 48, addrs, lens);
         held = add_rule(READ_SGL, 0, v, 0, 2, 1000000, kind == LATE_DATA_AFTER_END ? -1 : 0);
-        push_record(v, make_record(ptr, 3000, 0, 0, 24'h6A0000 + cases, kind == LATE_ERROR_BEFORE_END ? 3 : 1));
+        if (kind == LATE_ERROR_BEFORE_END) last_data = add_rule(READ_DATA, 0, v, 63, 0, 1000000, -1);
+        push_record(v, make_record(ptr, 3000, 0, 0, 24'h6A0000 + cases, 1));
         push_record(n, make_record(build_sgl(0, n, 2048, SEG_ALIGNED), 2048, 0, 0, 24'h6B0000 + cases, 1));
         wait_ctx_sent();
         push_xrdy(v, 16'h3000 + cases, 0, 64);
@@ -2782,10 +2784,11 @@ module hempstead_wde_tb;
         wait_xrdy_sent();
         next = model.ex[n].cur;
 
-        // the further SGL read is held while the burst ends, or while its frame waits for credit
+        // the further SGL read is held while the burst ends, or while its last data read is held too
         waited = 0;
         while (waited < 20000 && !(kind == LATE_ERROR_BEFORE_END ?
-               (victim.next_read_rel == 64 && victim.data_outstanding == 0 && host_current == null) : victim.done)) begin
+               (last_data.hit_read != null && victim.next_read_rel == 64 && victim.reads_outstanding == (held.hit_read != null) + 1 &&
+                host_current == null) : victim.done)) begin
           @(posedge clk);
           waited++;
         end
@@ -2806,9 +2809,13 @@ module hempstead_wde_tb;
             waited++;
           end
           held_at = held.hit_read.last_beat_cycle;
-          $display("%s: exchange %0d's SGL read of entries %0d to %0d issued at %0d, its burst's last data read at %0d, landed at %0d",
+          $display("%s: exchange %0d's SGL read of entries %0d to %0d issued at %0d, its burst's first data read at %0d, landed at %0d",
                    name, v, (held.hit_read.addr - model.ex[v].sgl_ptr) / 16, (held.hit_read.addr + held.hit_read.len - model.ex[v].sgl_ptr) / 16 - 1,
                    held.hit_read.issue_cycle, victim.first_data_cycle, held_at);
+        end
+        if (last_data != null) begin
+          wait_cycles(100);
+          last_data.hit_read.due_cycle = cycle;
         end
 
         // the next burst in the slot goes on, and the error is charged to its own exchange
@@ -2832,7 +2839,7 @@ module hempstead_wde_tb;
 
     reg_write_word(REG_BB_CREDIT + 12, 32'd100);
     credit_auto[3] = 1;
-    wait_quiet("late SGL", 100000);
+    wait_quiet("late SGL", 20000);
     check_log("late SGL");
     check_counters("late SGL");
     if (fail_count == 0) passed("late_sgl_completion_charged_to_its_own_burst");
