@@ -2842,7 +2842,9 @@ module hempstead_wde_tb;
     wait_quiet("late SGL", 20000);
     check_log("late SGL");
     check_counters("late SGL");
-    if (fail_count == 0) passed("late_sgl_completion_charged_to_its_own_burst");
+    if (arranged == 0) $display("late SGL: no SGL read was out after its burst's last data read, so only the next bursts were checked");
+    if (fail_count == 0 && arranged > 0) passed("late_sgl_completion_charged_to_its_own_burst");
+    if (fail_count == 0) passed("next_burst_in_slot_after_sgl_read");
   endtask
 
   // burst ends close together, each followed by its exchange's next transfer-ready or record
