@@ -2584,7 +2584,7 @@ module hempstead_wde_tb;
 
   // SGL reads against the block of the last needed entry
 
-  // transfer-ready and record later than a given cycle, in order of their due cycles
+  // a transfer-ready or record due at a set cycle, kept in order of due cycles
   task automatic xrdy_at(input longint unsigned due, input int xid, input bit [15:0] rx_id, input bit [31:0] offset,
                          input bit [31:0] length);
     xrdy_item_t x;
