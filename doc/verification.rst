@@ -312,10 +312,13 @@ Runs
        reaches past what may be read is answered with ``host_cpl_error``.
    * - ``+test=late_sgl``
      - Every slot but one is held by a burst of port 3 without credit. In
-       each case an exchange of 3,000 bytes in entries of 32 to 64 bytes,
-       its list 48 bytes before the end of a block, takes a 64-byte burst,
-       whose second SGL read is held, and a 2,048-byte burst of another
-       exchange then waits for the slot. The held read lands 1,000, 300 or
+       each case an exchange of 3,000 bytes in entries of 32 to 64 bytes
+       takes a burst whose second SGL read is held, and a 2,048-byte burst
+       of another exchange then waits for the slot. With the list 48 bytes
+       before the end of a block the burst is 64 bytes and the held read
+       starts the next block. With the list at a block start the burst
+       covers nine entries and the held read, made as the walker's entries
+       run low, stays in the block. The held read lands 1,000, 300 or
        40 cycles after the first burst ends, with an error on its first beat
        or with good data, or with an error while the first burst's last
        data read is held as well. The second burst must be sent whole with nothing
@@ -560,9 +563,9 @@ Not covered
   tag is not outstanding, a stray completion of more than one beat, and
   credit counters beyond 16 bits.
 * A late SGL completion needs an engine that reads entries past those that
-  the burst needs from another 512-byte block. An engine that never does so
-  has no SGL read out when its burst ends, and late_sgl then checks only
-  that the next burst in the slot is sent.
+  the burst needs. An engine that never does so has no SGL read out when
+  its burst ends, and late_sgl then checks only that the next burst in the
+  slot is sent.
 * Whether a burst takes the slot as soon as the previous burst has issued
   its last data read is not timed. late_sgl checks only that it is sent.
 * The frame interval at SLOTS = 12 in this bench, and scan, which the own

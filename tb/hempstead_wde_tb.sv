@@ -2743,6 +2743,7 @@ module hempstead_wde_tb;
     end
     expect_reg(REG_STATUS, 32'h0000_3F00, (SLOTS - 1) << 8, "every slot but one held by port 3");
 
+    for (int layout = 0; layout < 2; layout++) begin
     for (int kind = 0; kind < 3; kind++) begin
       foreach (delays[j]) begin
         int v = 300 + 2 * cases;
@@ -2753,27 +2754,32 @@ module hempstead_wde_tb;
         longint unsigned addrs[$];
         int unsigned lens[$];
         longint unsigned held_at;
+        longint unsigned length = 0;
         host_rule_c held;
         host_rule_c last_data = null;
         burst_c victim;
         burst_c next;
-        string name = $sformatf("late SGL, %s, %0d cycles", kinds[kind], delays[j]);
+        string name = $sformatf("late SGL, %s, %s, %0d cycles", layout ? "list at a block start" : "list 48 bytes before a block end",
+                                kinds[kind], delays[j]);
 
-        // entries of 32 to 64 bytes from 48 bytes before a block end, and a 64-byte burst that needs the first two
+        // Entries of 32 to 64 bytes. From 48 bytes before a block end a 64-byte burst needs the first two, and the
+        // further read starts a new block. From a block start a burst needs the first nine, and the further read,
+        // issued as the walker's descriptors run low, stays in the block.
         while (total < 3000) begin
           int unsigned len = lens.size() == 0 ? rng.range(32, 63) : rng.range(32, 64);
           if (total + len > 3000) len = 3000 - total;
           addrs.push_back(base + 64'h100 * lens.size());
           lens.push_back(len);
           total += len;
+          if (lens.size() == (layout ? 9 : 2)) length = layout ? total : 64;
         end
-        ptr = write_sgl(sgl_window(0, v) + 64'h1000 - 48, addrs, lens);
+        ptr = write_sgl(sgl_window(0, v) + 64'h1000 - (layout ? 0 : 48), addrs, lens);
         held = add_rule(READ_SGL, 0, v, 0, 2, 1000000, kind == LATE_DATA_AFTER_END ? -1 : 0);
-        if (kind == LATE_ERROR_BEFORE_END) last_data = add_rule(READ_DATA, 0, v, 63, 0, 1000000, -1);
+        if (kind == LATE_ERROR_BEFORE_END) last_data = add_rule(READ_DATA, 0, v, length - 1, 0, 1000000, -1);
         push_record(v, make_record(ptr, 3000, 0, 0, 24'h6A0000 + cases, 1));
         push_record(n, make_record(build_sgl(0, n, 2048, SEG_ALIGNED), 2048, 0, 0, 24'h6B0000 + cases, 1));
         wait_ctx_sent();
-        push_xrdy(v, 16'h3000 + cases, 0, 64);
+        push_xrdy(v, 16'h3000 + cases, 0, length);
         wait_xrdy_sent();
         victim = model.ex[v].cur;
         while (!victim.first_read_seen && waited < 5000) begin
@@ -2787,7 +2793,7 @@ module hempstead_wde_tb;
         // the further SGL read is held while the burst ends, or while its last data read is held too
         waited = 0;
         while (waited < 20000 && !(kind == LATE_ERROR_BEFORE_END ?
-               (last_data.hit_read != null && victim.next_read_rel == 64 && victim.reads_outstanding == (held.hit_read != null) + 1 &&
+               (last_data.hit_read != null && victim.next_read_rel == length && victim.reads_outstanding == (held.hit_read != null) + 1 &&
                 host_current == null) : victim.done)) begin
           @(posedge clk);
           waited++;
@@ -2834,6 +2840,7 @@ module hempstead_wde_tb;
         wait_cycles(20);
         check_log(name);
       end
+    end
     end
     $display("late SGL: %0d of %0d cases held an SGL read past the burst's end or its last data", arranged, cases);
 
