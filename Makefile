@@ -320,9 +320,10 @@ trial-slots:
 	sed 's/localparam int SLOTS = [0-9]*;/localparam int SLOTS = $(SLOTS_TRIAL);/' rtl/wde_pkg.sv > $(TRIAL)/rtl/wde_pkg.sv
 	$(MAKE) synth FLOW=$(TRIAL) RTL_FILES="$(TRIAL)/rtl/wde_pkg.sv $(filter-out rtl/wde_pkg.sv,$(RTL_FILES))"
 
-# The sustained workload at another SLOTS value, outside sign-off: make bench-slots SLOTS_TRIAL=32. It fails unless
-# the frame interval is within 1,996.8 / SLOTS + 3.6 and the loop overhead within SLOTS times that less the
-# 2,000-cycle latency, which at 32 slots is the 80 cycles of sending and last completion plus 32 for a + b.
+# The long-frame run and the sustained workload at another SLOTS value, outside sign-off: make bench-slots
+# SLOTS_TRIAL=32. It fails on a failing run, and unless the frame interval is within 1,996.8 / SLOTS + 3.6 and the
+# loop overhead within SLOTS times that less the 2,000-cycle latency, which at 32 slots is the 80 cycles of sending
+# and last completion plus 32 for a + b.
 BENCH_TRIAL := $(BUILD)/bench/slots$(SLOTS_TRIAL)
 BENCH_FILES = tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tests/cases/clock_gate_cell.sv \
 	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -330,6 +331,10 @@ BENCH_FILES = tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tests/cas
 bench-slots:
 	@mkdir -p $(BENCH_TRIAL)
 	sed 's/localparam int SLOTS = [0-9]*;/localparam int SLOTS = $(SLOTS_TRIAL);/' rtl/wde_pkg.sv > $(BENCH_TRIAL)/wde_pkg.sv
+	@$(SIMULATE) --top hempstead_wde_tb $(BENCH_TRIAL)/wde_pkg.sv $(filter-out rtl/wde_pkg.sv,$(RTL_FILES)) $(BENCH_FILES) \
+		+test=long_frames +seed=1 > $(BENCH_TRIAL)/long_frames.log 2>&1; status=$$?; \
+	grep "^FIGURE\|^BENCH" $(BENCH_TRIAL)/long_frames.log; \
+	test $$status -eq 0 && grep -q "^BENCH PASS" $(BENCH_TRIAL)/long_frames.log
 	@$(SIMULATE) --top hempstead_wde_tb $(BENCH_TRIAL)/wde_pkg.sv $(filter-out rtl/wde_pkg.sv,$(RTL_FILES)) $(BENCH_FILES) \
 		+test=workload +seed=1 > $(BENCH_TRIAL)/workload.log 2>&1; status=$$?; \
 	grep "^FIGURE\|^BENCH" $(BENCH_TRIAL)/workload.log; \

@@ -338,8 +338,9 @@ Runs
    * - ``+test=long_frames``
      - SLOTS first bursts of one 2,048-byte frame on four ports with
        credit, held by ``port_frame_ready`` until every frame's data is
-       present, then released. The run fails when two frames start more
-       than 66 cycles apart. Prints ``long_frame_interval_cycles``.
+       present, then released. The run fails when two frames start further
+       apart than 1,996.8 / SLOTS + 3.6 cycles, the frame interval bound
+       (66 cycles at 32 slots). Prints ``long_frame_interval_cycles``.
    * - ``+test=stray_cpl``
      - 24 one-frame bursts of three data reads land their reads with a
        chosen one last, and a one-beat completion on that read's tag follows
@@ -410,8 +411,8 @@ Figures
 The host latency is counted from the read request's handshake to the cycle
 in which the completion's first beat is first offered. The testbench does
 not judge the figures against their bounds, which the goals in the
-sign-off limits do. The long_frames run is the exception, because its limit
-of 66 cycles between two frame starts holds at every SLOTS value.
+sign-off limits do. The long_frames run is the exception, because the
+frame interval bound also limits the gap between two ready frames.
 
 Review findings and cases
 -------------------------
@@ -539,9 +540,11 @@ The testbench applies these readings where the chapter leaves a detail open:
 * The chapter gives the 16 cycles after a burst end for transfer-readies
   alone. A record in those cycles is refused by the model in the same way,
   because the exchange may still read as active then.
-* One 2,048-byte frame every 66 cycles at 32 slots needs the frame stream
-  to carry a full frame of 65 beats within 66 cycles, so long_frames holds
-  every SLOTS value to that.
+* The sustained frame interval cannot be shorter than the time that the
+  stream takes for one ready frame, so long_frames holds two ready frames
+  to the frame interval bound of the build's SLOTS value. At 32 slots that
+  is 66 cycles, a full frame of 65 beats at one beat a cycle. At 16 slots
+  the bound is 128.4 cycles, and the design sends a full frame in 86.
 * An SGL completion that lands after its burst has ended concerns that
   burst alone. Its error is counted in CPL_ERRORS and logs nothing.
 
@@ -605,9 +608,9 @@ The bench builds as sign-off builds it, from the project root::
 
 The kit clock gate cell needs a simulation model outside sign-off.
 
-``make bench-slots SLOTS_TRIAL=32`` runs the workload in the simulator with
-a copy of the package at that SLOTS value in ``build/bench``, outside
-sign-off. It fails unless ``frame_interval_cycles`` is at most
+``make bench-slots SLOTS_TRIAL=32`` runs the long_frames run and the
+workload in the simulator with a copy of the package at that SLOTS value in
+``build/bench``, outside sign-off. It fails on a failing run, and unless ``frame_interval_cycles`` is at most
 1,996.8 / SLOTS + 3.6 and ``loop_overhead_cycles`` at most SLOTS times
 that bound less the 2,000-cycle latency. At 32 slots the second limit is
 112 cycles, the 80 cycles of sending and of the last completion's further

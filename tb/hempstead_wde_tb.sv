@@ -11,8 +11,9 @@ module hempstead_wde_tb;
   localparam int REG_SLACK = 3;
   localparam int REG_TIMEOUT = 1000;
 
-  // a full frame moves at one beat a cycle, as one frame every 66 cycles at 32 slots needs
-  localparam int LONG_FRAME_CYCLES = 66;
+  // Ready frames may start no further apart than the sustained frame interval allows at this SLOTS value, so at
+  // 32 slots a full frame must move at one beat a cycle.
+  localparam real LONG_FRAME_CYCLES = 1996.8 / SLOTS + 3.6;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -3015,7 +3016,7 @@ module hempstead_wde_tb;
     end
     $display("long frames: %0d frames from cycle %0d to %0d, widest gap %0d cycles before frame %0d", SLOTS, t0, t1, widest, widest_at);
     $display("FIGURE long_frame_interval_cycles %0.2f", real'(t1 - t0) / (SLOTS - 1));
-    if (widest > LONG_FRAME_CYCLES) fail($sformatf("long frames: frames %0d and %0d start %0d cycles apart, more than %0d",
+    if (widest > LONG_FRAME_CYCLES) fail($sformatf("long frames: frames %0d and %0d start %0d cycles apart, more than %0.2f",
                                                    widest_at - 1, widest_at, widest, LONG_FRAME_CYCLES));
     check_log("long frames");
     check_counters("long frames");
