@@ -533,7 +533,8 @@ module wde_walker
     assign want_sgl = !kill & !sgl_pending & !sgl_wait
                     & ((state == ST_FETCH) | (((state == ST_START) | ((state == ST_READ) & !stop)) & (desc_count <= 5'd8)));
     // the size in 32-byte units overstates a read by up to a line and 31 bytes, so the slot comes back
-    // when that much less room is free and the engine makes the exact test
+    // when that much less room is free and the engine makes the exact test. Where bytes in flight are not
+    // checked, the size is the read's claimed lines plus one, and the slot comes back exactly when the read fits.
     assign free_enough = (free_lines + 8'd1) >= 8'(waiting);
     assign flight_sum = 13'(in_flight) + {3'd0, waiting, 5'd0};
     assign room_enough = (waiting != 5'd0) & free_enough & (!CHECK_FLIGHT | (flight_sum <= 13'd2079));
@@ -732,7 +733,7 @@ module wde_walker
     update_block <= decide_block;
     update_sgl_wait <= sgl_ends_block;
     update_beyond <= (step == S_ISSUE) & (sel_desc_count == 5'd1) & !sel_sgl_pending & (walk_next < sel_bound);
-    block_units <= 5'((11'(length) + 11'd31) >> 5);
+    block_units <= CHECK_FLIGHT ? 5'((11'(length) + 11'd31) >> 5) : lines_claimed + 5'd1;
   end
 
   // the tag leaves the free list a cycle after the issue
