@@ -32,7 +32,9 @@ module wde_data_buffer
   output logic [SLOTS-1:0]           slot_pending
 );
 
-  localparam int DEPTH = 4;
+  // A write that loses its bank to a frame read slips a cycle, and the queue gets that cycle back only in a gap of
+  // the completion port. From 24 slots up the port runs nearly full, so the queue is deeper there.
+  localparam int DEPTH = SLOTS >= 24 ? 8 : 4;
   localparam int PTR_W = $clog2(DEPTH);
 
   // address stages, then bank register, SRAM, data register and output register
