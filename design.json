@@ -60,20 +60,15 @@
       "+test=workload +seed=1",
       "+test=unaligned +seed=1",
       "+test=latency +seed=1",
-      "+test=short_frames +seed=1",
-      "+test=violations +seed=1",
-      "+test=errors +seed=1",
+      "+test=short_frames,long_frames +seed=1",
+      "+test=violations,end_row +seed=1",
+      "+test=errors,stray_cpl +seed=1",
       "+test=credits +seed=1",
       "+test=abort +seed=1",
-      "+test=sgl +seed=1",
+      "+test=sgl,sgl_block,late_sgl +seed=1",
       "+test=registers +seed=1",
       "+test=reset +seed=1",
-      "+test=reset_random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=sgl_block +seed=1",
-      "+test=late_sgl +seed=1",
-      "+test=end_row +seed=1",
-      "+test=long_frames +seed=1",
-      "+test=stray_cpl +seed=1"
+      "+test=reset_random +seed=2 +verilator+rand+reset+2 +verilator+seed+2"
     ],
     "timescale": "1ns/1ps"
   },

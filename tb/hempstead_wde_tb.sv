@@ -116,6 +116,7 @@ module hempstead_wde_tb;
 
   // run settings
   string test = "workload";
+  string test_parts[$];
   longint unsigned seed = 1;
   real period_ns = 0.689;
   longint unsigned cycle_limit = 400000;
@@ -922,6 +923,10 @@ module hempstead_wde_tb;
     fork
       reg_reset(10);
     join_none
+
+    // a test that follows another in the run finds both resets ended, so wait for them to begin first
+    wait (clk_in_reset);
+    wait (reg_in_reset);
     wait (!clk_in_reset);
     wait (!reg_in_reset);
     wait_sweep();
@@ -3679,7 +3684,69 @@ module hempstead_wde_tb;
     $display("run: test=%s seed=%0d clk %0.3f ns, reg_clk 4.0 ns, SLOTS %0d", test, seed, period_ns, SLOTS);
     model_self_check();
     if (RTL_DRAIN_CYCLES != DRAIN_CYCLES) fail($sformatf("the package drain of %0d cycles differs from the specified %0d", RTL_DRAIN_CYCLES, DRAIN_CYCLES));
-    case (test)
+
+    // a run may name several tests, separated by commas, which run one after the other from a reset each
+    begin
+      string part = "";
+      for (int i = 0; i <= test.len(); i++) begin
+        if (i == test.len() || test[i] == ",") begin
+          if (part.len() != 0) test_parts.push_back(part);
+          part = "";
+        end else begin
+          part = {part, string'(test[i])};
+        end
+      end
+    end
+    if (test_parts.size() == 0) fail("no test named");
+    cycle_limit = cycle_limit * (test_parts.size() > 0 ? test_parts.size() : 1);
+    foreach (test_parts[i]) begin
+      test_name = test_parts[i];
+      if (i > 0) bench_defaults();
+      run_part(test_parts[i]);
+    end
+    finish_run();
+  end
+
+  // settings and records of the test before, back to their start values
+  task automatic bench_defaults();
+    ctx_queue.delete();
+    ctx_later.delete();
+    xrdy_queue.delete();
+    xrdy_later.delete();
+    xrdy_gap_pct = 0;
+    host_latency = 300;
+    host_jitter = 0;
+    host_in_order = 1'b0;
+    cpl_gap_pct = 0;
+    rd_stall_pct = 0;
+    host_hold = 1'b0;
+    rd_hold = 1'b0;
+    sgl_fence = 1'b0;
+    fenced_reads = 0;
+    host_rules.delete();
+    read_blocker = null;
+    stray_after = null;
+    stray_read = null;
+    stray_delay = 1;
+    first_read_cycle = 0;
+    frame_stall_pct = 0;
+    frame_hold = 1'b0;
+    credit_delay_low = 20;
+    credit_delay_high = 200;
+    for (int p = 0; p < 4; p++) begin
+      credit_auto[p] = 1'b0;
+      credit_due[p].delete();
+    end
+    target_on = 1'b0;
+    target_stop = 1'b0;
+    target_only.delete();
+    target_burst = 8192;
+    model.sof_cycles.delete();
+    model.finished.delete();
+  endtask
+
+  task automatic run_part(input string part);
+    case (part)
       "workload": test_workload(0);
       "unaligned": test_workload(1);
       "latency": test_latency();
@@ -3697,10 +3764,9 @@ module hempstead_wde_tb;
       "end_row": test_end_row();
       "long_frames": test_long_frames();
       "stray_cpl": test_stray_cpl();
-      default: fail($sformatf("unknown test %s", test));
+      default: fail($sformatf("unknown test %s", part));
     endcase
-    finish_run();
-  end
+  endtask
 
   task automatic finish_run();
     if (model.extra_cuts != 0) fail($sformatf("%0d data reads end before the first cut point (segment end, host 512-byte boundary, frame boundary, burst end); first: %s",
