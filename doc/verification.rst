@@ -163,11 +163,16 @@ an active and a closed exchange).
 Runs
 ----
 
+``+test`` may name several tests separated by commas, and each then starts
+from its own reset of both clocks. Sign-off takes at most twelve runs, so
+the bench entry runs sgl_block and late_sgl after sgl, end_row after
+violations, stray_cpl after errors and long_frames after short_frames.
+
 .. list-table::
    :header-rows: 1
 
-   * - plusargs
-     - what the run does and checks
+   * - test
+     - what the test does and checks
    * - ``+test=workload``
      - 2 x SLOTS exchanges on four ports with bursts back to back on every
        slot. SLOTS first bursts of 4 to 16 KB spread the burst ends over the
