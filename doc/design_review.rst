@@ -235,7 +235,7 @@ verification chapter gives the testbench file of each.
        budget derived below. A design at 17 to 31 slots needs a + b within
        the figure for its SLOTS, or a region of whole frames.
      - sustained workload at SLOTS = 16, seed 1 (``loop_overhead_cycles``).
-       The same workload built at SLOTS = 24 gives a frame interval of 92.43
+       The same workload built at SLOTS = 24 gives a frame interval of 89.67
        cycles at seed 1, over the bound of 86.8.
    * - K1
      - The placement estimate prices clock wire at 51.4 ohm/um, about four

@@ -603,9 +603,11 @@ Ordering where requests meet
 Performance
 -----------
 
-The engine is built so that, with a host read latency of 2,000 cycles, 32
+The engine is specified so that, with a host read latency of 2,000 cycles, 32
 slots send one 2,048-byte frame every 66 cycles and 12 slots one every 170.
-The testbench measures these figures.
+The testbench measures these figures. The design as built meets the bound at
+16 slots, its SLOTS value, and misses it at 12 slots, from 17 to 31 and at 32
+slots (70.33 cycles a frame at seed 1).
 
 .. list-table::
    :header-rows: 1

@@ -350,7 +350,13 @@ the delay ``b`` from its last beat to the pick.
 65 + a + 2,000 + 15 + b <= 2,112, so a + b <= 32.
 
 a + b is budgeted at 30 cycles, which gives (2,080 + 30) / 32 = 65.9 cycles
-a frame. The workload run reports a + b.
+a frame. The workload run reports the loop less the host latency
+(``loop_overhead_cycles``), which holds a + b, the 80 cycles of sending and of
+the last completion's beats, and the time that completions and frames queue.
+At 66 cycles a frame the completion port and the frame stream each carry about
+97% of the beats they can, so that queueing alone takes far more than the 2
+cycles a frame that the budget leaves. A build at 32 slots gives 70.33 cycles a
+frame at seed 1, with a loop overhead of 241.1 cycles.
 
 With fewer slots the region grows and the loop loses the sending time. At 12
 slots a 2 KB region would give at best (65 + 2,000 + 15) / 12 = 173 cycles.
