@@ -11,10 +11,60 @@ read_sdc constraints/func.sdc
 set_wire_values
 set_dont_use $dont_use_cells
 
+remove_fillers
+
+# A gate whose leaf buffers lie far apart can read over the clock slew limit once routed (49.4 ps at the input of
+# ten leaf buffers under a register file gate copy), which the estimates of the tree stage do not show. Such a gate
+# takes ICGx8DC, and its nets are routed again before the repair, so that the hold repair after it sees the new
+# arrivals.
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+set block [ord::get_db_block]
+set gate_slew_aim 42.0
+set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set strong_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+    }
+    if {$worst > $gate_slew_aim} { lappend strong_gates $inst }
+}
+
+# only the swapped gates move in legalisation
+if {[llength $strong_gates]} {
+    global_route -start_incremental
+    foreach inst $strong_gates {
+        $inst setDoNotTouch 0
+        $inst swapMaster $strong_gate
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $strong_gates} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    global_route -end_incremental
+    detailed_route
+}
+puts "eco: [llength $strong_gates] clock gates over [format %.1f $gate_slew_aim] ps at a clock pin take ICGx8DC\
+([join [lmap inst $strong_gates { $inst getName }] {, }])"
+
 # The last setup, slew and capacitance misses on the routed wires, each round routed again. Sign-off read up to
 # 2 ps below the flow's extraction on earlier layouts, so the ECO keeps 10 ps in hand. A round is kept for any
 # gain, since a first round that missed by 4 ps was undone whole for too little gain.
-remove_fillers
 repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -skip_hold -more_rounds -all_gains -setup_margin 10
 
 reroute_loops
