@@ -3745,28 +3745,37 @@ module hempstead_wde_tb;
     model.finished.delete();
   endtask
 
+  // Each test waits in a process of its own, so that the simulator builds it as a function of its own and
+  // compiles the tests apart.
+  string part_now = "";
+  string part_names[$] = '{"workload", "unaligned", "latency", "short_frames", "violations", "errors", "credits", "abort", "sgl", "registers", "reset", "reset_random", "sgl_block", "late_sgl", "end_row", "long_frames", "stray_cpl"};
+
   task automatic run_part(input string part);
-    case (part)
-      "workload": test_workload(0);
-      "unaligned": test_workload(1);
-      "latency": test_latency();
-      "short_frames": test_short_frames();
-      "violations": test_violations();
-      "errors": test_errors();
-      "credits": test_credits();
-      "abort": test_port_abort();
-      "sgl": test_sgl();
-      "registers": test_registers();
-      "reset": test_reset();
-      "reset_random": test_reset_random();
-      "sgl_block": test_sgl_block();
-      "late_sgl": test_late_sgl();
-      "end_row": test_end_row();
-      "long_frames": test_long_frames();
-      "stray_cpl": test_stray_cpl();
-      default: fail($sformatf("unknown test %s", part));
-    endcase
+    if (!(part inside {part_names})) begin
+      fail($sformatf("unknown test %s", part));
+      return;
+    end
+    part_now = part;
+    wait (part_now == "");
   endtask
+
+  initial forever begin wait (part_now == "workload"); test_workload(0); part_now = ""; end
+  initial forever begin wait (part_now == "unaligned"); test_workload(1); part_now = ""; end
+  initial forever begin wait (part_now == "latency"); test_latency(); part_now = ""; end
+  initial forever begin wait (part_now == "short_frames"); test_short_frames(); part_now = ""; end
+  initial forever begin wait (part_now == "violations"); test_violations(); part_now = ""; end
+  initial forever begin wait (part_now == "errors"); test_errors(); part_now = ""; end
+  initial forever begin wait (part_now == "credits"); test_credits(); part_now = ""; end
+  initial forever begin wait (part_now == "abort"); test_port_abort(); part_now = ""; end
+  initial forever begin wait (part_now == "sgl"); test_sgl(); part_now = ""; end
+  initial forever begin wait (part_now == "registers"); test_registers(); part_now = ""; end
+  initial forever begin wait (part_now == "reset"); test_reset(); part_now = ""; end
+  initial forever begin wait (part_now == "reset_random"); test_reset_random(); part_now = ""; end
+  initial forever begin wait (part_now == "sgl_block"); test_sgl_block(); part_now = ""; end
+  initial forever begin wait (part_now == "late_sgl"); test_late_sgl(); part_now = ""; end
+  initial forever begin wait (part_now == "end_row"); test_end_row(); part_now = ""; end
+  initial forever begin wait (part_now == "long_frames"); test_long_frames(); part_now = ""; end
+  initial forever begin wait (part_now == "stray_cpl"); test_stray_cpl(); part_now = ""; end
 
   task automatic finish_run();
     if (model.extra_cuts != 0) fail($sformatf("%0d data reads end before the first cut point (segment end, host 512-byte boundary, frame boundary, burst end); first: %s",
