@@ -3747,35 +3747,36 @@ module hempstead_wde_tb;
 
   // Each test waits in a process of its own, so that the simulator builds it as a function of its own and
   // compiles the tests apart.
-  string part_now = "";
+  int part_now = -1;
   string part_names[$] = '{"workload", "unaligned", "latency", "short_frames", "violations", "errors", "credits", "abort", "sgl", "registers", "reset", "reset_random", "sgl_block", "late_sgl", "end_row", "long_frames", "stray_cpl"};
 
   task automatic run_part(input string part);
-    if (!(part inside {part_names})) begin
+    int found[$] = part_names.find_first_index(name) with (name == part);
+    if (found.size() == 0) begin
       fail($sformatf("unknown test %s", part));
       return;
     end
-    part_now = part;
-    wait (part_now == "");
+    part_now = found[0];
+    wait (part_now == -1);
   endtask
 
-  initial forever begin wait (part_now == "workload"); test_workload(0); part_now = ""; end
-  initial forever begin wait (part_now == "unaligned"); test_workload(1); part_now = ""; end
-  initial forever begin wait (part_now == "latency"); test_latency(); part_now = ""; end
-  initial forever begin wait (part_now == "short_frames"); test_short_frames(); part_now = ""; end
-  initial forever begin wait (part_now == "violations"); test_violations(); part_now = ""; end
-  initial forever begin wait (part_now == "errors"); test_errors(); part_now = ""; end
-  initial forever begin wait (part_now == "credits"); test_credits(); part_now = ""; end
-  initial forever begin wait (part_now == "abort"); test_port_abort(); part_now = ""; end
-  initial forever begin wait (part_now == "sgl"); test_sgl(); part_now = ""; end
-  initial forever begin wait (part_now == "registers"); test_registers(); part_now = ""; end
-  initial forever begin wait (part_now == "reset"); test_reset(); part_now = ""; end
-  initial forever begin wait (part_now == "reset_random"); test_reset_random(); part_now = ""; end
-  initial forever begin wait (part_now == "sgl_block"); test_sgl_block(); part_now = ""; end
-  initial forever begin wait (part_now == "late_sgl"); test_late_sgl(); part_now = ""; end
-  initial forever begin wait (part_now == "end_row"); test_end_row(); part_now = ""; end
-  initial forever begin wait (part_now == "long_frames"); test_long_frames(); part_now = ""; end
-  initial forever begin wait (part_now == "stray_cpl"); test_stray_cpl(); part_now = ""; end
+  initial forever begin wait (part_now == 0); test_workload(0); part_now = -1; end
+  initial forever begin wait (part_now == 1); test_workload(1); part_now = -1; end
+  initial forever begin wait (part_now == 2); test_latency(); part_now = -1; end
+  initial forever begin wait (part_now == 3); test_short_frames(); part_now = -1; end
+  initial forever begin wait (part_now == 4); test_violations(); part_now = -1; end
+  initial forever begin wait (part_now == 5); test_errors(); part_now = -1; end
+  initial forever begin wait (part_now == 6); test_credits(); part_now = -1; end
+  initial forever begin wait (part_now == 7); test_port_abort(); part_now = -1; end
+  initial forever begin wait (part_now == 8); test_sgl(); part_now = -1; end
+  initial forever begin wait (part_now == 9); test_registers(); part_now = -1; end
+  initial forever begin wait (part_now == 10); test_reset(); part_now = -1; end
+  initial forever begin wait (part_now == 11); test_reset_random(); part_now = -1; end
+  initial forever begin wait (part_now == 12); test_sgl_block(); part_now = -1; end
+  initial forever begin wait (part_now == 13); test_late_sgl(); part_now = -1; end
+  initial forever begin wait (part_now == 14); test_end_row(); part_now = -1; end
+  initial forever begin wait (part_now == 15); test_long_frames(); part_now = -1; end
+  initial forever begin wait (part_now == 16); test_stray_cpl(); part_now = -1; end
 
   task automatic finish_run();
     if (model.extra_cuts != 0) fail($sformatf("%0d data reads end before the first cut point (segment end, host 512-byte boundary, frame boundary, burst end); first: %s",
