@@ -576,6 +576,19 @@ Not covered
   slot is sent.
 * Whether a burst takes the slot as soon as the previous burst has issued
   its last data read is not timed. late_sgl checks only that it is sent.
+* An error on a late SGL completion that lands within about 7 cycles before
+  the last beat of its burst's last frame. The walker passes the error to
+  the frame builder about 6 cycles after its beat, so the burst can end
+  unaborted, with the error counted in CPL_ERRORS and no code 9, where the
+  model expects code 9. The interface chapter does not make the order free
+  in that window, and no run lands an error there. This was found with
+  stimulus outside the bench while the walker was mended.
+* A completion in the cycle of its read's handshake, which the host model
+  cannot send. The design counts its tag as outstanding.
+* A tag issued again while the beats of its previous completion still wait
+  in the realigner. By the realigner's pipeline the old record is taken 3
+  cycles after the last beat and a new record cannot be written before
+  about 8, and no run aims at that window.
 * The frame interval at SLOTS = 12 in this bench, and scan, which the own
   scan shift simulation covers on the netlist. A build at SLOTS = 12 misses
   the bound by 0.10 cycles at seed 1 and 0.20 at seed 2 (R2 above).
@@ -606,7 +619,7 @@ Running locally
 
 The bench builds as sign-off builds it, from the project root::
 
-    verilator --binary --timing -j 4 --top-module hempstead_wde_tb \
+    verilator --binary --timing -Wno-fatal -j 4 --top-module hempstead_wde_tb \
       -Mdir build/tb/obj -o sim rtl/wde_pkg.sv <other rtl files> \
       tb/models/*.sv tb/wde_ref_pkg.sv tb/hempstead_wde_tb.sv
     build/tb/obj/sim +test=workload +seed=1 +period_ns=0.689
