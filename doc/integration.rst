@@ -133,8 +133,8 @@ The port mux and the receive path must keep these rules on the south edge.
   acknowledged before it could overrun the receiver.
 * When a port's link fails, firmware sets the port's abort bit (CONTROL bits
   3:0) and clears it after the link is up again and BB_CREDIT has been
-  rewritten. Without the bit, a port at zero credit holds its slots and stops
-  the other ports.
+  rewritten. Without the bit, a port at zero credit can come to hold every
+  slot and so stop the other ports (interface chapter, Port abort).
 * Each FCP_XFER_RDY is delivered once on the transfer-ready port, held until
   ``port_xrdy_ready`` is high. ``port_xrdy_ready`` is low during ``rst_n``, the
   init sweep and while the queue is full.

@@ -218,9 +218,11 @@ zero, the engine then creates a first burst at relative offset 0 of
 min(first-burst size x 512, data length) bytes with RX_ID 0xFFFF, and the
 exchange becomes active with that length as its expected offset.
 
-``host_ctx_ready`` is low during ``rst_n``, during the init sweep of 256
-cycles after it, and while the engine has a record or a first burst that it
-cannot yet place (a first burst waits for a free slot).
+A record is checked when the engine takes it, which for a record with a
+first burst is once a slot is free. ``host_ctx_ready`` is low during
+``rst_n``, during the init sweep of 256 cycles after it, and while the engine
+has a record or a first burst that it cannot yet place (a first burst waits
+for a free slot). At other times it is high at least every second cycle.
 
 Scatter-gather list
 -------------------
@@ -310,8 +312,11 @@ outcome is not specified.
 
 ``host_cpl_error`` may be high on any beat. From the first such beat the rest
 of the completion is discarded, and the burst is aborted (code 9). An aborted
-burst picks no more frames, waits for the completions of its other reads, and
-then releases its slot. Its exchange becomes not active and not open. A frame
+burst picks no more frames and requests no new read. It still issues the reads
+that it had already requested, including one held back by ``host_rd_ready``
+or by the drain after ``rst_n``, waits for their completions, and only then
+releases its slot. Its exchange becomes not active and not open at that
+release, not at the error beat or at the abort bit. A frame
 whose data had all landed before the error beat may already have been picked.
 Whether such a frame is sent is not specified, but if it is, it is sent whole
 with the data it holds, and its header is first offered at most 32 cycles
@@ -354,7 +359,8 @@ are zero.
      - 0x00
    * - 5 to 7
      - S_ID
-     - the port's S_ID register
+     - the port's S_ID register, read between the frame's pick and its header
+       beat
    * - 8
      - TYPE
      - 0x08 (FCP)
@@ -420,9 +426,11 @@ holds all four until ``reg_ack`` is high. ``reg_ack`` rises when the access is
 done, with ``reg_rdata`` valid for a read, and stays high until ``reg_req``
 falls. The requester then drops ``reg_req``, the engine drops ``reg_ack``, and
 the next access may start once ``reg_ack`` is low. Registers are 32 bits wide.
-Unmapped addresses read zero, and writes to them are ignored. A write takes
-effect in the ``clk`` domain at some cycle between the rise of ``reg_req`` and
-the rise of ``reg_ack``.
+Unmapped addresses read zero, and writes to them are ignored. Bits outside
+the named fields read zero and ignore writes, and LOG_POP reads zero. A write
+takes effect in the ``clk`` domain at some cycle between the rise of
+``reg_req`` and the rise of ``reg_ack``. A read returns the register's value
+at some ``clk`` cycle between the same two rises.
 
 .. list-table::
    :header-rows: 1
@@ -500,10 +508,16 @@ the rise of ``reg_ack``.
      - 0
      - completions with host_cpl_error, wrapping
 
-The violation log holds 16 entries. A violation that finds it full is dropped
-and sets the overflow bit. A pop and a new violation in the same cycle both
-take effect. ``reg_irq`` is high while the log is not empty, a few
-``reg_clk`` cycles after the change.
+The violation log holds 16 entries, kept in the order in which they are
+logged. A violation that finds it full is dropped and sets the overflow bit.
+A pop and a new violation in the same cycle both take effect, also when the
+log is full. Codes 9 and 11 are logged when the aborted burst releases its
+slot, so entries of different bursts need not follow the order of their
+errors. An aborted burst logs one entry, code 9 if a completion error aborted
+it and code 11 if its port's abort bit did. When both reach it before it
+releases its slot, either code may be logged, and a second completion error
+of the burst adds no entry. ``reg_irq`` is high while the log is not empty, a
+few ``reg_clk`` cycles after the change.
 
 .. list-table:: Violation codes
    :header-rows: 1
@@ -577,6 +591,9 @@ Ordering where requests meet
    * - transfer-ready and the end of the same exchange's burst
      - within 16 cycles after the last frame's last beat the order is free,
        after that the exchange is no longer active
+   * - context record and the end of the same exchange's burst
+     - within 16 cycles after the last frame's last beat the order is free,
+       after that the exchange is no longer active
    * - two completions with the same tag
      - cannot happen, since a tag is not reissued before its completion ends
    * - completion writes and frame reads on one buffer bank
@@ -588,7 +605,10 @@ Ordering where requests meet
      - the new burst may fetch its SGL entries, and its data reads start when
        the previous burst has ended
    * - frames of two ports, one at zero credit
-     - the other port's frames go on
+     - the other port's frames go on while its bursts hold slots, at a rate
+       that is not bound while the slots of the port at zero credit wait for
+       buffer room. Without the abort bit a port at zero credit can come to
+       hold every slot (Port abort).
    * - BB_CREDIT write with a return or pick in the same cycle
      - the written value is loaded, the return and the pick are not counted
    * - LOG_POP and a new violation in the same cycle
