@@ -277,7 +277,8 @@ becomes active and its expected offset becomes offset plus length. Bursts take
 free slots in the order in which they pass. A slot is free for a new burst
 once the previous burst in it has issued its last data read, and the new
 burst's data reads wait until the previous burst has ended. While no slot is
-free, checking waits, and ``port_xrdy_ready`` falls once the queue is full.
+free, checking waits, and ``port_xrdy_ready`` falls once 258 transfer-readies
+wait unchecked (256 in the queue and 2 in its input registers).
 ``port_xrdy_ready`` is low during ``rst_n`` and the init sweep.
 
 Host reads
@@ -455,6 +456,7 @@ at some ``clk`` cycle between the same two rises.
      - RO
      - 0
      - bit 0 init sweep done, bits 13:8 slots in use, bit 16 log not empty
+       (see below)
    * - 0x010 + 4p
      - S_ID[p]
      - RW
@@ -507,6 +509,12 @@ at some ``clk`` cycle between the same two rises.
      - RO
      - 0
      - completions with host_cpl_error, wrapping
+
+STATUS bits 13:8 count the slots whose walker record or frame record holds a
+burst. An ended burst leaves the count at most 5 x SLOTS + 5 cycles after the
+last beat of its last frame (85 cycles at 16 slots), and 5 cycles later for
+each walk-position write-back, abort or burst end of a lower slot that the
+engine takes before it.
 
 The violation log holds 16 entries, kept in the order in which they are
 logged. A violation that finds it full is dropped and sets the overflow bit.

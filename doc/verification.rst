@@ -525,19 +525,19 @@ The testbench applies these readings where the chapter leaves a detail open:
   ``clk`` cycle after ``rst_n`` falls, and ``reg_ack`` and ``reg_irq`` from
   the 3rd ``reg_clk`` cycle of ``reg_rst_n``. "A few ``reg_clk`` cycles" for
   ``reg_irq`` is taken as 8.
-* An aborted burst issues no new read after the abort.
-* A read that an aborted burst issues after its error beat, within the 64
-  cycles that the check of aborted bursts allows, still counts among its
-  reads, so the next burst in the slot issues no data read before that
-  read's completion ends.
+* A read that an aborted burst issues after its error beat is one that it
+  had requested before (interface chapter, Completions), so it is allowed
+  within the 64 cycles that the check of aborted bursts gives, and the next
+  burst in the slot issues no data read before that read's completion ends.
 * A record for a port whose abort bit is set is stored and opens the
   exchange at offset 0, without a first burst.
 * An access whose acknowledge arrives after a ``clk`` reset must have taken
   effect after that reset. One acknowledged up to 24 ``clk`` cycles after the
   reset began may have taken effect before it.
-* Register bits outside the named fields are not checked.
-* The transfer-ready queue holds 256 entries, and up to four more may sit in
-  its input registers.
+* Register bits outside the named fields are not checked, although the
+  interface chapter gives them as zero.
+* The abort run accepts the fall of ``port_xrdy_ready`` after 256 to 260
+  transfer-readies, around the count that the interface chapter gives.
 * What may be read of a list after an exchange's last needed entry is taken
   from the integration notes: up to 16 entries, within the 512-byte block
   of that entry. A burst may therefore read entries that only a later burst
@@ -583,6 +583,9 @@ Not covered
   model expects code 9. The interface chapter does not make the order free
   in that window, and no run lands an error there. This was found with
   stimulus outside the bench while the walker was mended.
+* The bound of STATUS bits 13:8 after a burst end. It follows from the
+  order in which the context engine takes its operations, and no run
+  measures it.
 * A completion in the cycle of its read's handshake, which the host model
   cannot send. The design counts its tag as outstanding.
 * A tag issued again while the beats of its previous completion still wait
