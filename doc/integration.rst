@@ -137,7 +137,7 @@ The port mux and the receive path must keep these rules on the south edge.
   slot and so stop the other ports (interface chapter, Port abort).
 * Each FCP_XFER_RDY is delivered once on the transfer-ready port, held until
   ``port_xrdy_ready`` is high. ``port_xrdy_ready`` is low during ``rst_n``, the
-  init sweep and while the queue is full.
+  init sweep and while the queue is full (interface chapter, Transfer-ready).
 
 Register port
 -------------
