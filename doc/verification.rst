@@ -416,8 +416,11 @@ Figures
 The host latency is counted from the read request's handshake to the cycle
 in which the completion's first beat is first offered. The testbench does
 not judge the figures against their bounds, which the goals in the
-sign-off limits do. The long_frames run is the exception, because the
-frame interval bound also limits the gap between two ready frames.
+sign-off limits do. The exceptions are the workload run, which fails when
+``frame_interval_cycles`` is over 1,996.8 / SLOTS + 3.6, and the long_frames
+run, because the frame interval bound also limits the gap between two ready
+frames. A build at 12 slots or from 17 to 32 therefore fails the workload
+run.
 
 Review findings and cases
 -------------------------
@@ -595,12 +598,13 @@ Not covered
 * The frame interval at SLOTS = 12 in this bench, and scan, which the own
   scan shift simulation covers on the netlist. A build at SLOTS = 12 misses
   the bound by 0.10 cycles at seed 1 and 0.20 at seed 2 (R2 above).
-* Of the four mutants that survive the sign-off draw, three change no
-  output under legal inputs (a reset of ``merge_read_valid`` that the
-  minimum reset length clears anyway, an SGL request that never meets an
-  abort request of the same slot, and a slot compare whose slot number is
-  12 only with its valid bit set), and one only slows the walker (loop
-  overhead 36.5 cycles, inside the frame interval bound).
+* Three mutants of the sign-off draw survive, and they change no output
+  under legal inputs: a reset of ``merge_read_valid`` that the minimum reset
+  length clears anyway, an SGL request that never meets an abort request of
+  the same slot, and a slot compare whose slot number is 12 only with its
+  valid bit set. A fourth, which slows the walker (frame interval 128.85
+  cycles, loop overhead 36.5), survived until the workload run judged the
+  frame interval.
 * Walker retries of a waiting read. A slot whose window is full and whose
   next read is 32 bytes or less passes the walker's rough room test at
   once, fails the exact test and waits again, so it takes the walker for a

@@ -1096,6 +1096,8 @@ module hempstead_wde_tb;
     if (!unaligned) begin
       $display("FIGURE slots %0d", SLOTS);
       $display("FIGURE frame_interval_cycles %0.2f", interval);
+      if (interval > 1996.8 / SLOTS + 3.6)
+        fail($sformatf("workload: frame interval %0.2f cycles, over the bound of %0.2f", interval, 1996.8 / SLOTS + 3.6));
       if (loop_samples > 0) begin
         $display("workload: %0d slot cycles sampled, mean %0.1f cycles, against %0.1f for SLOTS frames at the measured interval",
                  loop_samples, loop_sum / loop_samples, interval * SLOTS);
