@@ -324,8 +324,9 @@ verification chapter gives the testbench file of each.
        pick no other gate size, and gates keep their size after it. All
        subtree buffers stay SLVT: LVT buffers chosen before the build (V10)
        were sized up again by the builder and left 70 pins over 45 ps. No
-       cell is swapped after the build, so the balancing step stands as it
-       was.
+       cell is swapped after the build but for a gate whose clock pins read
+       over 42 ps on the routed wires, which the ECO swaps for ICGx8DC ahead
+       of its hold repair (three in release 1.3).
      - own clock skew check at SS, TT and FF and sign-off hold at FF of the
        release run
    * - P3

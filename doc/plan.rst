@@ -677,9 +677,13 @@ the same band, or keep a copy of their own. Every copy stands at the centre
 of its loads and takes the gate's own clock, enable and test enable, so no
 gated subtree crosses the tier or runs along a band. Every gate and copy is
 an ICGx5 before the tree is built, whose clock pin is 2.1 fF at SS against
-5.7 fF for the DC sizes, and keeps that size: the builder may pick no other
-gate, because a size changed after the build moves one branch against the
-rest of its tap.
+5.7 fF for the DC sizes, and keeps that size through the tree stage: the
+builder may pick no other gate, because a size changed after the build moves
+one branch against the rest of its tap. The only exception is made on the
+routed wires. A gate whose clock pins read over 42 ps there takes ICGx8DC in
+the ECO, ahead of its setup and hold repairs, and the clock checks judge the
+result. In release 1.3 that was three copies of the register file's gate,
+each driving 8 to 10 leaf buffers.
 
 Each tap's subtree is built by the tree builder as if the tap were a clock
 of its own, and the builder balances the gated branches inside it. The
