@@ -216,3 +216,107 @@ worst path is the same in both, from ``port_frame_ready`` to
 ``u_frame_build.out_beat[250]``, whose flop is clocked 96 ps before the
 mean arrival. The final netlist of W2 is equivalent to the RTL (13 s, the
 swapped gates joined as copies).
+
+Release run
+-----------
+
+Run p17 was ``make signoff`` on a clean clone of 72107a0 at 8 threads. Its
+final DEF was byte for byte that of W2. The flow took 31 minutes and the
+whole sign-off at ``-j 4`` 70 minutes, then the own checks ran. The rtl check
+passed on its first reading, in 3,296 s.
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 183 s
+         error legal: check_placement gave no verdict ...
+   PASS  rtl          7 of 7 items passed, 3296 s
+   PASS  drc          3 of 3 items passed, 4046 s
+   PASS  mutants      2 of 2 items passed, 4151 s
+   SIGNOFF OPEN hempstead_wde (not signed off): 27 passed; open: placement; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   own checks: 0 failed, 0 open
+
+The legality check stopped in the tool fault of every earlier release run,
+this time at index 474 of 200. The own check ``placement_legal`` passed
+(2,209 region members, 0 outside their region).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (p16)
+     - release 1.3 (p17)
+   * - setup WNS at SS, TT, FF (func)
+     - +14.9, +115.6, +124.6 ps
+     - +4.2, +108.2, +143.9 ps
+   * - hold WNS at SS, TT, FF
+     - +13.0, +9.8, +5.4 ps
+     - +20.5, +11.3, +3.8 ps
+   * - data slew, worst at SS
+     - 67.75 ps
+     - 66.5 ps
+   * - clock slew, worst at SS (own check)
+     - 44.1 ps, 0 over
+     - 44.9 ps, 0 over
+   * - ``clk`` skew at SS, TT, FF (own check)
+     - 45.4, 35.0, 35.1 ps
+     - 58.6, 45.2, 39.7 ps
+   * - sign-off clock skew, port skew
+     - 43.4, 21.6 ps
+     - 48.9, 25.0 ps
+   * - ``clk`` latency at SS, TT, FF
+     - 395.9, 304.2, 260.9 ps
+     - 398.4, 306.1, 262.5 ps
+   * - power, clock power
+     - 164.5, 17.6 mW
+     - 164.5, 18.6 mW
+   * - cell area, placed cells
+     - 18,833.3 um2, 123,835
+     - 18,615.1 um2, 123,791
+   * - SLVT share
+     - 23.52%
+     - 23.70%
+   * - IR drop on VDD, VSS
+     - 1.27%, 1.29%
+     - 1.47%, 1.15%
+   * - DRC, LVS
+     - 0 (97,086 stock markers), pass
+     - 0 (94,598 stock markers), pass
+   * - utilization
+     - 73.0%
+     - 72.7%
+
+The global router gave no congestion warning; in the repair at global route
+one incremental pass left an overflow of 382 on 15 nets, which it routed
+again with their neighbours (GRT-0752), and detailed routing ended with 0
+violations.
+
+Cells by kind (``scripts/power_kinds.py`` on sign-off's power per instance):
+18,915 flops, 26,707 cells of netlist logic, 24,004 of rebuilt logic,
+42,828 repair buffers, 6,270 hold cells, 163 gates and 471 copies (468
+ICGx5, 3 ICGx8DC), 2,546 clock tree buffers, 44 of the planned top and 35
+delay cells. The 2,127 leaf buffers drive 9.1 sinks on average.
+
+Setup at SS kept 4.2 ps of its 14.9, on the port paths from
+``port_frame_ready`` named above. The clock slew check passes by 0.1 ps at
+one leaf output, and the skew check by 1.4 ps at SS. The four targets of
+release 1.2 that were missed are still missed, with the figures in the
+table, and stay in ``signoff/pending``; the area came 218 um2 closer.
+
+``make handoff`` built every view. Its pin order check failed at first,
+because 901 of the 988 lines of ``doc/pin_order.csv`` no longer matched:
+place_pins orders each group by a first placement of the netlist, and the
+mended netlist placed differently. The file was written again from p17's
+layout (``make pin-order``), and the integration notes say that the pins
+moved. Then:
+
+.. code-block:: text
+
+   check_lef: PASS, SIZE 572.4 BY 143.1, 990 pins as in the DEF (988 signal, 2 power on M9), ...
+   netlists: 540470 cells with taps and fillers, 123825 without
+   spef: 128786 nets in the layout, written to build/flow/handoff/hempstead_wde.spef
+   pin_order: PASS, 988 signal pins (494 north, 363 south, 82 west, 49 east) in the order of doc/pin_order.csv
+
+Not done or unchecked: ``signoff run --release`` (the verdict is not PASS);
+the pins were not held to release 1.2's order, which needs the pins stage to
+read the table and a new layout; the 32-slot bound; the weaknesses listed in
+the verification chapter (Not covered).

@@ -168,6 +168,18 @@ count.
      - no congestion warning
      - 0
      - 572.40 x 143.10
+   * - p17
+     - 72107a0
+     - 16
+     - GDS, whole sign-off, recorded, release 1.3
+     - 123,791
+     - 18,915
+     - +4.2 (sign-off)
+     - 0
+     - +3.8 (sign-off)
+     - no congestion warning
+     - 0
+     - 572.40 x 143.10
 
 Run p12 (``runs/p12_signoff.rst``) is ``make signoff`` on a clean clone of
 8e181ac, whose flow rebuilt p10's layout byte for byte; its figures are
@@ -184,7 +196,10 @@ U1 to U6 of p15 (``runs/p15_slew_slvt.rst``) closed its data slew and SLVT
 share and kept its clock trunks on M6 and M7, and p15's release run of
 7701f98 is release 1.1. The runs V1 to V17 of p16 (``runs/p16_power.rst``)
 rebuilt the clock subtrees on p15's placement for power and area, and
-p16's release run of 19d9597 is release 1.2.
+p16's release run of 19d9597 is release 1.2. Runs W1 and W2 of p17
+(``runs/p17_port_defects.rst``) laid out the RTL with five defects at the
+ports mended, W2 with the ECO's swap of overloaded clock gates, and p17's
+release run of 72107a0 is release 1.3.
 
 Trial synthesis at other SLOTS values
 -------------------------------------
