@@ -287,7 +287,7 @@ this time at index 474 of 200. The own check ``placement_legal`` passed
 
 The global router gave no congestion warning; in the repair at global route
 one incremental pass left an overflow of 382 on 15 nets, which it routed
-again with their neighbours (GRT-0752), and detailed routing ended with 0
+again with their neighbours, and detailed routing ended with 0
 violations.
 
 Cells by kind (``scripts/power_kinds.py`` on sign-off's power per instance):
