@@ -346,6 +346,26 @@ bench-slots:
 			printf "bench-slots: SLOTS %d, frame interval %.2f against %.2f, loop overhead %.1f against %.1f\n", slots, interval, bound, overhead, budget; \
 			exit !(interval <= bound + 1e-9 && overhead <= budget + 1e-9) }' $(BENCH_TRIAL)/workload.log
 
+# The slot loop of the sustained workload, outside sign-off. make loop-trace SLOTS_TRIAL=32 runs the workload with
+# tests/cases/frame_loop_trace.sv as a second top and splits each slot's loop into its parts with
+# model/frame_loop_trace.py; LOOP_ARGS passes plusargs to the workload (for example +burst_kb=64). make loop-model
+# runs the cycle model of model/frame_loop.py. Both stop with an error on a run or trace that they cannot read.
+LOOP_TRACE := $(BUILD)/loop/slots$(SLOTS_TRIAL)
+LOOP_ARGS ?=
+.PHONY: loop-trace loop-model
+loop-trace:
+	@mkdir -p $(LOOP_TRACE)
+	sed 's/localparam int SLOTS = [0-9]*;/localparam int SLOTS = $(SLOTS_TRIAL);/' rtl/wde_pkg.sv > $(LOOP_TRACE)/wde_pkg.sv
+	@$(SIMULATE) --top hempstead_wde_tb --top frame_loop_trace $(LOOP_TRACE)/wde_pkg.sv \
+		$(filter-out rtl/wde_pkg.sv,$(RTL_FILES)) $(BENCH_FILES) tests/cases/frame_loop_trace.sv \
+		+test=workload +seed=1 $(LOOP_ARGS) > $(LOOP_TRACE)/workload.log 2>&1 || \
+		{ echo "loop-trace: the simulation stopped with an error, see $(LOOP_TRACE)/workload.log"; exit 1; }
+	@grep "^FIGURE\|^BENCH" $(LOOP_TRACE)/workload.log
+	python3 model/frame_loop_trace.py $(LOOP_TRACE)/workload.log
+
+loop-model:
+	python3 model/frame_loop.py
+
 # Continuous integration: the function checks with mutants and coverage, the flow at full size to the GDS, the
 # route check, the early sign-off on the placed layout, the floorplan check, the equivalence of the clock tree and
 # final netlists, the gate copies' join, the pin order and the placement legality, each of the last three with its
