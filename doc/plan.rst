@@ -358,6 +358,20 @@ At 66 cycles a frame the completion port and the frame stream each carry about
 cycles a frame that the budget leaves. A build at 32 slots gives 70.33 cycles a
 frame at seed 1, with a loop overhead of 241.1 cycles.
 
+The derivation holds a slot that keeps its burst. A new burst's data reads start
+when the frame record is free (Slots), so at a burst change the new burst's
+reads wait for the sending of the last frame before it and then ask for the
+whole region at once. In the trace of the 32-slot workload (``make loop-trace``)
+one loop in nine changes burst, a new burst's last read is issued 128.8 cycles
+after the previous frame start instead of 64.2, and the last read of a frame
+waits 83.4 cycles on average in the host's queue. A cycle model of the loop
+(``make loop-model``) meets 66 cycles only with four changes together: a new
+burst that reads into its region's lines as they return, a walker engine that
+issues a read every 4 to 6 cycles instead of 8, and a landing path and a
+pick-to-start path each 3 to 5 cycles shorter. The 32-slot figure is therefore
+an open item. The run record "Frame interval at 32 slots: where the loop goes"
+gives the parts of the loop and the model's cases.
+
 With fewer slots the region grows and the loop loses the sending time. At 12
 slots a 2 KB region would give at best (65 + 2,000 + 15) / 12 = 173 cycles.
 The region of 160 lines holds the frame being sent as well as the 2 KB of

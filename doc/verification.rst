@@ -641,6 +641,15 @@ that bound less the 2,000-cycle latency. At 32 slots the second limit is
 112 cycles, the 80 cycles of sending and of the last completion's further
 beats in the plan's slot loop plus 32 for a + b.
 
+``make loop-trace SLOTS_TRIAL=32`` runs the same workload with
+``tests/cases/frame_loop_trace.sv`` as a second top, which prints the reads,
+completions, window releases, frame record starts, eligible slots, picks and
+frame starts and ends, and ``model/frame_loop_trace.py`` splits each slot's
+loop into its parts. ``make loop-model`` runs a cycle model of the loop. Both
+are analyses outside sign-off and CI; they stop with an error on a log that
+they cannot read, and the trace script was seen to stop on an unreadable
+line, a missing window and a frame whose reads do not add up.
+
 Own checks
 ----------
 

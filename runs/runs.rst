@@ -199,7 +199,11 @@ rebuilt the clock subtrees on p15's placement for power and area, and
 p16's release run of 19d9597 is release 1.2. Runs W1 and W2 of p17
 (``runs/p17_port_defects.rst``) laid out the RTL with five defects at the
 ports mended, W2 with the ECO's swap of overloaded clock gates, and p17's
-release run of 72107a0 is release 1.3.
+release run of 72107a0 is release 1.3. The record
+``runs/frame_loop_32.rst`` splits the slot loop of the workload at 32 slots
+on that RTL into its parts and compares a cycle model of it; it runs no
+layout. Synthesis at 32 slots on the RTL of 72107a0 gives 89,606 cells and
+26,478 flops.
 
 Trial synthesis at other SLOTS values
 -------------------------------------
