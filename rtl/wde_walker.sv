@@ -290,6 +290,14 @@ module wde_walker
   logic                update_idle;
   logic                update_block;
   logic                update_sgl_wait;
+  logic                update_list_end;
+  logic                list_end;
+  logic [24:0]         load_lead;
+  logic [16:0]         load_span;
+  logic [7:0]          load_units;
+  logic                entry_units_valid;
+  logic [SLOT_W-1:0]   entry_units_slot;
+  logic [16:0]         entry_units;
   logic                update_beyond;
   logic [4:0]          block_units;
 
@@ -326,6 +334,8 @@ module wde_walker
     logic [1:0]          state;
     logic                sgl_pending;
     logic                sgl_wait;
+    logic [7:0]          beyond;
+    logic                units_here;
     logic                stop;
     logic                kill;
     logic [XID_W-1:0]    xid;
@@ -377,6 +387,7 @@ module wde_walker
     assign end_data = end_here & !cpl_end_sgl;
     assign end_sgl = end_here & cpl_end_sgl;
     assign flight_here = flight_end_valid && (flight_end_slot == SLOT_W'(s));
+    assign units_here = entry_units_valid && (entry_units_slot == SLOT_W'(s));
     assign sgl_ok = end_sgl & !cpl_end_error & ((state == ST_START) | (state == ST_READ));
     // an SGL read still out while the record is idle or fetching belongs to the burst that left the record
     assign inherited = sgl_pending & ((state == ST_IDLE) | (state == ST_FETCH));
@@ -392,7 +403,8 @@ module wde_walker
     // dynamic fields
     wde_clock_gate u_record_gate (
       .clk         (clk),
-      .enable      (!rst_n | load | mine | release_here | end_here | flight_here | room_enough | abort_here | kill_here),
+      .enable      (!rst_n | load | mine | release_here | end_here | flight_here | room_enough | abort_here | kill_here
+                    | units_here),
       .test_enable (scan_en),
       .gated_clk   (record_clk)
     );
@@ -402,6 +414,7 @@ module wde_walker
         state <= ST_IDLE;
         sgl_pending <= 1'b0;
         sgl_wait <= 1'b0;
+        beyond <= '0;
         stop <= 1'b0;
         kill <= 1'b0;
         waiting <= '0;
@@ -431,6 +444,16 @@ module wde_walker
           sgl_wait <= update_sgl_wait;
         end else if (mine && update_beyond) begin
           sgl_wait <= 1'b0;
+        end
+
+        // Burst bytes past the held entries, in 512-byte units. The count starts rounded down and each entry takes
+        // its length rounded up, so it never overstates, and a nonzero count shows that the next block is needed.
+        if (load) begin
+          beyond <= load_units;
+        end else if (mine && update_sgl && update_list_end) begin
+          beyond <= '0;
+        end else if (units_here) begin
+          beyond <= (entry_units >= 17'(beyond)) ? 8'd0 : beyond - entry_units[7:0];
         end
 
         if (load || (mine && update_idle)) begin
@@ -530,7 +553,7 @@ module wde_walker
     assign want_abort = kill & !sgl_pending;
     assign want_release = !kill & (state == ST_READ) & stop;
     assign want_start = !kill & (state == ST_START) & !frame_busy[s];
-    assign want_sgl = !kill & !sgl_pending & !sgl_wait
+    assign want_sgl = !kill & !sgl_pending & (!sgl_wait | (beyond != 8'd0)) & !units_here
                     & ((state == ST_FETCH) | (((state == ST_START) | ((state == ST_READ) & !stop)) & (desc_count <= 5'd8)));
     // the size in 32-byte units overstates a read by up to a line and 31 bytes, so the slot comes back
     // when that much less room is free and the engine makes the exact test. Where bytes in flight are not
@@ -732,6 +755,7 @@ module wde_walker
     update_idle <= decide_idle;
     update_block <= decide_block;
     update_sgl_wait <= sgl_ends_block;
+    update_list_end <= list_end;
     update_beyond <= (step == S_ISSUE) & (sel_desc_count == 5'd1) & !sel_sgl_pending & (walk_next < sel_bound);
     block_units <= CHECK_FLIGHT ? 5'((11'(length) + 11'd31) >> 5) : lines_claimed + 5'd1;
   end
@@ -799,7 +823,32 @@ module wde_walker
   assign window_room = 6'd17 - 6'(sel_desc_count);
 
   // the read ends its 512-byte block, or reaches the end of the longest list
-  assign sgl_ends_block = (6'(entries) == block_room) | ((14'(first_entry) + 14'(entries)) > 14'd8191);
+  assign list_end = (14'(first_entry) + 14'(entries)) > 14'd8191;
+  assign sgl_ends_block = (6'(entries) == block_room) | list_end;
+
+  // span of a new burst from the start of its first entry, in 512-byte units
+  assign load_lead = {1'b0, burst_offset} - {1'b0, burst_walk_offset};
+  assign load_span = 17'(({1'b0, load_lead} + 26'(burst_length)) >> 9);
+  assign load_units = load_lead[24] ? 8'd0 : ((load_span[16:8] != '0) ? 8'd255 : load_span[7:0]);
+
+  // 512-byte units of the entries that the realigner writes, applied a cycle later
+  function automatic logic [15:0] units_up(input logic [23:0] bytes);
+    return {1'b0, bytes[23:9]} + 16'(bytes[8:0] != 9'd0);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_units_valid <= 1'b0;
+    end else begin
+      entry_units_valid <= desc_write_lo | desc_write_hi;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_units_slot <= desc_write_slot;
+    entry_units <= (desc_write_lo ? 17'(units_up(desc_write_data[87:64])) : 17'd0)
+                 + (desc_write_hi ? 17'(units_up(desc_write_data[175:152])) : 17'd0);
+  end
 
   always_comb begin
     entries_next = 5'd16;
