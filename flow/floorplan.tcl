@@ -21,17 +21,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline 4:1
-# The core holds the macros and cells at the starting utilization. The die adds the core margin all round, and
-# its height is solved so that the die, not the core, is exactly 4:1.
-set core_area [expr {($macro_area + $cell_area) / $target_utilization}]
+# frozen outline, 4:1, with the core margin all round
 set margin2 [expr {2 * $core_margin}]
-set a $aspect_ratio
-set b [expr {-($a + 1) * $margin2}]
-set c [expr {$margin2 * $margin2 - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set die_height [expr {round($die_height / (2 * $row_height)) * 2 * $row_height}]
-set die_width [expr {$aspect_ratio * $die_height}]
 set core_width [expr {$die_width - $margin2}]
 set core_height [expr {$die_height - $margin2}]
 

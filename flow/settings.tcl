@@ -38,6 +38,9 @@ set row_height 0.270
 set site_width 0.054
 set target_utilization 0.62
 set aspect_ratio 4.0
+# outline frozen with the RTL, from 62% starting utilization of the netlist at RTL freeze
+set die_width 572.40
+set die_height 143.10
 set core_margin 2.16
 set tier_height 84.0
 set macro_grid 2.16
