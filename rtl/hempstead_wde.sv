@@ -428,6 +428,10 @@ module hempstead_wde
   logic [23:0]                frame_start_offset;
   logic [23:0]                frame_start_length;
   logic                       frame_start_ends_exchange;
+  logic [7:0]                 frame_start_line;
+  logic                       frame_start_early;
+  logic                       frame_start_error;
+  logic [SLOTS-1:0]           frame_last_picked;
   logic                       landed_valid;
   logic [SLOT_W-1:0]          landed_slot;
   logic [FRAME_COUNTER_W-1:0] landed_frame;
@@ -458,6 +462,9 @@ module hempstead_wde
     .frame_start_offset        (frame_start_offset),
     .frame_start_length        (frame_start_length),
     .frame_start_ends_exchange (frame_start_ends_exchange),
+    .frame_start_line          (frame_start_line),
+    .frame_start_early         (frame_start_early),
+    .frame_start_error         (frame_start_error),
     .landed_valid              (landed_valid),
     .landed_slot               (landed_slot),
     .landed_frame              (landed_frame),
@@ -466,6 +473,7 @@ module hempstead_wde
     .data_error_slot           (data_error_slot),
     .data_reads_pending        (data_reads_pending),
     .frame_busy                (frame_busy),
+    .frame_last_picked         (frame_last_picked),
     .port_abort                (port_abort),
     .port_s_id                 (port_s_id),
     .frame_sent                (frame_sent),
@@ -561,6 +569,7 @@ module hempstead_wde
     .burst_walk_offset         (burst_walk_offset),
     .burst_ends_exchange       (burst_ends_exchange),
     .frame_busy                (frame_busy),
+    .frame_last_picked         (frame_last_picked),
     .window_release_valid      (window_release_valid),
     .window_release_slot       (window_release_slot),
     .window_release_lines      (window_release_lines),
@@ -584,6 +593,9 @@ module hempstead_wde
     .frame_start_offset        (frame_start_offset),
     .frame_start_length        (frame_start_length),
     .frame_start_ends_exchange (frame_start_ends_exchange),
+    .frame_start_line          (frame_start_line),
+    .frame_start_early         (frame_start_early),
+    .frame_start_error         (frame_start_error),
     .data_error_valid          (data_error_valid),
     .data_error_slot           (data_error_slot),
     .data_reads_pending        (data_reads_pending),

@@ -9,8 +9,8 @@ lint_off -rule UNUSEDSIGNAL -file "*/wde_xrdy_queue.sv" -match "*ram_rdata*"
 // SRAM words are wider than the fields stored in them: tag records use 51 of 64 bits, descriptor lengths 24 of 64
 lint_off -rule UNUSEDSIGNAL -file "*/wde_tag_table.sv" -match "*ram_rdata*"
 lint_off -rule UNUSEDSIGNAL -file "*/wde_walker.sv" -match "*ram_hi_out*"
-// at SLOTS = 32 a region holds one frame, so every frame starts on line 0 and the next line is not stored
-lint_off -rule UNUSEDSIGNAL -file "*/wde_frame_build.sv" -match "*next_line*"
+// a region of 64 or 128 lines needs six or seven bits of the frame start line
+lint_off -rule UNUSEDSIGNAL -file "*/wde_frame_build.sv" -match "*frame_start_line*"
 // at SLOTS = 32 a slot counts with one counter and ignores the frame number of a landing
 lint_off -rule UNUSEDSIGNAL -file "*/wde_frame_build.sv" -match "*land_frame*"
 // bits 1:0 of the register byte address are ignored

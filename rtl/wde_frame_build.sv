@@ -16,6 +16,10 @@ module wde_frame_build
   input  logic [23:0]            frame_start_offset,
   input  logic [23:0]            frame_start_length,
   input  logic                   frame_start_ends_exchange,
+  input  logic [7:0]             frame_start_line,
+  input  logic                   frame_start_early,
+  input  logic                   frame_start_error,
+  output logic [SLOTS-1:0]       frame_last_picked,
 
   // data landed in the buffer, errors, reads outstanding
   input  logic                   landed_valid,
@@ -77,6 +81,9 @@ module wde_frame_build
   localparam int COUNT_W = 12;
   localparam int LATENCY = BUFFER_READ_LATENCY;
   localparam int SETTLE = 4;
+
+  // with a region of one frame, a burst may have read before its frame start, into lines after the frame before
+  localparam bit EARLY = REGION_LINES == FRAME_LINES;
 
   // Data beats wait in the read register and a queue of DATA_ENTRIES lines, and each holds a credit from its read
   // until it is pushed to the output stage. A credit comes back LATENCY + 2 cycles after its read, so LATENCY + 2
@@ -184,13 +191,13 @@ module wde_frame_build
       end
     end
 
-    // a region of one frame always starts its frames on line 0
-    if (REGION_LINES > FRAME_LINES) begin : g_line
+    // a region of two frames or more starts each burst on line 0
+    if (REGION_LINES > FRAME_LINES || EARLY) begin : g_line
       logic [REGION_W-1:0] line;
 
       always_ff @(posedge progress_clk) begin
         if (start_hit[s]) begin
-          line <= '0;
+          line <= EARLY ? frame_start_line[REGION_W-1:0] : '0;
         end else begin
           line <= next_line;
         end
@@ -263,11 +270,12 @@ module wde_frame_build
   // a new burst clears its counters a cycle after its frame start, which comes from across the macro tier
   logic [SLOTS-1:0] start_clear;
 
+  // bytes that landed before the frame start stay
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_clear <= '0;
     end else begin
-      start_clear <= start_hit;
+      start_clear <= start_hit & ~{SLOTS{EARLY & frame_start_early}};
     end
   end
 
@@ -358,9 +366,9 @@ module wde_frame_build
       end_pending <= (end_pending & ~end_hit) | done;
       for (int s = 0; s < SLOTS; s++) begin
         if (start_hit[s]) begin
-          aborted[s] <= 1'b0;
+          aborted[s] <= EARLY & frame_start_error;
           by_port[s] <= 1'b0;
-          notify[s] <= 1'b0;
+          notify[s] <= EARLY & frame_start_error;
           settled[s] <= 1'b0;
         end else begin
           if (abort_now[s]) begin
@@ -1086,10 +1094,28 @@ module wde_frame_build
   end
 
   // burst end after the last frame, or after an abort once its reads are back
+  // Reads out after the last frame's pick belong to the next burst, so a burst that ended well does not wait for
+  // them where the next burst may read early.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      done[s] = frame_busy[s] && !end_pending[s] && !in_flight[s] && !pick_hit[s] && outstanding[s] == '0
-                && !data_reads_pending[s] && (aborted[s] ? settled[s] : record_remaining[s] == '0);
+      if (EARLY) begin
+        done[s] = frame_busy[s] && !end_pending[s] && !in_flight[s] && !pick_hit[s] && outstanding[s] == '0
+                  && (aborted[s] ? settled[s] && !data_reads_pending[s] : record_remaining[s] == '0);
+      end else begin
+        done[s] = frame_busy[s] && !end_pending[s] && !in_flight[s] && !pick_hit[s] && outstanding[s] == '0
+                  && !data_reads_pending[s] && (aborted[s] ? settled[s] : record_remaining[s] == '0);
+      end
+    end
+  end
+
+  // frame records whose last frame has been picked
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_last_picked <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        frame_last_picked[s] <= EARLY && frame_busy[s] && record_remaining[s] == '0;
+      end
     end
   end
 

@@ -23,6 +23,7 @@ module wde_walker
 
   // control half
   input  logic [SLOTS-1:0]           frame_busy,
+  input  logic [SLOTS-1:0]           frame_last_picked,
   input  logic                       window_release_valid,
   input  logic [SLOT_W-1:0]          window_release_slot,
   input  logic [6:0]                 window_release_lines,
@@ -46,6 +47,9 @@ module wde_walker
   output logic [23:0]                frame_start_offset,
   output logic [23:0]                frame_start_length,
   output logic                       frame_start_ends_exchange,
+  output logic [7:0]                 frame_start_line,
+  output logic                       frame_start_early,
+  output logic                       frame_start_error,
   output logic                       data_error_valid,
   output logic [SLOT_W-1:0]          data_error_slot,
   output logic [SLOTS-1:0]           data_reads_pending,
@@ -96,16 +100,21 @@ module wde_walker
   localparam logic [1:0] ST_START = 2'd2;
   localparam logic [1:0] ST_READ = 2'd3;
 
+  // With a region of one frame, a new burst reads into the lines that the last frame of the burst before it gives
+  // back, before its own frame start. The walk counters then run on across bursts beside the header.
+  localparam bit EARLY = REGION_LINES == FRAME_LINES;
+
   // until the frame start a slot's shared field holds the header, after it the walk counters
   localparam int HEADER_RX_ID = 0;
   localparam int HEADER_D_ID = 16;
   localparam int HEADER_PORT = 40;
   localparam int HEADER_ENDS = 42;
-  localparam int WALK_OFFSET_LOW = 0;
-  localparam int WALK_LINE = 13;
-  localparam int WALK_FREE = 21;
-  localparam int WALK_FLIGHT = 29;
-  localparam int SHARED_W = 43;
+  localparam int WALK_BASE = EARLY ? 43 : 0;
+  localparam int WALK_OFFSET_LOW = WALK_BASE;
+  localparam int WALK_LINE = WALK_BASE + 13;
+  localparam int WALK_FREE = WALK_BASE + 21;
+  localparam int WALK_FLIGHT = WALK_BASE + 29;
+  localparam int SHARED_W = WALK_BASE + 43;
 
   // tag record fields
   localparam int REC_SLOT = 1;
@@ -180,6 +189,10 @@ module wde_walker
   logic [4:0]          slot_want [SLOTS];
   logic [SLOTS-1:0]    slot_any;
   logic [SLOTS-1:0]    slot_sgl_started;
+  logic [SLOTS-1:0]    slot_early;
+  logic [SLOTS-1:0]    slot_launched;
+  logic [SLOTS-1:0]    slot_early_error;
+  logic [7:0]          slot_first_line [SLOTS];
 
   // engine
   logic [3:0]          step;
@@ -216,6 +229,9 @@ module wde_walker
   logic                sel_sgl_pending;
   logic [4:0]          sel_want;
   logic                sel_frame_busy;
+  logic                sel_launched;
+  logic                sel_early_error;
+  logic [7:0]          sel_first_line;
 
   // op registers
   logic [12:0]         first_entry;
@@ -268,6 +284,7 @@ module wde_walker
   logic [4:0]          lines;
   logic [8:0]          line_sum;
   logic [7:0]          line_wrapped;
+  logic                line_close;
 
   // record updates, decided in the engine and applied a cycle later
   logic                decide_sgl;
@@ -291,6 +308,10 @@ module wde_walker
   logic                update_block;
   logic                update_sgl_wait;
   logic                update_list_end;
+  logic                update_early_done;
+  logic                decide_early_done;
+  logic                early_stop;
+  logic                early_room;
   logic                list_end;
   logic [24:0]         load_lead;
   logic [16:0]         load_span;
@@ -347,6 +368,12 @@ module wde_walker
     logic [23:0]         walk_offset;
     logic [4:0]          desc_count;
     logic [4:0]          reads;
+    logic [7:0]          first_line;
+    logic                launched;
+    logic                early_error;
+    logic                early_done;
+    logic                early_phase;
+    logic                early_ok;
 
     logic                load;
     logic                mine;
@@ -394,8 +421,12 @@ module wde_walker
     assign abort_here = frame_abort_valid && (frame_abort_slot == SLOT_W'(s));
     assign kill_here = walker_kill_valid && (walker_kill_slot == SLOT_W'(s));
     assign started = (state == ST_READ) | (mine & update_start_decided);
-    assign stop_set = started & (abort_here | (end_here & cpl_end_error));
-    assign kill_set = !started & ((state == ST_FETCH) | (state == ST_START)) & (kill_here | (end_sgl & cpl_end_error & !inherited));
+    // a burst that has reads out before its frame start is stopped, not killed, and starts its frame record aborted
+    assign early_phase = EARLY & launched & (state == ST_START) & !started;
+    assign stop_set = (started & (abort_here | (end_here & cpl_end_error)))
+                    | (early_phase & (kill_here | (end_here & cpl_end_error)));
+    assign kill_set = !started & !early_phase & ((state == ST_FETCH) | (state == ST_START))
+                    & (kill_here | (end_sgl & cpl_end_error & !inherited));
 
     assign free_lines = shared[WALK_FREE +: 8];
     assign in_flight = shared[WALK_FLIGHT +: 12];
@@ -420,6 +451,9 @@ module wde_walker
         waiting <= '0;
         desc_count <= '0;
         reads <= '0;
+        launched <= 1'b0;
+        early_error <= 1'b0;
+        early_done <= 1'b0;
       end else begin
         if (load) begin
           state <= ST_FETCH;
@@ -478,10 +512,39 @@ module wde_walker
         end
 
         reads <= reads + 5'(mine && update_read) - 5'(end_data);
+
+        if (load) begin
+          launched <= 1'b0;
+          early_error <= 1'b0;
+          early_done <= 1'b0;
+        end else if (EARLY) begin
+          launched <= launched | (mine & update_read & (state == ST_START));
+          early_error <= early_error | (early_phase & end_here & cpl_end_error);
+          early_done <= early_done | (mine & update_early_done);
+        end
       end
 
-      if (load) begin
-        shared <= {burst_ends_exchange, burst_port, burst_d_id, burst_rx_id};
+      if (EARLY) begin
+        if (load) begin
+          shared[42:0] <= {burst_ends_exchange, burst_port, burst_d_id, burst_rx_id};
+          shared[WALK_OFFSET_LOW +: 13] <= burst_offset[12:0];
+          first_line <= shared[WALK_LINE +: 8];
+        end else if (mine && update_start && !launched) begin
+          shared[WALK_OFFSET_LOW +: 13] <= position[12:0];
+        end
+        // without reads before the frame start the ring starts again, since an aborted burst may have left lines
+        if (mine && update_start && !launched) begin
+          shared[WALK_LINE +: 8] <= '0;
+          shared[WALK_FREE +: 8] <= 8'(REGION_LINES);
+        end else begin
+          if (mine && update_read) begin
+            shared[WALK_LINE +: 8] <= line_wrapped;
+          end
+          shared[WALK_FREE +: 8] <= free_lines + (release_here ? 8'(window_release_lines) : 8'd0)
+                                  - ((mine && update_read) ? 8'(lines_claimed) : 8'd0);
+        end
+      end else if (load) begin
+        shared[42:0] <= {burst_ends_exchange, burst_port, burst_d_id, burst_rx_id};
       end else begin
         if (mine && update_start) begin
           shared <= '0;
@@ -515,13 +578,18 @@ module wde_walker
 
     wde_clock_gate u_bound_gate (
       .clk         (clk),
-      .enable      (load | (mine & update_start)),
+      .enable      (load | (mine & update_start & !EARLY)),
       .test_enable (scan_en),
       .gated_clk   (bound_clk)
     );
 
+    // reads before the frame start need the burst's end, so it is taken at the load
     always_ff @(posedge bound_clk) begin
-      bound <= load ? burst_length : position + bound;
+      if (EARLY) begin
+        bound <= burst_offset + burst_length;
+      end else begin
+        bound <= load ? burst_length : position + bound;
+      end
     end
 
     wde_clock_gate u_walk_gate (
@@ -554,7 +622,7 @@ module wde_walker
     assign want_release = !kill & (state == ST_READ) & stop;
     assign want_start = !kill & (state == ST_START) & !frame_busy[s];
     assign want_sgl = !kill & !sgl_pending & (!sgl_wait | (beyond != 8'd0)) & !units_here
-                    & ((state == ST_FETCH) | (((state == ST_START) | ((state == ST_READ) & !stop)) & (desc_count <= 5'd8)));
+                    & ((state == ST_FETCH) | (((state == ST_START) | (state == ST_READ)) & !stop & (desc_count <= 5'd8)));
     // the size in 32-byte units overstates a read by up to a line and 31 bytes, so the slot comes back
     // when that much less room is free and the engine makes the exact test. Where bytes in flight are not
     // checked, the size is the read's claimed lines plus one, and the slot comes back exactly when the read fits.
@@ -564,7 +632,10 @@ module wde_walker
     // a slot blocked on bytes in flight also wakes in the cycle that they come back
     assign room_soon = CHECK_FLIGHT & flight_here & (waiting != 5'd0) & (state == ST_READ) & free_enough
                      & (flight_sum <= flight_limit);
-    assign want_data = !kill & !stop & (waiting == 5'd0) & (state == ST_READ) & (desc_count != 5'd0) & (reads != 5'(MAX_READS));
+    // reads before the frame start begin once the frame record has picked its last frame
+    assign early_ok = EARLY & (state == ST_START) & frame_last_picked[s] & !early_done;
+    assign want_data = !kill & !stop & (waiting == 5'd0) & ((state == ST_READ) | early_ok) & (desc_count != 5'd0)
+                     & (reads != 5'(MAX_READS));
 
     assign slot_state[s] = state;
     assign slot_sgl_started[s] = started | inherited;
@@ -582,6 +653,10 @@ module wde_walker
     assign slot_reads[s] = reads;
     assign slot_want[s] = {want_abort, want_release, want_start, want_sgl, want_data};
     assign slot_any[s] = (state != ST_IDLE) & (want_abort | want_release | want_start | want_sgl | want_data);
+    assign slot_early[s] = early_phase;
+    assign slot_launched[s] = launched;
+    assign slot_early_error[s] = early_error;
+    assign slot_first_line[s] = first_line;
   end
 
   // selected slot's fields
@@ -600,6 +675,9 @@ module wde_walker
     sel_sgl_pending = 1'b0;
     sel_want = '0;
     sel_frame_busy = 1'b0;
+    sel_launched = 1'b0;
+    sel_early_error = 1'b0;
+    sel_first_line = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (engine_sel[s]) begin
         sel_state = sel_state | slot_state[s];
@@ -616,6 +694,9 @@ module wde_walker
         sel_sgl_pending = sel_sgl_pending | slot_sgl_pending[s];
         sel_want = sel_want | slot_want[s];
         sel_frame_busy = sel_frame_busy | frame_busy[s];
+        sel_launched = sel_launched | slot_launched[s];
+        sel_early_error = sel_early_error | slot_early_error[s];
+        sel_first_line = sel_first_line | slot_first_line[s];
       end
     end
   end
@@ -708,10 +789,15 @@ module wde_walker
   assign desc_read_bank = 4'b0001 << sel_index[1:0];
   assign desc_read_blocked = (desc_read_bank & desc_write_bank) != 4'b0000;
 
+  // a read before the frame start leaves the burst's last 2,080 bytes or more to after it, so that the walker
+  // record is never given back before the frame start
+  assign early_room = (sel_bound - sel_position) > 24'd2080;
+  assign early_stop = EARLY & do_data & (sel_state == ST_START) & !early_room;
+
   always_comb begin
     op_done = 1'b0;
     case (step)
-      S_LOAD: op_done = loading & !do_start & !do_sgl & !do_data;
+      S_LOAD: op_done = loading & ((!do_start & !do_sgl & !do_data) | early_stop);
       S_START: op_done = 1'b1;
       S_SGL_ISSUE: op_done = issue | cancel;
       S_RECORD: op_done = !segment_done & (length == 10'd0);
@@ -735,13 +821,14 @@ module wde_walker
   assign decide_advance = (step == S_ISSUE) & ((advance_only & !halt_now) | (issue & read_exhausts));
   assign decide_idle = (loading & (do_abort | do_release)) | (decide_read & read_last);
   assign decide_block = (step == S_ISSUE) & !advance_only & !read_fits & !halt_now;
+  assign decide_early_done = loading & early_stop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_valid <= 1'b0;
     end else begin
       update_valid <= decide_sgl | decide_start | decide_start_write | decide_read | decide_advance | decide_idle
-                    | decide_block;
+                    | decide_block | decide_early_done;
     end
   end
 
@@ -756,6 +843,7 @@ module wde_walker
     update_block <= decide_block;
     update_sgl_wait <= sgl_ends_block;
     update_list_end <= list_end;
+    update_early_done <= decide_early_done;
     update_beyond <= (step == S_ISSUE) & (sel_desc_count == 5'd1) & !sel_sgl_pending & (walk_next < sel_bound);
     block_units <= CHECK_FLIGHT ? 5'((11'(length) + 11'd31) >> 5) : lines_claimed + 5'd1;
   end
@@ -792,7 +880,7 @@ module wde_walker
               step <= S_START;
             end else if (do_sgl) begin
               step <= S_SGL_LOW;
-            end else if (do_data && !desc_read_blocked) begin
+            end else if (do_data && !early_stop && !desc_read_blocked) begin
               step <= S_SEGMENT;
             end
           end
@@ -881,6 +969,7 @@ module wde_walker
   assign rotate = relative[4:0] - address[4:0];
   assign lines = lane_sum[9:5] + 5'd1;
   assign line_sum = {1'b0, region_line} + {4'd0, line_advance};
+  assign line_close = (lane_sum[4:0] == 5'd31) | (EARLY & (length == to_end));
   assign line_wrapped = (line_sum >= 9'(REGION_LINES)) ? 8'(line_sum - 9'(REGION_LINES)) : line_sum[7:0];
 
   always_ff @(posedge clk) begin
@@ -919,7 +1008,8 @@ module wde_walker
         read_last <= length == to_end;
         read_exhausts <= length == segment_left;
         advance_only <= segment_done;
-        line_advance <= lane_sum[9:5] + 5'(lane_sum[4:0] == 5'd31);
+        // with reads before the frame start, the next burst starts on a fresh line
+        line_advance <= lane_sum[9:5] + 5'(line_close);
         lines_claimed <= lines - 5'(first_lane != 5'd0);
       end
       default: begin
@@ -995,7 +1085,8 @@ module wde_walker
       walker_release_valid <= decide_idle;
       walker_abort_valid <= loading & do_abort;
       frame_start_valid <= decide_start;
-      data_error_valid <= cpl_end_valid & cpl_end_error & (!cpl_end_sgl | slot_sgl_started[cpl_end_slot]);
+      data_error_valid <= cpl_end_valid & cpl_end_error & (!cpl_end_sgl | slot_sgl_started[cpl_end_slot])
+                        & !slot_early[cpl_end_slot];
       if (decide_read && read_last) begin
         walkback_valid <= 1'b1;
       end else if (walkback_ready) begin
@@ -1037,8 +1128,17 @@ module wde_walker
   assign frame_start_d_id = sel_shared[HEADER_D_ID +: 24];
   assign frame_start_port = sel_shared[HEADER_PORT +: 2];
   assign frame_start_ends_exchange = sel_shared[HEADER_ENDS];
-  assign frame_start_offset = sel_position;
-  assign frame_start_length = sel_bound;
+  // bytes read before the frame start, at most a region, so twelve bits of the walk offset place the burst's start
+  logic [11:0] early_bytes;
+  logic [23:0] early_origin;
+
+  assign early_bytes = sel_position[11:0] - sel_shared[WALK_OFFSET_LOW +: 12];
+  assign early_origin = sel_position - 24'(early_bytes);
+  assign frame_start_offset = EARLY ? early_origin : sel_position;
+  assign frame_start_length = EARLY ? sel_bound - early_origin : sel_bound;
+  assign frame_start_line = (EARLY && sel_launched) ? sel_first_line : 8'd0;
+  assign frame_start_early = EARLY & sel_launched;
+  assign frame_start_error = EARLY & sel_early_error;
 
   // host read request register
   wde_clock_gate u_host_rd_gate (
@@ -1105,7 +1205,7 @@ module wde_walker
     logic [63:0] lo_data;
     logic [23:0] hi_data;
 
-    assign read_here = loading & do_data & !desc_read_blocked & desc_read_bank[k];
+    assign read_here = loading & do_data & !early_stop & !desc_read_blocked & desc_read_bank[k];
     assign bank_data = k[0] ? desc_odd_data : desc_even_data;
 
     always_ff @(posedge clk) begin
