@@ -104,6 +104,9 @@ module wde_walker
   // back, before its own frame start. The walk counters then run on across bursts beside the header.
   localparam bit EARLY = REGION_LINES == FRAME_LINES;
 
+  // From 24 slots up the engine reads the next op's descriptor during the op before, which saves two steps a read.
+  localparam bit AHEAD = SLOTS >= 24;
+
   // until the frame start a slot's shared field holds the header, after it the walk counters
   localparam int HEADER_RX_ID = 0;
   localparam int HEADER_D_ID = 16;
@@ -349,6 +352,15 @@ module wde_walker
 
   logic                host_rd_sgl;
   logic                host_rd_clk;
+
+  // descriptor read ahead for the picked slot
+  logic                ahead_go;
+  logic [3:0]          ahead_bank;
+  logic [2:0]          ahead_row;
+  logic [1:0]          ahead_lane;
+  logic                ahead_hit;
+  logic                ahead_late;
+  logic                slow_read;
 
   // slot records
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
@@ -634,7 +646,8 @@ module wde_walker
                      & (flight_sum <= flight_limit);
     // reads before the frame start begin once the frame record has picked its last frame
     assign early_ok = EARLY & (state == ST_START) & frame_last_picked[s] & !early_done;
-    assign want_data = !kill & !stop & (waiting == 5'd0) & ((state == ST_READ) | early_ok) & (desc_count != 5'd0)
+    assign want_data = !kill & !stop & ((waiting == 5'd0) | (AHEAD & room_enough)) & ((state == ST_READ) | early_ok)
+                     & (desc_count != 5'd0)
                      & (reads != 5'(MAX_READS));
 
     assign slot_state[s] = state;
@@ -785,6 +798,8 @@ module wde_walker
   assign cancel = issue_step & halt_now;
   assign issue = tag_write_valid;
 
+  assign slow_read = loading & do_data & !early_stop & !ahead_hit & !ahead_late & !desc_read_blocked;
+
   // descriptor read of a data op, unless the realigner writes that bank in the same cycle
   assign desc_read_bank = 4'b0001 << sel_index[1:0];
   assign desc_read_blocked = (desc_read_bank & desc_write_bank) != 4'b0000;
@@ -880,6 +895,10 @@ module wde_walker
               step <= S_START;
             end else if (do_sgl) begin
               step <= S_SGL_LOW;
+            end else if (do_data && !early_stop && ahead_hit) begin
+              step <= S_CUT;
+            end else if (do_data && !early_stop && ahead_late) begin
+              step <= S_WAIT;
             end else if (do_data && !early_stop && !desc_read_blocked) begin
               step <= S_SEGMENT;
             end
@@ -990,10 +1009,16 @@ module wde_walker
         entries <= entries_next;
       end
       S_SEGMENT: begin
-        first_limit <= smaller(to_end, saturate(25'd2048 - 25'(relative[10:0])));
-        buffer_line <= LINE_W'(engine_slot) * LINE_W'(REGION_LINES) + LINE_W'(region_line);
+        if (!AHEAD) begin
+          first_limit <= smaller(to_end, saturate(25'd2048 - 25'(relative[10:0])));
+          buffer_line <= LINE_W'(engine_slot) * LINE_W'(REGION_LINES) + LINE_W'(region_line);
+        end
       end
       S_CUT: begin
+        if (AHEAD) begin
+          first_limit <= smaller(to_end, saturate(25'd2048 - 25'(relative[10:0])));
+          buffer_line <= LINE_W'(engine_slot) * LINE_W'(REGION_LINES) + LINE_W'(region_line);
+        end
         segment_left <= segment_rest[24] ? 10'd0 : saturate(segment_rest);
         segment_done <= segment_rest[24] | (segment_rest == '0);
         address[15:0] <= address_low_sum[15:0];
@@ -1043,6 +1068,78 @@ module wde_walker
     if (step == S_RECORD) begin
       room_lines <= sel_shared[WALK_FREE +: 8];
     end
+  end
+
+  // Read ahead. The picked slot's descriptor is read while the op before no longer needs the data register, from
+  // the wait step of a data op on. It serves the picked op when the slot and index still match and nothing has
+  // written the slot's descriptors or record since. Data that lands by the step after the load saves the segment
+  // and wait steps, data a cycle later the segment step.
+  if (AHEAD) begin : g_ahead
+    logic [4:0]        pick_index;
+    logic              ahead_issued;
+    logic              ahead_access;
+    logic              ahead_landing;
+    logic              ahead_valid;
+    logic [SLOT_W-1:0] ahead_slot;
+    logic [4:0]        ahead_index;
+    logic              ahead_stale;
+    logic              ahead_step;
+    logic              ahead_match;
+
+    always_comb begin
+      pick_index = '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (pick_sel[s]) begin
+          pick_index = pick_index | slot_index[s][4:0];
+        end
+      end
+    end
+
+    assign ahead_bank = 4'b0001 << pick_index[1:0];
+    assign ahead_row = pick_index[4:2];
+    assign ahead_lane = ahead_index[1:0];
+    assign ahead_step = (step == S_WAIT) | (step == S_CUT) | (step == S_LENGTH) | (step == S_RECORD) | (step == S_ISSUE)
+                      | (step == S_SGL_LOW) | (step == S_SGL_HIGH) | (step == S_SGL_ISSUE) | (step == S_START);
+    assign ahead_go = ahead_step & pick_valid & ((ahead_bank & desc_write_bank) == 4'b0000)
+                    & !((ahead_issued | ahead_access | ahead_landing | ahead_valid) & (ahead_slot == pick_slot));
+    assign ahead_stale = ((desc_write_lo | desc_write_hi) & (desc_write_slot == ahead_slot))
+                       | (update_valid & (update_slot == ahead_slot)) | (burst_valid & (burst_slot == ahead_slot));
+    assign ahead_match = !ahead_stale & (ahead_slot == engine_slot) & (ahead_index == sel_index[4:0]);
+    assign ahead_hit = (ahead_access | ahead_landing | ahead_valid) & ahead_match;
+    assign ahead_late = ahead_issued & ahead_match;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ahead_issued <= 1'b0;
+        ahead_access <= 1'b0;
+        ahead_landing <= 1'b0;
+        ahead_valid <= 1'b0;
+      end else begin
+        ahead_issued <= ahead_go;
+        ahead_access <= ahead_issued & !ahead_stale;
+        ahead_landing <= ahead_access & !ahead_stale;
+        // another descriptor read replaces the data
+        if (ahead_go || slow_read || ahead_stale) begin
+          ahead_valid <= 1'b0;
+        end else if (ahead_landing) begin
+          ahead_valid <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (ahead_go) begin
+        ahead_slot <= pick_slot;
+        ahead_index <= pick_index;
+      end
+    end
+  end else begin : g_no_ahead
+    assign ahead_go = 1'b0;
+    assign ahead_bank = '0;
+    assign ahead_row = '0;
+    assign ahead_lane = '0;
+    assign ahead_hit = 1'b0;
+    assign ahead_late = 1'b0;
   end
 
   // tag record, from the op registers in the issue step
@@ -1205,7 +1302,7 @@ module wde_walker
     logic [63:0] lo_data;
     logic [23:0] hi_data;
 
-    assign read_here = loading & do_data & !early_stop & !desc_read_blocked & desc_read_bank[k];
+    assign read_here = slow_read & desc_read_bank[k];
     assign bank_data = k[0] ? desc_odd_data : desc_even_data;
 
     always_ff @(posedge clk) begin
@@ -1215,13 +1312,13 @@ module wde_walker
         desc_reading[k] <= 1'b0;
         desc_select[k] <= 1'b0;
       end else begin
-        desc_enable[k] <= desc_write_bank[k] | read_here;
+        desc_enable[k] <= desc_write_bank[k] | read_here | (ahead_go & ahead_bank[k]);
         desc_write[k] <= desc_write_bank[k];
         desc_reading[k] <= desc_enable[k] & !desc_write[k];
         if (read_here) begin
           desc_select[k] <= 1'b1;
         end else if (step == S_LOAD) begin
-          desc_select[k] <= 1'b0;
+          desc_select[k] <= (ahead_hit | ahead_late) & (ahead_lane == 2'(k));
         end
       end
     end
@@ -1229,6 +1326,8 @@ module wde_walker
     always_ff @(posedge clk) begin
       if (desc_write_bank[k]) begin
         desc_addr[k] <= {5'(desc_write_slot), desc_write_row[k]};
+      end else if (ahead_go) begin
+        desc_addr[k] <= {5'(pick_slot), ahead_row};
       end else begin
         desc_addr[k] <= {5'(engine_slot), sel_index[4:2]};
       end
