@@ -31,7 +31,9 @@ no test input is kept as data.
        ceil((addr mod 32 + len) / 32) beats, with data lanes by host address
        and random bytes in the lanes outside the read. A completion is due a
        set latency after its request, and one of those due is picked at
-       random, so completions return out of order. Runs may add gaps in
+       random, so completions return out of order. The long-burst runs
+       instead return them in the order of the reads, unless
+       ``+random_order=1`` is given. Runs may add gaps in
        ``host_cpl_valid`` between beats and stalls of ``host_rd_ready``.
        Directed cases set the latency, an error beat or a read stall for a
        chosen read. A run can also hold ``host_rd_ready`` low, answer with
@@ -346,6 +348,21 @@ violations, stray_cpl after errors and long_frames after short_frames.
        present, then released. The run fails when two frames start further
        apart than 1,996.8 / SLOTS + 3.6 cycles, the frame interval bound
        (66 cycles at 32 slots). Prints ``long_frame_interval_cycles``.
+   * - ``+test=long_bursts``
+     - The sustained input of the frame interval bound. 2 x SLOTS exchanges
+       over segments of 4 to 64 KB at 32-byte multiples ask for 64 KB bursts
+       17 cycles after each burst end (after first bursts of 4 to 64 KB that
+       spread the ends), so every slot is busy, with host latency 2,000
+       cycles, completions in read order (random with ``+random_order=1``),
+       BB_CREDIT 0xFFFF and each frame's credit back 20 to 40 cycles after
+       it. Prints ``long_burst_frame_interval_cycles`` and fails over
+       1,996.8 / SLOTS + 3.6 or when fewer than SLOTS bursts are live in the
+       window.
+   * - ``+test=block_segments``
+     - The long-burst input with every segment exactly 512 bytes long at a
+       512-byte aligned address, so the walker needs an SGL entry for every
+       512 bytes and a new SGL block every 32 entries. Prints
+       ``block_segment_frame_interval_cycles`` and fails over the same bound.
    * - ``+test=stray_cpl``
      - 24 one-frame bursts of three data reads land their reads with a
        chosen one last, and a one-beat completion on that read's tag follows
@@ -400,6 +417,12 @@ Figures
    * - ``unaligned_frame_interval_cycles``
      - unaligned
      - as ``frame_interval_cycles``
+   * - ``long_burst_frame_interval_cycles``
+     - long_bursts
+     - as ``frame_interval_cycles``
+   * - ``block_segment_frame_interval_cycles``
+     - block_segments
+     - as ``frame_interval_cycles``
    * - ``xrdy_to_read_cycles``
      - latency
      - largest, over eight samples, of the cycles from a transfer-ready's
@@ -416,11 +439,11 @@ Figures
 The host latency is counted from the read request's handshake to the cycle
 in which the completion's first beat is first offered. The testbench does
 not judge the figures against their bounds, which the goals in the
-sign-off limits do. The exceptions are the workload run, which fails when
-``frame_interval_cycles`` is over 1,996.8 / SLOTS + 3.6, and the long_frames
-run, because the frame interval bound also limits the gap between two ready
-frames. A build at 12 slots or from 17 to 32 therefore fails the workload
-run.
+sign-off limits do. The exceptions are the workload, long_bursts and
+block_segments runs, which fail when their frame interval is over
+1,996.8 / SLOTS + 3.6, and the long_frames run, because the frame interval
+bound also limits the gap between two ready frames. A build at 12 slots or
+from 17 to 32 therefore fails the workload run.
 
 Review findings and cases
 -------------------------

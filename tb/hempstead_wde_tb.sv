@@ -245,6 +245,7 @@ module hempstead_wde_tb;
   bit target_stop = 1'b0;
   bit target_only[int];
   int target_burst = 8192;
+  int target_spread = 16;
 
   // protocol checks of the outputs
   logic         rd_valid_q = 1'b0;
@@ -544,7 +545,7 @@ module hempstead_wde_tb;
       if (!target_on || target_stop || b.aborted || model.ex[e.xid] != e) continue;
       if (target_only.size() > 0 && !target_only.exists(e.xid)) continue;
       if (e.expected >= e.data_len) continue;
-      x.due = now_cycle + BURST_END_WINDOW + 1 + rng.below(16);
+      x.due = now_cycle + BURST_END_WINDOW + 1 + rng.below(target_spread);
       x.xid = e.xid;
       x.rx_id = rng.below(65535);
       x.offset = e.expected;
@@ -808,6 +809,8 @@ module hempstead_wde_tb;
   localparam int SEG_LARGE = 2;
   localparam int SEG_SHORT = 3;
   localparam int SEG_BLOCKS = 4;
+  localparam int SEG_LONG = 5;
+  localparam int SEG_ONE_BLOCK = 6;
 
   // writes an SGL covering data_len into host memory and returns its pointer
   function automatic longint unsigned build_sgl(int gen, int xid, int unsigned data_len, int style, int first_entry = 0,
@@ -823,6 +826,8 @@ module hempstead_wde_tb;
         SEG_ALIGNED: len = 32 * rng.range(1, 160);
         SEG_SHORT: len = 32 * rng.range(4, 24);
         SEG_BLOCKS: len = 512 * rng.range(1, 8);
+        SEG_LONG: len = 32 * rng.range(128, 2048);
+        SEG_ONE_BLOCK: len = 512;
         default: begin
           case (rng.below(6))
             0: len = rng.range(1, 31);
@@ -833,7 +838,7 @@ module hempstead_wde_tb;
       endcase
       if (covered + len > data_len && rng.percent(50)) len = data_len - covered;
       if (style == SEG_UNALIGNED) at += rng.range(1, 700);
-      else if (style == SEG_BLOCKS) at += 512 * rng.range(1, 8);
+      else if (style == SEG_BLOCKS || style == SEG_ONE_BLOCK) at += 512 * rng.range(1, 8);
       else at += 32 * rng.range(1, 40);
       if (zero_every > 0 && n > 0 && n % zero_every == 0) begin
         model.mem.write_entry(ptr + 16 * n, at, 0, rng.next64());
@@ -1113,6 +1118,109 @@ module hempstead_wde_tb;
     check_log(unaligned ? "unaligned" : "workload");
     check_counters(unaligned ? "unaligned" : "workload");
     if (fail_count == 0) passed(unaligned ? "unaligned_workload_frames" : "workload_frames");
+  endtask
+
+  // 64 KB bursts on every slot, with credit back 20 to 40 cycles after each frame. The host returns completions in
+  // the order of the reads unless +random_order=1. With blocks set, every segment is one whole 512-byte block, so
+  // the walker needs an SGL entry for every 512 bytes and a new SGL block every 32 entries.
+  task automatic test_long_bursts(input bit blocks);
+    string name = blocks ? "block_segments" : "long_bursts";
+    int exchanges = 2 * SLOTS;
+    int window = 24 * SLOTS;
+    int warm = SLOTS;
+    int burst_units = 128;
+    int bursts_each = 4;
+    int random_order = 0;
+    int short_cycles = 0;
+    int xids[$];
+    longint unsigned t0;
+    longint unsigned t1;
+    real interval;
+    real bound = 1996.8 / SLOTS + 3.6;
+    int out_of_order;
+    int bursts;
+    real loop_sum = 0.0;
+    int loop_samples = 0;
+    int bursts_before;
+    int out_of_order_before;
+    int completions_before;
+    int frames_before;
+    void'($value$plusargs("window=%d", window));
+    void'($value$plusargs("random_order=%d", random_order));
+    host_latency = 2000;
+    host_jitter = 0;
+    host_in_order = random_order == 0;
+    start_run(16'hFFFF);
+    for (int p = 0; p < 4; p++) credit_auto[p] = 1;
+    credit_delay_low = 20;
+    credit_delay_high = 40;
+
+    // counts of a test before this one in the run
+    bursts_before = model.all_bursts.size();
+    out_of_order_before = host_reads_out_of_order;
+    completions_before = host_completions;
+    frames_before = model.frames_checked;
+
+    target_burst = burst_units * 512;
+    target_spread = 1;
+    target_on = 1;
+
+    // first bursts of 4 to 64 KB spread the burst ends, as in the workload
+    for (int i = 0; i < exchanges; i++) begin
+      int xid = (i * 37 + 11) % 1024;
+      int unsigned first_units = (i < SLOTS) ? rng.range(8, burst_units) : burst_units;
+      int unsigned len = first_units * 512 + (bursts_each - 1) * target_burst;
+      longint unsigned ptr = build_sgl(0, xid, len, blocks ? SEG_ONE_BLOCK : SEG_LONG, rng.below(8));
+      xids.push_back(xid);
+      push_record(xid, make_record(ptr, len, i < SLOTS ? first_units : 0, burst_units, rng.below(1 << 24), i % 4));
+    end
+    wait_ctx_sent(60000);
+    for (int i = SLOTS; i < exchanges; i++) push_xrdy(xids[i], rng.below(65536), 0, target_burst);
+
+    // fewer live bursts than slots inside the window would leave a slot idle
+    while (model.sof_cycles.size() < warm + window + 1) begin
+      @(posedge clk);
+      if (model.sof_cycles.size() > warm && model.live.size() < SLOTS) short_cycles++;
+      if (cycle > cycle_limit - 20000) begin
+        fail($sformatf("%s: only %0d frames after %0d cycles", name, model.sof_cycles.size(), cycle));
+        break;
+      end
+    end
+    target_stop = 1;
+    wait_quiet({name, " end"}, 300000);
+    if (model.sof_cycles.size() < warm + window + 1) return;
+    out_of_order = host_reads_out_of_order - out_of_order_before;
+    bursts = model.all_bursts.size() - bursts_before;
+
+    t0 = model.sof_cycles[warm];
+    t1 = model.sof_cycles[warm + window];
+    interval = real'(t1 - t0) / window;
+    foreach (model.all_bursts[i]) begin
+      burst_c b = model.all_bursts[i];
+      for (int k = 0; k + 1 < b.sof_cycle.size(); k++) begin
+        if (b.sof_cycle[k] >= t0 && b.sof_cycle[k + 1] <= t1 && b.frame_bytes(k) == FRAME_BYTES && b.frame_bytes(k + 1) == FRAME_BYTES) begin
+          loop_sum += real'(b.sof_cycle[k + 1] - b.sof_cycle[k]);
+          loop_samples++;
+        end
+      end
+    end
+    $display("%s: %0d frames checked, %0d bursts, %0d completions, %0d returned out of order", name,
+             model.frames_checked - frames_before, bursts, host_completions - completions_before, out_of_order);
+    $display("%s: window frames %0d to %0d, cycles %0d to %0d, completions %s", name, warm, warm + window, t0, t1,
+             host_in_order ? "in read order" : "in random order");
+    if (loop_samples > 0) begin
+      $display("%s: %0d slot cycles sampled, mean %0.1f cycles, %0.1f over the host latency", name, loop_samples,
+               loop_sum / loop_samples, loop_sum / loop_samples - real'(host_latency));
+    end
+    $display("FIGURE %s %0.2f", blocks ? "block_segment_frame_interval_cycles" : "long_burst_frame_interval_cycles", interval);
+    if (interval > bound) fail($sformatf("%s: frame interval %0.2f cycles, over the bound of %0.2f", name, interval, bound));
+    if (short_cycles > 0) fail($sformatf("%s: fewer than %0d bursts live in %0d cycles of the window", name, SLOTS, short_cycles));
+    if (host_in_order && out_of_order != 0) fail($sformatf("%s: %0d completions out of read order", name, out_of_order));
+    if (!host_in_order && out_of_order == 0) fail($sformatf("%s: no completion returned out of order", name));
+    if (bursts <= exchanges) fail($sformatf("%s: no slot took a second burst inside the run", name));
+    check_log(name);
+    check_counters(name);
+    if (fail_count == 0) passed(blocks ? "block_segment_frames" : "long_burst_frames");
   endtask
 
   // transfer-ready to read latency
@@ -3743,6 +3851,7 @@ module hempstead_wde_tb;
     target_stop = 1'b0;
     target_only.delete();
     target_burst = 8192;
+    target_spread = 16;
     model.sof_cycles.delete();
     model.finished.delete();
   endtask
@@ -3750,7 +3859,7 @@ module hempstead_wde_tb;
   // Each test waits in a process of its own, so that the simulator builds it as a function of its own and
   // compiles the tests apart.
   int part_now = -1;
-  string part_names[$] = '{"workload", "unaligned", "latency", "short_frames", "violations", "errors", "credits", "abort", "sgl", "registers", "reset", "reset_random", "sgl_block", "late_sgl", "end_row", "long_frames", "stray_cpl"};
+  string part_names[$] = '{"workload", "unaligned", "latency", "short_frames", "violations", "errors", "credits", "abort", "sgl", "registers", "reset", "reset_random", "sgl_block", "late_sgl", "end_row", "long_frames", "stray_cpl", "long_bursts", "block_segments"};
 
   task automatic run_part(input string part);
     int found[$] = part_names.find_first_index(name) with (name == part);
@@ -3779,6 +3888,8 @@ module hempstead_wde_tb;
   initial forever begin wait (part_now == 14); test_end_row(); part_now = -1; end
   initial forever begin wait (part_now == 15); test_long_frames(); part_now = -1; end
   initial forever begin wait (part_now == 16); test_stray_cpl(); part_now = -1; end
+  initial forever begin wait (part_now == 17); test_long_bursts(0); part_now = -1; end
+  initial forever begin wait (part_now == 18); test_long_bursts(1); part_now = -1; end
 
   task automatic finish_run();
     if (model.extra_cuts != 0) fail($sformatf("%0d data reads end before the first cut point (segment end, host 512-byte boundary, frame boundary, burst end); first: %s",
