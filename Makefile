@@ -320,31 +320,56 @@ trial-slots:
 	sed 's/localparam int SLOTS = [0-9]*;/localparam int SLOTS = $(SLOTS_TRIAL);/' rtl/wde_pkg.sv > $(TRIAL)/rtl/wde_pkg.sv
 	$(MAKE) synth FLOW=$(TRIAL) RTL_FILES="$(TRIAL)/rtl/wde_pkg.sv $(filter-out rtl/wde_pkg.sv,$(RTL_FILES))"
 
-# The long-frame run and the sustained workload at another SLOTS value, outside sign-off: make bench-slots
-# SLOTS_TRIAL=32. It fails on a failing run, and unless the frame interval is within 1,996.8 / SLOTS + 3.6 and the
-# loop overhead within SLOTS times that less the 2,000-cycle latency, which at 32 slots is the 80 cycles of sending
-# and last completion plus 32 for a + b.
+# The long-frame run, the sustained workload, the long-burst run in both completion orders and the block-segment
+# run at another SLOTS value, outside sign-off: make bench-slots SLOTS_TRIAL=32. Every run is made, and the target
+# then fails on any failing run. A figure run fails unless its figure is printed and within 1,996.8 / SLOTS + 3.6.
+# The workload run also fails unless its loop overhead is within SLOTS times that bound less the 2,000-cycle
+# latency, which at 32 slots is the 80 cycles of sending and last completion plus 32 for a + b.
 BENCH_TRIAL := $(BUILD)/bench/slots$(SLOTS_TRIAL)
 BENCH_FILES = tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tests/cases/clock_gate_cell.sv \
 	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_TRIAL_RUNS := long_frames workload long_bursts long_bursts_random block_segments
+
+# one run: log name and plusargs; a failed run leaves NAME.fail
+define bench_trial
+	@$(SIMULATE) --top hempstead_wde_tb $(BENCH_TRIAL)/wde_pkg.sv $(filter-out rtl/wde_pkg.sv,$(RTL_FILES)) $(BENCH_FILES) \
+		$(2) +seed=1 > $(BENCH_TRIAL)/$(1).log 2>&1; status=$$?; \
+	grep "^FIGURE\|^BENCH" $(BENCH_TRIAL)/$(1).log; \
+	test $$status -eq 0 && grep -q "^BENCH PASS" $(BENCH_TRIAL)/$(1).log || touch $(BENCH_TRIAL)/$(1).fail
+endef
+
+# a run's figure against the frame interval bound: log name and figure
+define bench_bound
+	@awk -v slots=$(SLOTS_TRIAL) -v name=$(2) '$$1 == "FIGURE" && $$2 == name { value = $$3 + 0; found = 1 } \
+		END { bound = 1996.8 / slots + 3.6; if (!found) { printf "bench-slots: %s missing\n", name; exit 1 } \
+			printf "bench-slots: SLOTS %d, %s %.2f against %.2f\n", slots, name, value, bound; \
+			exit !(value <= bound + 1e-9) }' $(BENCH_TRIAL)/$(1).log || touch $(BENCH_TRIAL)/$(1).fail
+endef
+
 .PHONY: bench-slots
 bench-slots:
 	@mkdir -p $(BENCH_TRIAL)
+	@rm -f $(addprefix $(BENCH_TRIAL)/,$(addsuffix .fail,$(BENCH_TRIAL_RUNS)))
 	sed 's/localparam int SLOTS = [0-9]*;/localparam int SLOTS = $(SLOTS_TRIAL);/' rtl/wde_pkg.sv > $(BENCH_TRIAL)/wde_pkg.sv
-	@$(SIMULATE) --top hempstead_wde_tb $(BENCH_TRIAL)/wde_pkg.sv $(filter-out rtl/wde_pkg.sv,$(RTL_FILES)) $(BENCH_FILES) \
-		+test=long_frames +seed=1 > $(BENCH_TRIAL)/long_frames.log 2>&1; status=$$?; \
-	grep "^FIGURE\|^BENCH" $(BENCH_TRIAL)/long_frames.log; \
-	test $$status -eq 0 && grep -q "^BENCH PASS" $(BENCH_TRIAL)/long_frames.log
-	@$(SIMULATE) --top hempstead_wde_tb $(BENCH_TRIAL)/wde_pkg.sv $(filter-out rtl/wde_pkg.sv,$(RTL_FILES)) $(BENCH_FILES) \
-		+test=workload +seed=1 > $(BENCH_TRIAL)/workload.log 2>&1; status=$$?; \
-	grep "^FIGURE\|^BENCH" $(BENCH_TRIAL)/workload.log; \
-	test $$status -eq 0 && grep -q "^BENCH PASS" $(BENCH_TRIAL)/workload.log && \
-	awk -v slots=$(SLOTS_TRIAL) '$$1 == "FIGURE" { figure[$$2] = $$3 + 0 } \
+	$(call bench_trial,long_frames,+test=long_frames)
+	$(call bench_trial,workload,+test=workload)
+	@awk -v slots=$(SLOTS_TRIAL) '$$1 == "FIGURE" { figure[$$2] = $$3 + 0 } \
 		END { bound = 1996.8 / slots + 3.6; budget = slots * bound - 2000; \
 			if (!("frame_interval_cycles" in figure) || !("loop_overhead_cycles" in figure)) { print "bench-slots: figures missing"; exit 1 } \
 			interval = figure["frame_interval_cycles"]; overhead = figure["loop_overhead_cycles"]; \
 			printf "bench-slots: SLOTS %d, frame interval %.2f against %.2f, loop overhead %.1f against %.1f\n", slots, interval, bound, overhead, budget; \
-			exit !(interval <= bound + 1e-9 && overhead <= budget + 1e-9) }' $(BENCH_TRIAL)/workload.log
+			exit !(interval <= bound + 1e-9 && overhead <= budget + 1e-9) }' $(BENCH_TRIAL)/workload.log || touch $(BENCH_TRIAL)/workload.fail
+	$(call bench_trial,long_bursts,+test=long_bursts)
+	$(call bench_bound,long_bursts,long_burst_frame_interval_cycles)
+	$(call bench_trial,long_bursts_random,+test=long_bursts +random_order=1)
+	$(call bench_bound,long_bursts_random,long_burst_frame_interval_cycles)
+	$(call bench_trial,block_segments,+test=block_segments)
+	$(call bench_bound,block_segments,block_segment_frame_interval_cycles)
+	@failed=""; for run in $(BENCH_TRIAL_RUNS); do \
+		if test -e $(BENCH_TRIAL)/$$run.fail || ! test -s $(BENCH_TRIAL)/$$run.log; then failed="$$failed $$run"; fi; \
+	done; \
+	if test -n "$$failed"; then echo "bench-slots: SLOTS $(SLOTS_TRIAL), failed:$$failed"; exit 1; fi; \
+	echo "bench-slots: SLOTS $(SLOTS_TRIAL), every run passed"
 
 # The slot loop of the sustained workload, outside sign-off. make loop-trace SLOTS_TRIAL=32 runs the workload with
 # tests/cases/frame_loop_trace.sv as a second top and splits each slot's loop into its parts with
