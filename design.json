@@ -59,8 +59,8 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=unaligned +seed=1",
-      "+test=latency +seed=1",
-      "+test=short_frames,long_frames +seed=1",
+      "+test=block_segments +seed=1",
+      "+test=short_frames,long_frames,latency +seed=1",
       "+test=violations,end_row +seed=1",
       "+test=errors,stray_cpl +seed=1",
       "+test=credits +seed=1",

@@ -168,7 +168,8 @@ Runs
 ``+test`` may name several tests separated by commas, and each then starts
 from its own reset of both clocks. Sign-off takes at most twelve runs, so
 the bench entry runs sgl_block and late_sgl after sgl, end_row after
-violations, stray_cpl after errors and long_frames after short_frames.
+violations, stray_cpl after errors, and long_frames and latency after
+short_frames.
 
 .. list-table::
    :header-rows: 1
