@@ -107,6 +107,12 @@ module wde_walker
   // From 24 slots up the engine reads the next op's descriptor during the op before, which saves two steps a read.
   localparam bit AHEAD = SLOTS >= 24;
 
+  // From 24 slots up the completion port runs nearly full, so a burst's first SGL read takes four entries and each
+  // later one waits until the burst is seen to need a further entry, counted in 32-byte units.
+  localparam bit SLIM = SLOTS >= 24;
+  localparam int UNIT_SHIFT = SLIM ? 5 : 9;
+  localparam int BEYOND_W = SLIM ? 16 : 8;
+
   // until the frame start a slot's shared field holds the header, after it the walk counters
   localparam int HEADER_RX_ID = 0;
   localparam int HEADER_D_ID = 16;
@@ -317,11 +323,11 @@ module wde_walker
   logic                early_room;
   logic                list_end;
   logic [24:0]         load_lead;
-  logic [16:0]         load_span;
-  logic [7:0]          load_units;
+  logic [25-UNIT_SHIFT:0] load_span;
+  logic [BEYOND_W-1:0] load_units;
   logic                entry_units_valid;
   logic [SLOT_W-1:0]   entry_units_slot;
-  logic [16:0]         entry_units;
+  logic [25-UNIT_SHIFT:0] entry_units;
   logic                update_beyond;
   logic [4:0]          block_units;
 
@@ -367,7 +373,7 @@ module wde_walker
     logic [1:0]          state;
     logic                sgl_pending;
     logic                sgl_wait;
-    logic [7:0]          beyond;
+    logic [BEYOND_W-1:0] beyond;
     logic                units_here;
     logic                stop;
     logic                kill;
@@ -487,19 +493,20 @@ module wde_walker
         if (load) begin
           sgl_wait <= 1'b0;
         end else if (mine && update_sgl) begin
-          sgl_wait <= update_sgl_wait;
+          sgl_wait <= SLIM | update_sgl_wait;
         end else if (mine && update_beyond) begin
           sgl_wait <= 1'b0;
         end
 
-        // Burst bytes past the held entries, in 512-byte units. The count starts rounded down and each entry takes
-        // its length rounded up, so it never overstates, and a nonzero count shows that the next block is needed.
+        // Burst bytes past the held entries, in units of 512 or 32 bytes. The count starts rounded down and each entry
+        // takes its length rounded up, so it never overstates, and a nonzero count shows that a further entry is
+        // needed.
         if (load) begin
           beyond <= load_units;
         end else if (mine && update_sgl && update_list_end) begin
           beyond <= '0;
         end else if (units_here) begin
-          beyond <= (entry_units >= 17'(beyond)) ? 8'd0 : beyond - entry_units[7:0];
+          beyond <= (entry_units >= (26 - UNIT_SHIFT)'(beyond)) ? '0 : beyond - entry_units[BEYOND_W-1:0];
         end
 
         if (load || (mine && update_idle)) begin
@@ -633,7 +640,7 @@ module wde_walker
     assign want_abort = kill & !sgl_pending;
     assign want_release = !kill & (state == ST_READ) & stop;
     assign want_start = !kill & (state == ST_START) & !frame_busy[s];
-    assign want_sgl = !kill & !sgl_pending & (!sgl_wait | (beyond != 8'd0)) & !units_here
+    assign want_sgl = !kill & !sgl_pending & (!sgl_wait | (beyond != '0)) & !units_here
                     & ((state == ST_FETCH) | (((state == ST_START) | (state == ST_READ)) & !stop & (desc_count <= 5'd8)));
     // the size in 32-byte units overstates a read by up to a line and 31 bytes, so the slot comes back
     // when that much less room is free and the engine makes the exact test. Where bytes in flight are not
@@ -933,14 +940,14 @@ module wde_walker
   assign list_end = (14'(first_entry) + 14'(entries)) > 14'd8191;
   assign sgl_ends_block = (6'(entries) == block_room) | list_end;
 
-  // span of a new burst from the start of its first entry, in 512-byte units
+  // span of a new burst from the start of its first entry
   assign load_lead = {1'b0, burst_offset} - {1'b0, burst_walk_offset};
-  assign load_span = 17'(({1'b0, load_lead} + 26'(burst_length)) >> 9);
-  assign load_units = load_lead[24] ? 8'd0 : ((load_span[16:8] != '0) ? 8'd255 : load_span[7:0]);
+  assign load_span = (26 - UNIT_SHIFT)'(({1'b0, load_lead} + 26'(burst_length)) >> UNIT_SHIFT);
+  assign load_units = load_lead[24] ? '0 : ((load_span[25-UNIT_SHIFT:BEYOND_W] != '0) ? '1 : load_span[BEYOND_W-1:0]);
 
-  // 512-byte units of the entries that the realigner writes, applied a cycle later
-  function automatic logic [15:0] units_up(input logic [23:0] bytes);
-    return {1'b0, bytes[23:9]} + 16'(bytes[8:0] != 9'd0);
+  // units of the entries that the realigner writes, applied a cycle later
+  function automatic logic [24-UNIT_SHIFT:0] units_up(input logic [23:0] bytes);
+    return {1'b0, bytes[23:UNIT_SHIFT]} + (25 - UNIT_SHIFT)'(bytes[UNIT_SHIFT-1:0] != '0);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -953,12 +960,12 @@ module wde_walker
 
   always_ff @(posedge clk) begin
     entry_units_slot <= desc_write_slot;
-    entry_units <= (desc_write_lo ? 17'(units_up(desc_write_data[87:64])) : 17'd0)
-                 + (desc_write_hi ? 17'(units_up(desc_write_data[175:152])) : 17'd0);
+    entry_units <= (desc_write_lo ? (26 - UNIT_SHIFT)'(units_up(desc_write_data[87:64])) : '0)
+                 + (desc_write_hi ? (26 - UNIT_SHIFT)'(units_up(desc_write_data[175:152])) : '0);
   end
 
   always_comb begin
-    entries_next = 5'd16;
+    entries_next = (SLIM && (sel_state == ST_FETCH)) ? 5'd4 : 5'd16;
     if (block_room < 6'(entries_next)) begin
       entries_next = block_room[4:0];
     end
