@@ -432,6 +432,7 @@ module hempstead_wde
   logic                       frame_start_early;
   logic                       frame_start_error;
   logic [SLOTS-1:0]           frame_last_picked;
+  logic [SLOTS-1:0]           write_guard;
   logic                       landed_valid;
   logic [SLOT_W-1:0]          landed_slot;
   logic [FRAME_COUNTER_W-1:0] landed_frame;
@@ -489,6 +490,7 @@ module hempstead_wde
     .window_release_valid      (window_release_valid),
     .window_release_slot       (window_release_slot),
     .window_release_lines      (window_release_lines),
+    .write_guard               (write_guard),
     .frame_abort_valid         (frame_abort_valid),
     .frame_abort_slot          (frame_abort_slot),
     .end_valid                 (end_valid),
@@ -719,6 +721,7 @@ module hempstead_wde
     .push_slot         (push_slot),
     .push_frame        (push_frame),
     .queue_room        (queue_room),
+    .write_guard       (write_guard),
     .queue_full        (queue_full),
     .landed_valid      (landed_valid),
     .landed_slot       (landed_slot),

@@ -20,6 +20,7 @@ module wde_data_buffer
   input  logic [SLOT_W-1:0]          push_slot,
   input  logic [FRAME_COUNTER_W-1:0] push_frame,
   output logic                       queue_room,
+  input  logic [SLOTS-1:0]           write_guard,
   output logic                       queue_full,
 
   // bytes written into the buffer
@@ -119,7 +120,8 @@ module wde_data_buffer
     following = (pointer == PTR_W'(DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  assign candidate_valid = entry_valid[issue] & !entry_issued[issue];
+  // a write waits while a frame of its slot that has given its lines back early may still read them
+  assign candidate_valid = entry_valid[issue] & !entry_issued[issue] & !write_guard[entry_slot[issue]];
   assign candidate_line = entry_line[issue];
   assign candidate_bank = candidate_line[2:0];
   assign candidate_merge = entry_merge[issue];
