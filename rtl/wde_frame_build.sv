@@ -1025,69 +1025,91 @@ module wde_frame_build
   assign frame_sent = eof_left;
 
   // Window release as the reads issue, every 16 lines and at the end of a frame. Frame reads go ahead of every
-  // buffer write, so a line is read before a completion for its new data can reach it. With a region of one
-  // frame the release runs LEAD_LINES lines ahead of the reads instead, and the data buffer holds every write to
-  // the slot from the frame's first read until its last beat has left.
-  localparam int LEAD_LINES = EARLY ? 32 : 0;
-
-  logic [4:0]       release_count;
-  logic [4:0]       release_next;
-  logic [6:0]       released;
-  logic [6:0]       frame_lines;
-  logic [6:0]       head_lines;
-  logic [SLOTS-1:0] guard;
+  // buffer write, so a line is read before a completion for its new data can reach it.
+  logic [4:0] release_count;
+  logic [4:0] release_next;
 
   assign release_next = release_count + 5'd1;
-  assign head_lines = (fd_beats > 7'(LEAD_LINES)) ? 7'(LEAD_LINES) : fd_beats;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      release_count <= '0;
-      released <= '0;
-      frame_lines <= '0;
-      window_release_valid <= 1'b0;
-      guard <= '0;
-    end else begin
-      window_release_valid <= 1'b0;
-      if (EARLY) begin
-        guard <= (guard & ~eof_hit) | (fd_take ? SLOTS'(1) << fd_slot : '0);
-      end
-      if (LEAD_LINES != 0 && fd_take) begin
+  // With a region of one frame the release runs 32 lines ahead of the reads instead, and the data buffer holds
+  // every write to the slot from the frame's first read until its last beat has left.
+  if (EARLY) begin : g_lead_release
+    localparam int LEAD_LINES = 32;
+
+    logic [6:0]       released;
+    logic [6:0]       frame_lines;
+    logic [6:0]       head_lines;
+    logic [6:0]       rest_lines;
+    logic [SLOTS-1:0] guard;
+
+    assign head_lines = (fd_beats > 7'(LEAD_LINES)) ? 7'(LEAD_LINES) : fd_beats;
+    assign rest_lines = frame_lines - released;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
         release_count <= '0;
-        released <= head_lines;
-        frame_lines <= fd_beats;
-        window_release_valid <= head_lines != '0;
-      end else if (issue_data) begin
-        if (release_next == 5'd16 || cur_left == 7'd1) begin
+        released <= '0;
+        frame_lines <= '0;
+        window_release_valid <= 1'b0;
+        guard <= '0;
+      end else begin
+        window_release_valid <= 1'b0;
+        guard <= (guard & ~eof_hit) | (fd_take ? SLOTS'(1) << fd_slot : '0);
+        if (fd_take) begin
           release_count <= '0;
-          if (LEAD_LINES == 0) begin
-            window_release_valid <= 1'b1;
+          released <= head_lines;
+          frame_lines <= fd_beats;
+          window_release_valid <= head_lines != '0;
+        end else if (issue_data) begin
+          if (release_next == 5'd16 || cur_left == 7'd1) begin
+            release_count <= '0;
+            released <= (rest_lines > 7'd16) ? released + 7'd16 : frame_lines;
+            window_release_valid <= rest_lines != '0;
           end else begin
-            released <= (frame_lines - released > 7'd16) ? released + 7'd16 : frame_lines;
-            window_release_valid <= frame_lines != released;
+            release_count <= release_next;
           end
-        end else begin
-          release_count <= release_next;
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (LEAD_LINES != 0 && fd_take) begin
-      window_release_slot <= fd_slot;
-      window_release_lines <= head_lines;
-    end else if (issue_data) begin
-      window_release_slot <= cur_slot;
-      if (LEAD_LINES == 0) begin
-        window_release_lines <= 7'(release_next);
-      end else begin
-        window_release_lines <= (frame_lines - released > 7'd16) ? 7'd16 : frame_lines - released;
+    always_ff @(posedge clk) begin
+      if (fd_take) begin
+        window_release_slot <= fd_slot;
+        window_release_lines <= head_lines;
+      end else if (issue_data) begin
+        window_release_slot <= cur_slot;
+        window_release_lines <= (rest_lines > 7'd16) ? 7'd16 : rest_lines;
       end
     end
-  end
 
-  assign write_guard = guard;
+    assign write_guard = guard;
+  end else begin : g_read_release
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        release_count <= '0;
+        window_release_valid <= 1'b0;
+      end else begin
+        window_release_valid <= 1'b0;
+        if (issue_data) begin
+          if (release_next == 5'd16 || cur_left == 7'd1) begin
+            release_count <= '0;
+            window_release_valid <= 1'b1;
+          end else begin
+            release_count <= release_next;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue_data) begin
+        window_release_slot <= cur_slot;
+        window_release_lines <= 7'(release_next);
+      end
+    end
+
+    assign write_guard = '0;
+  end
 
   // abort notice to the walker, then a settling time before reads outstanding is trusted
   logic              notify_found;
