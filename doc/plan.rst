@@ -114,10 +114,28 @@ send position. A burst takes the walker record first and, before its first
 data read, the frame record. The walker record is freed in the cycle after
 the burst's last data read is issued, so the next burst can fetch its SGL
 entries while the frame record still sends the previous burst's last frames.
-The new burst's data reads start when the frame record is free. An SGL read
-that the previous burst still has outstanding belongs to that burst, so the
-new burst's first SGL read waits until it has returned, and an error on it
-aborts the previous burst if that burst is still in the frame record.
+The new burst's data reads start when the frame record is free, except where
+a region holds one frame (below). An SGL read that the previous burst still has
+outstanding belongs to that burst, so the new burst's first SGL read waits
+until it has returned, and an error on it aborts the previous burst if that
+burst is still in the frame record.
+
+Where a region holds one frame (R = 64, at 32 slots), the walker record keeps
+its line pointer and free-line count from one burst to the next, in a field of
+their own beside the header. Once the frame record has picked the last frame of
+its burst (``frame_last_picked``), the new burst issues data reads into the
+lines that this frame gives back, before its own frame start. It starts on the
+line after the previous burst's last line and passes that line to the frame
+record with its frame start (``frame_start_line``), and the frame record keeps
+the bytes that landed before it. Such a burst leaves at least its last 2,080
+bytes until after its frame start, so its walker record is never freed before
+the frame start. A port abort or a completion error does not kill a burst that
+has reads out before its frame start. Its reads stop, it takes the frame record
+as usual, starts it aborted (``frame_start_error``) and ends when its reads are
+back. A burst that ended well does not wait at its end for reads out, because
+those are the next burst's. A burst without reads before its frame start starts
+a new ring at line 0, since an aborted burst may leave lines that were never
+given back.
 
 Walker records are placed in the north band and frame records in the south
 band, so that no slot field has to cross the macro tier in each cycle. Descriptors are
@@ -270,6 +288,17 @@ Merging all parts costs a read cycle per part of a shared line. When
 segments and burst offsets are multiples of 32 bytes no line is shared, so the
 bound throughput figure does not depend on merges.
 
+A frame gives its lines back to the walker as it reads them, 16 at a time and
+the rest at its end, and frame reads go ahead of every buffer write, so a line
+is read before a completion for its new data can reach it. Where a region holds
+one frame the release runs 32 lines ahead of the reads: the first 32 lines go
+back when the frame's first read issues and each further 16 lines after 16 more
+reads. The data buffer then holds every write to the slot from the frame's
+first read until its last beat has left (``write_guard``), which lowers
+``host_cpl_ready`` while it holds. With a host read latency of 2,000 cycles no
+write is ever held. The release stays tied to the frame's reads, so the
+walker's reads keep the pace of the frame stream.
+
 The rule replaces two forms of written flag that lose bytes.
 
 * A flag per boundary fails when three reads share a line. Segment 1 ends at
@@ -324,7 +353,10 @@ read is its SGL read. The stages add up to about 12 cycles (estimate).
 The picker takes two cycles. In the first it registers the eligible slots,
 those whose next frame is complete, whose burst is not aborted and whose port
 holds credit above zero. In the second it chooses one round-robin and
-decrements that port's credit, so the next pick sees the new count. It picks
+decrements that port's credit, so the next pick sees the new count. From 24
+slots up it chooses the oldest eligible frame instead, from a matrix that
+orders the slots as they become eligible (slots that become eligible in one
+cycle by index). It picks
 the next frame while the current one is being sent. The shortest frame is a
 header beat and one data beat, so a pick every two cycles keeps the stream
 full. A three-cycle pick would leave the stream a third idle on such frames.
@@ -355,22 +387,58 @@ a frame. The workload run reports the loop less the host latency
 the last completion's beats, and the time that completions and frames queue.
 At 66 cycles a frame the completion port and the frame stream each carry about
 97% of the beats they can, so that queueing alone takes far more than the 2
-cycles a frame that the budget leaves. A build at 32 slots gives 70.33 cycles a
-frame at seed 1, with a loop overhead of 241.1 cycles.
+cycles a frame that the budget leaves. A build at 32 slots gives 66.55 cycles a
+frame at seed 1, with a loop overhead of 130.1 cycles.
 
-The derivation holds a slot that keeps its burst. A new burst's data reads start
-when the frame record is free (Slots), so at a burst change the new burst's
-reads wait for the sending of the last frame before it and then ask for the
-whole region at once. In the trace of the 32-slot workload (``make loop-trace``)
-one loop in nine changes burst, a new burst's last read is issued 128.8 cycles
-after the previous frame start instead of 64.2, and the last read of a frame
-waits 83.4 cycles on average in the host's queue. A cycle model of the loop
-(``make loop-model``) meets 66 cycles only with four changes together: a new
-burst that reads into its region's lines as they return, a walker engine that
-issues a read every 4 to 6 cycles instead of 8, and a landing path and a
-pick-to-start path each 3 to 5 cycles shorter. The 32-slot figure is therefore
-an open item. The run record "Frame interval at 32 slots: where the loop goes"
-gives the parts of the loop and the model's cases.
+The derivation holds a slot that keeps its burst and reads as fast as its
+lines come back. At 32 slots five measures bring the loop close to it. Each is
+built only where a region holds one frame or from 24 slots up, so the 16-slot
+build does not carry them.
+
+* A new burst reads before its frame start (Slots), so a burst change no
+  longer waits for the sending of the last frame before it, which cost about 65
+  cycles at one loop in nine of the workload.
+* A frame gives its lines back 32 lines ahead of its reads (Shared lines), so
+  a slot's last read of the next frame goes out about 32 cycles earlier. The
+  release stays tied to the frame's reads, because reads that go out in bunches
+  wait longer at the host.
+* The walker reads the picked slot's descriptor during the op before, which
+  saves the segment and wait steps of a read, and takes a slot back in the
+  cycle that its room is enough.
+* A burst's first SGL read takes four entries, and a later one waits until the
+  burst is seen to need a further entry, counted in 32-byte units. This cuts the
+  SGL beats at the completion port from about one a frame to a third.
+* The picker takes the oldest eligible frame (Latencies).
+
+The figures at 32 slots, from the testbench at commit 48eb0bf, seeds 1 to 4, in
+cycles a frame against the bound of 66.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - figures
+     - met
+   * - long bursts, completions in read order
+     - 65.71 to 65.81
+     - yes
+   * - long bursts, completions in random order
+     - 65.99 to 66.59
+     - at seed 1 only
+   * - sustained workload (16 KB bursts, random order)
+     - 66.52 to 66.93
+     - no
+   * - 512-byte segments, read order
+     - 66.19 to 66.37
+     - no
+
+Over 512-byte segments the SGL entries add two beats to each frame's 64, so the
+completion port alone needs 66 cycles a frame, and the bound cannot be met on
+that input at 32 slots. With completions in random order the frames of the
+slots complete in bunches, and the stream is idle about 2 cycles a frame with
+no frame ready while frames queue for it at other times. The run record "Frame
+interval at 32 slots: the architecture changes" gives the loop's parts and the
+runs behind these figures.
 
 With fewer slots the region grows and the loop loses the sending time. At 12
 slots a 2 KB region would give at best (65 + 2,000 + 15) / 12 = 173 cycles.
