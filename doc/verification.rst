@@ -665,6 +665,22 @@ that bound less the 2,000-cycle latency. At 32 slots the second limit is
 112 cycles, the 80 cycles of sending and of the last completion's further
 beats in the plan's slot loop plus 32 for a + b.
 
+Where a slot's region holds exactly one frame (SLOTS from 26 to 32), ``make
+bench-slots`` also runs ``early_error``, ``early_port_abort`` and
+``write_guard``, and elsewhere it skips them with a line that says so. In the
+first two every slot but one is held by a burst of port 3 without credit, so
+each new burst takes the slot of the burst before it and reads data while that
+burst's last frame is held by ``port_frame_ready``. A completion error on such
+a read or on the new burst's second SGL read, or the abort bit of either port,
+must then abort exactly the bursts that the interface chapter names and leave
+the other whole. ``write_guard`` holds the stream for 300 to 1,200 cycles at a
+time under a host latency of 30 to 70 cycles and must see a completion held
+at the host port for 32 cycles of such a hold. Each run fails when its set-up
+did not occur. At 32 slots on the RTL of dce5428 ``early_port_abort`` fails in
+its last case, in which the abort bit of the new burst's port is cleared again
+before the earlier burst ends. The new burst then logs no code 11 and its slot
+is never released.
+
 ``make loop-trace SLOTS_TRIAL=32`` runs the same workload with
 ``tests/cases/frame_loop_trace.sv`` as a second top, which prints the reads,
 completions, window releases, frame record starts, eligible slots, picks and

@@ -234,6 +234,7 @@ module hempstead_wde_tb;
   // port model settings
   int frame_stall_pct = 0;
   bit frame_hold = 1'b0;
+  burst_c hold_last_of = null;
   bit credit_auto[4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   int credit_delay_low = 20;
   int credit_delay_high = 200;
@@ -523,6 +524,12 @@ module hempstead_wde_tb;
       host_cpl_error <= 1'b0;
     end
 
+    // A chosen burst's last frame is held from its header on. The stream is held in the cycle after the eof of the
+    // frame before it, because the header may be offered in the next cycle.
+    if (hold_last_of != null && !model.in_frame && hold_last_of.next_frame >= hold_last_of.frames - 1) begin
+      frame_hold = 1'b1;
+      hold_last_of = null;
+    end
     port_frame_ready <= !frame_hold && !rng.percent(frame_stall_pct);
     for (int p = 0; p < 4; p++) begin
       if (credit_due[p].size() > 0 && credit_due[p][0] <= now_cycle) begin
@@ -553,6 +560,28 @@ module hempstead_wde_tb;
       xrdy_later.push_back(x);
     end
   endfunction
+
+  // completion beats held at the host port, and whether the frame stream was held for the first 32 cycles
+  int cpl_hold_run = 0;
+  int cpl_hold_frames_low = 0;
+  int cpl_holds = 0;
+  int cpl_hold_longest = 0;
+  int cpl_holds_frames_low = 0;
+  longint unsigned cpl_hold_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!clk_in_reset && host_cpl_valid && !host_cpl_ready) begin
+      if (cpl_hold_frames_low == cpl_hold_run && !port_frame_ready) cpl_hold_frames_low++;
+      cpl_hold_run++;
+      cpl_hold_cycles++;
+    end else if (cpl_hold_run > 0) begin
+      cpl_holds++;
+      if (cpl_hold_run > cpl_hold_longest) cpl_hold_longest = cpl_hold_run;
+      if (cpl_hold_frames_low >= 32) cpl_holds_frames_low++;
+      cpl_hold_run = 0;
+      cpl_hold_frames_low = 0;
+    end
+  end
 
   // register port
 
@@ -3818,6 +3847,395 @@ module hempstead_wde_tb;
   end
 
   // settings and records of the test before, back to their start values
+  // slot changes with data reads before the frame start
+
+  // Every slot but one is held by an 8 KB first burst of port 3, which has no credit. Those bursts cannot issue
+  // their last read, so their walker records stay busy and every burst below takes the one free slot in turn.
+  task automatic hold_other_slots(input int base_xid);
+    reg_write_word(REG_BB_CREDIT + 12, 32'h0);
+    credit_auto[3] = 0;
+    for (int i = 0; i < SLOTS - 1; i++) begin
+      longint unsigned ptr = build_sgl(0, base_xid + i, 8192, SEG_ALIGNED);
+      push_record(base_xid + i, make_record(ptr, 8192, 16, 0, 24'h3F0000 + i, 3));
+    end
+    wait_ctx_sent(40000);
+    begin
+      int quiet = 0;
+      int waited = 0;
+      while (quiet < 300 && waited < 40000) begin
+        @(posedge clk);
+        waited++;
+        quiet = host_idle() ? quiet + 1 : 0;
+      end
+    end
+    expect_reg(REG_STATUS, 32'h0000_3F00, (SLOTS - 1) << 8, "every slot but one held by port 3");
+  endtask
+
+  task automatic release_held_slots(input string name);
+    reg_write_word(REG_BB_CREDIT + 12, 32'd100);
+    credit_auto[3] = 1;
+    wait_quiet(name, 100000);
+    check_log(name);
+    check_counters(name);
+  endtask
+
+  // An exchange of data length length_bytes on a list of segments of segment_bytes each (0 for random aligned
+  // segments), opened without a first burst.
+  task automatic open_exchange(input int xid, input int port, input int length_bytes, input int segment_bytes);
+    longint unsigned ptr;
+    if (segment_bytes == 0) begin
+      ptr = build_sgl(0, xid, length_bytes, SEG_ALIGNED);
+    end else begin
+      longint unsigned addrs[$];
+      int unsigned lens[$];
+      longint unsigned at = data_window(0, xid) + 64'h1000;
+      for (int covered = 0; covered < length_bytes; covered += segment_bytes) begin
+        addrs.push_back(at);
+        lens.push_back(segment_bytes);
+        at += segment_bytes + 32 * rng.range(1, 8);
+      end
+      ptr = write_sgl(sgl_window(0, xid), addrs, lens);
+    end
+    push_record(xid, make_record(ptr, length_bytes, 0, 0, 24'h5B0000 + xid, port));
+    wait_ctx_sent();
+  endtask
+
+  // Burst a, the first burst of a new exchange xa, takes the free slot, and burst b of the open exchange xb waits
+  // for it. The stream is held once a has sent every frame but its last, so b's data reads start while a's last
+  // frame has yet to leave. ok is low when b issued no data read before a ended.
+  task automatic early_start(input string name, input int xa, input int port_a, input int units_a, input int xb,
+                             input int offset_b, input int length_b, output burst_c a, output burst_c b, output bit ok);
+    int waited = 0;
+    longint unsigned ptr = build_sgl(0, xa, units_a * 512 + 16384, SEG_ALIGNED);
+    ok = 1'b0;
+    a = null;
+    b = null;
+    push_record(xa, make_record(ptr, units_a * 512 + 16384, units_a, 0, 24'h5A0000 + xa, port_a));
+    wait_ctx_sent();
+    a = model.ex[xa].cur;
+    if (a == null) begin
+      fail($sformatf("bench: %s, exchange %0d made no first burst", name, xa));
+      return;
+    end
+    hold_last_of = a;
+    while (!a.first_read_seen && waited < 5000) begin
+      @(posedge clk);
+      waited++;
+    end
+    push_xrdy(xb, 16'hB000 + xb, offset_b, length_b);
+    wait_xrdy_sent();
+    b = model.ex[xb].cur;
+    if (b == null || b == a || b.offset != offset_b || b.done) begin
+      fail($sformatf("bench: %s, the transfer-ready of exchange %0d made no burst", name, xb));
+      hold_last_of = null;
+      return;
+    end
+
+    // the set-up: a data read of b while a's last frame has not left
+    waited = 0;
+    while (b.first_data_cycle == 0 && !a.done && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (b.first_data_cycle == 0 || a.done) begin
+      fail($sformatf("%s: set-up not reached, burst b of exchange %0d issued no data read before burst a of exchange %0d ended (a done %0d at %0d, %0d of %0d frames, b's first data read at %0d)",
+                     name, xb, xa, a.done, a.end_cycle, a.next_frame, a.frames, b.first_data_cycle));
+      hold_last_of = null;
+      frame_hold = 0;
+      return;
+    end
+    ok = 1'b1;
+  endtask
+
+  // waits for both bursts and judges them: a whole or aborted as told, b whole (code_b 0) or aborted with code_b
+  task automatic early_finish(input string name, input burst_c a, input burst_c b, input bit a_aborted, input int code_b,
+                              output bit slot_back);
+    int waited = 0;
+    bit [31:0] status;
+    slot_back = 1'b0;
+    while (!(a.done && b.done) && waited < 40000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!a.done || !b.done) begin
+      fail($sformatf("%s: burst a of exchange %0d done %0d (%0d of %0d frames, %0d reads out), burst b of exchange %0d done %0d (aborted %0d, %0d reads out) after %0d cycles",
+                     name, a.xid, a.done, a.next_frame, a.frames, a.reads_outstanding, b.xid, b.done, b.aborted,
+                     b.reads_outstanding, waited));
+      return;
+    end
+    if (a_aborted) begin
+      if (!a.aborted) fail($sformatf("%s: burst a of exchange %0d was not aborted", name, a.xid));
+    end else if (a.aborted || a.next_frame != a.frames) begin
+      fail($sformatf("%s: burst a of exchange %0d aborted %0d with %0d of %0d frames", name, a.xid, a.aborted, a.next_frame, a.frames));
+    end
+    if (code_b == 0) begin
+      if (b.aborted || b.next_frame != b.frames) fail($sformatf("%s: burst b of exchange %0d aborted %0d with %0d of %0d frames",
+                                                                 name, b.xid, b.aborted, b.next_frame, b.frames));
+    end else if (!b.aborted || b.abort_code != code_b || b.next_frame != 0) begin
+      fail($sformatf("%s: burst b of exchange %0d aborted %0d with code %0d and %0d frames, expected code %0d and none",
+                     name, b.xid, b.aborted, b.abort_code, b.next_frame, code_b));
+    end
+
+    // an aborted exchange must refuse its next transfer-ready (code 1), and the other takes its next burst
+    wait_cycles(80);
+    if (a.ex.expected < a.ex.data_len) push_xrdy(a.xid, 16'hC000 + a.xid, a.ex.expected, 1024);
+    if (b.ex.expected < b.ex.data_len) push_xrdy(b.xid, 16'hC000 + b.xid, b.ex.expected, 1024);
+    wait_xrdy_sent();
+    waited = 0;
+    while (waited < 20000 && !(model.ex[a.xid].cur.done && model.ex[b.xid].cur.done)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      reg_read_word(REG_STATUS, status);
+      fail($sformatf("%s: the next burst of exchange %0d or %0d did not end, STATUS shows %0d slots in use", name, a.xid, b.xid,
+                     status[13:8]));
+    end
+    wait_cycles(80);
+    check_log(name);
+    reg_read_word(REG_STATUS, status);
+    slot_back = status[13:8] == SLOTS - 1;
+    if (!slot_back) fail($sformatf("%s: %0d slots in use after both bursts ended, %0d expected", name, status[13:8], SLOTS - 1));
+  endtask
+
+  // The error of an early read: on burst b's first data read while a's last frame is held, on its read at offset
+  // 512 on a middle beat, and swept across the send of a's last frame from the release of the stream. Then on b's
+  // second SGL read while its data reads are out.
+  task automatic test_early_error();
+    int cases = 0;
+    int before_end = 0;
+    int after_end = 0;
+    int previous = -1;
+    int sizes[11] = '{4, 2, 12, 3, 8, 5, 2, 12, 3, 8, 5};
+    burst_c a;
+    burst_c b;
+    bit ok;
+    start_run(1000);
+    for (int p = 0; p < 3; p++) credit_auto[p] = 1;
+    credit_delay_low = 20;
+    credit_delay_high = 60;
+    host_latency = 300;
+    hold_other_slots(800);
+
+    // six cases held, five coarse delays over bursts a of one to three frames, then 2-cycle steps over a one-frame a
+    for (int k = 0; k < 42; k++) begin
+      int xa = 100 + k;
+      int units_a = k < 11 ? sizes[k] : 4;
+      int xb = previous;
+      int offset_b = previous < 0 ? 0 : int'(model.ex[previous].expected);
+      int length_b = k % 2 ? 8192 : 4096;
+      bit held = k < 6;
+      int delay = k < 11 ? (k - 6) * 8 - 8 : 40 + 2 * (k - 11);
+      int first_rel;
+      host_rule_c target;
+      longint unsigned opened;
+      string name = held ? $sformatf("early error %0d, stream held", k) : $sformatf("early error %0d, due %0d cycles after the release", k, delay);
+      if (xb < 0) begin
+        xb = 400;
+        offset_b = 0;
+        open_exchange(xb, 2, length_b, 0);
+      end
+      first_rel = offset_b + ((held && k % 3 == 2) ? 512 : 0);
+      target = add_rule(READ_DATA, 0, xb, first_rel, 0, 1000000, (held && k % 3 == 2) ? 1 : 0);
+      early_start(name, xa, k % 3, units_a, xb, offset_b, length_b, a, b, ok);
+      if (!ok) return;
+      previous = xa;
+
+      // the error lands while a's last frame is held, or at a set delay from the release
+      if (held) begin
+        int waited = 0;
+        while ((target.hit_read == null || target.hit_read.first_beat_cycle == 0) && waited < 2000) begin
+          @(posedge clk);
+          waited++;
+          if (target.hit_read != null && target.hit_read.due_cycle > cycle + 2) target.hit_read.due_cycle = cycle + 2;
+        end
+        wait_cycles(200);
+        frame_hold = 0;
+      end else begin
+        wait_cycles(100);
+        opened = cycle;
+        frame_hold = 0;
+        if (target.hit_read != null) target.hit_read.due_cycle = (longint'(opened) + delay > longint'(cycle)) ? opened + delay : cycle + 1;
+      end
+      if (target.hit_read == null) begin
+        fail($sformatf("%s: set-up not reached, burst b issued no read at offset 0x%0h before burst a ended", name, first_rel));
+        return;
+      end
+      early_finish(name, a, b, 0, CODE_CPL_ERROR, ok);
+      if (!ok) return;
+      if (target.hit_read.issue_cycle >= a.end_cycle) fail($sformatf("%s: set-up not reached, the failing read was issued at %0d, after burst a ended at %0d",
+                                                                    name, target.hit_read.issue_cycle, a.end_cycle));
+      if (target.hit_read.first_beat_cycle < a.end_cycle) before_end++;
+      else after_end++;
+      if (held && target.hit_read.first_beat_cycle >= a.end_cycle) fail($sformatf("%s: set-up not reached, the error landed at %0d, after burst a ended at %0d",
+                                                                                 name, target.hit_read.first_beat_cycle, a.end_cycle));
+      $display("%s: a exchange %0d of %0d frames, b exchange %0d; b's first data read at %0d, failing read issued at %0d, error at %0d, a ended at %0d",
+               name, a.xid, a.frames, b.xid, b.first_data_cycle, target.hit_read.issue_cycle, target.hit_read.first_beat_cycle, a.end_cycle);
+      cases++;
+    end
+    $display("early error: %0d cases, error before burst a ended in %0d, after in %0d", cases, before_end, after_end);
+    if (after_end == 0) fail("bench: the swept error never landed after burst a ended");
+
+    // the error on b's second SGL read while its data reads are out
+    for (int k = 0; k < 4; k++) begin
+      int sgl_sizes[4] = '{4, 2, 12, 3};
+      int xa = 200 + k;
+      int xb = 420 + k;
+      int length_b = k % 2 ? 8192 : 4096;
+      host_rule_c failing;
+      host_rule_c first_data;
+      int waited = 0;
+      bit data_out;
+      string name = $sformatf("early error on the second SGL read %0d", k);
+      open_exchange(xb, (k + 1) % 3, length_b, k < 2 ? 256 : 128);
+      failing = add_rule(READ_SGL, 0, xb, 0, 2, 1000000, 0);
+      first_data = add_rule(READ_DATA, 0, xb, 0, 0, -1, -1);
+      early_start(name, xa, k % 3, sgl_sizes[k], xb, 0, length_b, a, b, ok);
+      if (!ok) return;
+      while ((failing.hit_read == null || first_data.hit_read == null) && !a.done && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (failing.hit_read == null || first_data.hit_read == null || a.done) begin
+        fail($sformatf("%s: set-up not reached, burst b issued %0d SGL reads and %0d data reads before burst a ended", name,
+                       b.sgl_reads, b.data_reads));
+        frame_hold = 0;
+        return;
+      end
+      failing.hit_read.due_cycle = cycle + 2;
+      while (failing.hit_read.first_beat_cycle == 0 && waited < 8000) begin
+        @(posedge clk);
+        waited++;
+      end
+      data_out = b.data_outstanding > 0;
+      wait_cycles(200);
+      frame_hold = 0;
+      early_finish(name, a, b, 0, CODE_CPL_ERROR, ok);
+      if (!ok) return;
+      if (!data_out || failing.hit_read.first_beat_cycle == 0 || failing.hit_read.first_beat_cycle >= a.end_cycle)
+        fail($sformatf("%s: set-up not reached, SGL read issued at %0d, b's first data read at %0d, error at %0d with data out %0d, a ended at %0d",
+                       name, failing.hit_read.issue_cycle, b.first_data_cycle, failing.hit_read.first_beat_cycle, data_out, a.end_cycle));
+      $display("%s: b exchange %0d, first data read at %0d, SGL read issued at %0d, error at %0d with data reads out, a ended at %0d",
+               name, b.xid, b.first_data_cycle, failing.hit_read.issue_cycle, failing.hit_read.first_beat_cycle, a.end_cycle);
+    end
+
+    release_held_slots("early error");
+    if (fail_count == 0) passed("early_read_error_aborts_next_burst_only");
+  endtask
+
+  // The port abort bit while early reads are out: the bit of b's port alone, the bit of a port that both bursts
+  // use, and the bit of a's port alone, each cleared after both bursts have ended, and last the bit of b's port
+  // cleared again while a's last frame is still held.
+  task automatic test_early_port_abort();
+    burst_c a;
+    burst_c b;
+    bit ok;
+    int sizes[6] = '{4, 2, 12, 3, 8, 4};
+    string kinds[4] = '{"b's port", "the port of both", "a's port", "b's port, cleared while a is held"};
+    start_run(1000);
+    for (int p = 0; p < 3; p++) credit_auto[p] = 1;
+    credit_delay_low = 20;
+    credit_delay_high = 60;
+    host_latency = 40;
+    hold_other_slots(800);
+
+    for (int k = 0; k < 12; k++) begin
+      int kind = k < 9 ? k % 3 : 3;
+      int xa = 100 + k;
+      int xb = 400 + k;
+      int port_a = k % 3;
+      int port_b = kind == 1 ? port_a : (port_a + 1) % 3;
+      int abort_port = kind == 2 ? port_a : port_b;
+      int length_b = k < 6 ? 4096 : 8192;
+      longint unsigned abort_done_cycle;
+      longint unsigned clear_done_cycle = 0;
+      string name = $sformatf("early port abort %0d, %s", k, kinds[kind]);
+      open_exchange(xb, port_b, length_b, 0);
+      early_start(name, xa, port_a, sizes[k % 6], xb, 0, length_b, a, b, ok);
+      if (!ok) return;
+      wait_cycles(rng.range(0, 40));
+      if (a.done || b.data_outstanding == 0) fail($sformatf("%s: set-up not reached, burst a done %0d, burst b with %0d bytes of data reads out when the abort bit is written",
+                                                            name, a.done, b.data_outstanding));
+      reg_write_word(REG_CONTROL, 32'h1 << abort_port);
+      abort_done_cycle = cycle;
+      if (kind == 3) begin
+        reg_write_word(REG_CONTROL, 32'h0);
+        clear_done_cycle = cycle;
+      end
+      wait_cycles(300);
+      frame_hold = 0;
+      early_finish(name, a, b, kind == 1 || kind == 2, kind == 2 ? 0 : CODE_PORT_ABORTED, ok);
+      if (kind != 3) reg_write_word(REG_CONTROL, 32'h0);
+      $display("%s: a exchange %0d port %0d of %0d frames, b exchange %0d port %0d; b's first data read at %0d, bit %0d set by %0d%s, a ended at %0d, b %0d frames",
+               name, a.xid, port_a, a.frames, b.xid, port_b, b.first_data_cycle, abort_port, abort_done_cycle,
+               clear_done_cycle == 0 ? "" : $sformatf(" and cleared by %0d", clear_done_cycle), a.end_cycle, b.next_frame);
+      if (!ok) begin
+        fail($sformatf("%s: the slot did not come back, so the remaining cases cannot run", name));
+        return;
+      end
+    end
+
+    release_held_slots("early port abort");
+    if (fail_count == 0) passed("early_read_port_abort");
+  endtask
+
+  // Bursts in every slot with a short host latency and the stream held for long stretches, so that completions
+  // meet lines that a frame has given back but not yet read. Every byte is checked, and the run must see the
+  // host port held while the stream was.
+  task automatic test_write_guard();
+    int exchanges = 2 * SLOTS;
+    int frames_wanted = 12 * SLOTS;
+    int stretches = 0;
+    bit stretching = 1'b1;
+    start_run(4000);
+    for (int p = 0; p < 4; p++) credit_auto[p] = 1;
+    credit_delay_low = 20;
+    credit_delay_high = 60;
+    host_latency = 30;
+    host_jitter = 40;
+    target_burst = 8192;
+    target_on = 1;
+    cpl_holds = 0;
+    cpl_hold_longest = 0;
+    cpl_holds_frames_low = 0;
+    cpl_hold_cycles = 0;
+
+    for (int i = 0; i < exchanges; i++) begin
+      int xid = (i * 41 + 7) % 1024;
+      int unsigned len = 4 * 8192 + (i % 3) * 1024;
+      longint unsigned ptr = build_sgl(0, xid, len, i % 2 ? SEG_ALIGNED : SEG_SHORT, rng.below(8));
+      push_record(xid, make_record(ptr, len, i < SLOTS ? rng.range(4, 16) : 0, 16, rng.below(1 << 24), i % 4));
+    end
+    wait_ctx_sent(60000);
+    for (int i = SLOTS; i < exchanges; i++) push_xrdy((i * 41 + 7) % 1024, rng.below(65536), 0, 8192);
+
+    // the stream is held for 300 to 1,200 cycles at a time, with 100 to 400 cycles open between
+    fork
+      while (stretching) begin
+        frame_hold = 1;
+        wait_cycles(rng.range(300, 1200));
+        frame_hold = 0;
+        stretches++;
+        wait_cycles(rng.range(100, 400));
+      end
+    join_none
+    while (model.sof_cycles.size() < frames_wanted && cycle < cycle_limit - 40000) @(posedge clk);
+    target_stop = 1;
+    stretching = 0;
+    wait_cycles(1300);
+    frame_hold = 0;
+    wait_quiet("write guard", 100000);
+    $display("write guard: %0d frames, %0d payload bytes checked, %0d bursts, %0d completions, %0d stream holds",
+             model.frames_checked, model.payload_bytes, model.all_bursts.size(), host_completions, stretches);
+    $display("write guard: host_cpl_ready low under a valid beat in %0d stretches (%0d cycles, longest %0d), %0d of them with the stream held for their first 32 cycles",
+             cpl_holds, cpl_hold_cycles, cpl_hold_longest, cpl_holds_frames_low);
+    if (model.sof_cycles.size() < frames_wanted) fail($sformatf("write guard: only %0d frames", model.sof_cycles.size()));
+    if (cpl_holds_frames_low == 0) fail("write guard: set-up not reached, no completion was held through 32 cycles of a stream hold");
+    check_log("write guard");
+    check_counters("write guard");
+    if (fail_count == 0) passed("write_guard_completions_held");
+  endtask
+
   task automatic bench_defaults();
     ctx_queue.delete();
     ctx_later.delete();
@@ -3841,6 +4259,7 @@ module hempstead_wde_tb;
     first_read_cycle = 0;
     frame_stall_pct = 0;
     frame_hold = 1'b0;
+    hold_last_of = null;
     credit_delay_low = 20;
     credit_delay_high = 200;
     for (int p = 0; p < 4; p++) begin
@@ -3859,7 +4278,8 @@ module hempstead_wde_tb;
   // Each test waits in a process of its own, so that the simulator builds it as a function of its own and
   // compiles the tests apart.
   int part_now = -1;
-  string part_names[$] = '{"workload", "unaligned", "latency", "short_frames", "violations", "errors", "credits", "abort", "sgl", "registers", "reset", "reset_random", "sgl_block", "late_sgl", "end_row", "long_frames", "stray_cpl", "long_bursts", "block_segments"};
+  string part_names[$] = '{"workload", "unaligned", "latency", "short_frames", "violations", "errors", "credits", "abort", "sgl", "registers", "reset", "reset_random", "sgl_block", "late_sgl", "end_row", "long_frames", "stray_cpl", "long_bursts", "block_segments", "early_error",
+                            "early_port_abort", "write_guard"};
 
   task automatic run_part(input string part);
     int found[$] = part_names.find_first_index(name) with (name == part);
@@ -3890,6 +4310,9 @@ module hempstead_wde_tb;
   initial forever begin wait (part_now == 16); test_stray_cpl(); part_now = -1; end
   initial forever begin wait (part_now == 17); test_long_bursts(0); part_now = -1; end
   initial forever begin wait (part_now == 18); test_long_bursts(1); part_now = -1; end
+  initial forever begin wait (part_now == 19); test_early_error(); part_now = -1; end
+  initial forever begin wait (part_now == 20); test_early_port_abort(); part_now = -1; end
+  initial forever begin wait (part_now == 21); test_write_guard(); part_now = -1; end
 
   task automatic finish_run();
     if (model.extra_cuts != 0) fail($sformatf("%0d data reads end before the first cut point (segment end, host 512-byte boundary, frame boundary, burst end); first: %s",
