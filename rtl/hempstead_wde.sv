@@ -431,6 +431,7 @@ module hempstead_wde
   logic [7:0]                 frame_start_line;
   logic                       frame_start_early;
   logic                       frame_start_error;
+  logic                       frame_start_killed;
   logic [SLOTS-1:0]           frame_last_picked;
   logic [SLOTS-1:0]           write_guard;
   logic                       landed_valid;
@@ -466,6 +467,7 @@ module hempstead_wde
     .frame_start_line          (frame_start_line),
     .frame_start_early         (frame_start_early),
     .frame_start_error         (frame_start_error),
+    .frame_start_killed        (frame_start_killed),
     .landed_valid              (landed_valid),
     .landed_slot               (landed_slot),
     .landed_frame              (landed_frame),
@@ -598,6 +600,7 @@ module hempstead_wde
     .frame_start_line          (frame_start_line),
     .frame_start_early         (frame_start_early),
     .frame_start_error         (frame_start_error),
+    .frame_start_killed        (frame_start_killed),
     .data_error_valid          (data_error_valid),
     .data_error_slot           (data_error_slot),
     .data_reads_pending        (data_reads_pending),

@@ -19,6 +19,7 @@ module wde_frame_build
   input  logic [7:0]             frame_start_line,
   input  logic                   frame_start_early,
   input  logic                   frame_start_error,
+  input  logic                   frame_start_killed,
   output logic [SLOTS-1:0]       frame_last_picked,
 
   // data landed in the buffer, errors, reads outstanding
@@ -367,9 +368,9 @@ module wde_frame_build
       end_pending <= (end_pending & ~end_hit) | done;
       for (int s = 0; s < SLOTS; s++) begin
         if (start_hit[s]) begin
-          aborted[s] <= EARLY & frame_start_error;
-          by_port[s] <= 1'b0;
-          notify[s] <= EARLY & frame_start_error;
+          aborted[s] <= EARLY & (frame_start_error | frame_start_killed);
+          by_port[s] <= EARLY & frame_start_killed;
+          notify[s] <= EARLY & (frame_start_error | frame_start_killed);
           settled[s] <= 1'b0;
         end else begin
           if (abort_now[s]) begin

@@ -50,6 +50,7 @@ module wde_walker
   output logic [7:0]                 frame_start_line,
   output logic                       frame_start_early,
   output logic                       frame_start_error,
+  output logic                       frame_start_killed,
   output logic                       data_error_valid,
   output logic [SLOT_W-1:0]          data_error_slot,
   output logic [SLOTS-1:0]           data_reads_pending,
@@ -201,6 +202,7 @@ module wde_walker
   logic [SLOTS-1:0]    slot_early;
   logic [SLOTS-1:0]    slot_launched;
   logic [SLOTS-1:0]    slot_early_error;
+  logic [SLOTS-1:0]    slot_early_kill;
   logic [7:0]          slot_first_line [SLOTS];
 
   // engine
@@ -240,6 +242,7 @@ module wde_walker
   logic                sel_frame_busy;
   logic                sel_launched;
   logic                sel_early_error;
+  logic                sel_early_kill;
   logic [7:0]          sel_first_line;
 
   // op registers
@@ -389,6 +392,7 @@ module wde_walker
     logic [7:0]          first_line;
     logic                launched;
     logic                early_error;
+    logic                early_kill;
     logic                early_done;
     logic                early_phase;
     logic                early_ok;
@@ -471,6 +475,7 @@ module wde_walker
         reads <= '0;
         launched <= 1'b0;
         early_error <= 1'b0;
+        early_kill <= 1'b0;
         early_done <= 1'b0;
       end else begin
         if (load) begin
@@ -535,10 +540,12 @@ module wde_walker
         if (load) begin
           launched <= 1'b0;
           early_error <= 1'b0;
+          early_kill <= 1'b0;
           early_done <= 1'b0;
         end else if (EARLY) begin
           launched <= launched | (mine & update_read & (state == ST_START));
           early_error <= early_error | (early_phase & end_here & cpl_end_error);
+          early_kill <= early_kill | (early_phase & kill_here);
           early_done <= early_done | (mine & update_early_done);
         end
       end
@@ -676,6 +683,7 @@ module wde_walker
     assign slot_early[s] = early_phase;
     assign slot_launched[s] = launched;
     assign slot_early_error[s] = early_error;
+    assign slot_early_kill[s] = early_kill;
     assign slot_first_line[s] = first_line;
   end
 
@@ -697,6 +705,7 @@ module wde_walker
     sel_frame_busy = 1'b0;
     sel_launched = 1'b0;
     sel_early_error = 1'b0;
+    sel_early_kill = 1'b0;
     sel_first_line = '0;
     for (int s = 0; s < SLOTS; s++) begin
       if (engine_sel[s]) begin
@@ -716,6 +725,7 @@ module wde_walker
         sel_frame_busy = sel_frame_busy | frame_busy[s];
         sel_launched = sel_launched | slot_launched[s];
         sel_early_error = sel_early_error | slot_early_error[s];
+        sel_early_kill = sel_early_kill | slot_early_kill[s];
         sel_first_line = sel_first_line | slot_first_line[s];
       end
     end
@@ -1243,6 +1253,7 @@ module wde_walker
   assign frame_start_line = (EARLY && sel_launched) ? sel_first_line : 8'd0;
   assign frame_start_early = EARLY & sel_launched;
   assign frame_start_error = EARLY & sel_early_error;
+  assign frame_start_killed = EARLY & sel_early_kill;
 
   // host read request register
   wde_clock_gate u_host_rd_gate (
