@@ -607,11 +607,17 @@ Ordering where requests meet
    * - completion writes and frame reads on one buffer bank
      - frame reads go first and writes wait, which can lower ``host_cpl_ready``
        but never changes data
+   * - at 32 slots, a completion for a slot whose frame is between its first
+       buffer read and its last beat
+     - the completion waits, with ``host_cpl_ready`` low, until the frame's
+       last beat has left the stream
    * - several reads whose data shares one 32-byte buffer line
      - every part is merged into the line in arrival order and no byte is lost
    * - a burst arriving for a slot whose previous burst still sends frames
      - the new burst may fetch its SGL entries, and its data reads start when
-       the previous burst has ended
+       the previous burst has ended. At 32 slots they may start once the
+       previous burst's last frame has been picked, and a completion error
+       on one of them aborts the new burst alone
    * - frames of two ports, one at zero credit
      - the other port's frames go on while its bursts hold slots, at a rate
        that is not bound while the slots of the port at zero credit wait for
@@ -634,8 +640,11 @@ Performance
 The engine is specified so that, with a host read latency of 2,000 cycles, 32
 slots send one 2,048-byte frame every 66 cycles and 12 slots one every 170.
 The testbench measures these figures. The design as built meets the bound at
-16 slots, its SLOTS value, and misses it at 12 slots, from 17 to 31 and at 32
-slots (70.33 cycles a frame at seed 1).
+16 slots, its SLOTS value, and misses it at 12 slots and from 17 to 31. At 32
+slots it meets the bound on long bursts with completions returned in the order
+of the reads (65.71 to 65.81 cycles a frame at seeds 1 to 4) and misses it with
+completions in random order (65.99 to 66.59) and in the sustained workload
+(66.52 to 66.93).
 
 .. list-table::
    :header-rows: 1
