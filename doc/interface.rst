@@ -607,16 +607,16 @@ Ordering where requests meet
    * - completion writes and frame reads on one buffer bank
      - frame reads go first and writes wait, which can lower ``host_cpl_ready``
        but never changes data
-   * - at 32 slots, a completion for a slot whose frame is between its first
-       buffer read and its last beat
+   * - from 26 to 32 slots, a completion for a slot whose frame is between
+       its first buffer read and its last beat
      - the completion waits, with ``host_cpl_ready`` low, until the frame's
        last beat has left the stream
    * - several reads whose data shares one 32-byte buffer line
      - every part is merged into the line in arrival order and no byte is lost
    * - a burst arriving for a slot whose previous burst still sends frames
      - the new burst may fetch its SGL entries, and its data reads start when
-       the previous burst has ended. At 32 slots they may start once the
-       previous burst's last frame has been picked, and a completion error
+       the previous burst has ended. From 26 to 32 slots they may start once
+       the previous burst's last frame has been picked, and a completion error
        on one of them aborts the new burst alone
    * - frames of two ports, one at zero credit
      - the other port's frames go on while its bursts hold slots, at a rate

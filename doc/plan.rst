@@ -120,7 +120,7 @@ outstanding belongs to that burst, so the new burst's first SGL read waits
 until it has returned, and an error on it aborts the previous burst if that
 burst is still in the frame record.
 
-Where a region holds one frame (R = 64, at 32 slots), the walker record keeps
+Where a region holds one frame (R = 64, from 26 to 32 slots), the walker record keeps
 its line pointer and free-line count from one burst to the next, in a field of
 their own beside the header. Once the frame record has picked the last frame of
 its burst (``frame_last_picked``), the new burst issues data reads into the

@@ -443,8 +443,8 @@ not judge the figures against their bounds, which the goals in the
 sign-off limits do. The exceptions are the workload, long_bursts and
 block_segments runs, which fail when their frame interval is over
 1,996.8 / SLOTS + 3.6, and the long_frames run, because the frame interval
-bound also limits the gap between two ready frames. A build at 12 slots or
-from 17 to 32 therefore fails the workload run.
+bound also limits the gap between two ready frames. A build at 12 slots, from
+17 to 31 or at 32 slots therefore fails the workload run.
 
 Review findings and cases
 -------------------------
@@ -638,6 +638,14 @@ Not covered
   the SGL release, against 17 or 22 without them, and the delay changed
   from case to case. No run measures how far such retries slow other
   slots, and ``xrdy_to_read_cycles`` is taken without them.
+* The parts of the design that exist only where a region holds one frame
+  (26 to 32 slots) or from 24 slots up are outside sign-off's bench, mutants
+  and coverage, which run the build's 16 slots. ``make bench-slots
+  SLOTS_TRIAL=32`` runs the throughput runs and early_error,
+  early_port_abort and write_guard there. The abort, errors and late_sgl runs
+  fail at 32 slots on their own set-up checks, because their stimulus is
+  timed for 16 slots, and the oldest-first pick has no run of its own, since
+  the interface chapter leaves the order of frames of different bursts free.
 * The RTL from an all-ones start state stops at the frame builder's
   assertions in the first ``clk`` cycle, because those assertions are
   enabled by the synchronized reset, which is high in that state until the
@@ -657,13 +665,14 @@ The bench builds as sign-off builds it, from the project root::
 
 The kit clock gate cell needs a simulation model outside sign-off.
 
-``make bench-slots SLOTS_TRIAL=32`` runs the long_frames run and the
-workload in the simulator with a copy of the package at that SLOTS value in
-``build/bench``, outside sign-off. It fails on a failing run, and unless ``frame_interval_cycles`` is at most
-1,996.8 / SLOTS + 3.6 and ``loop_overhead_cycles`` at most SLOTS times
-that bound less the 2,000-cycle latency. At 32 slots the second limit is
-112 cycles, the 80 cycles of sending and of the last completion's further
-beats in the plan's slot loop plus 32 for a + b.
+``make bench-slots SLOTS_TRIAL=32`` runs long_frames, the workload,
+long_bursts in read and in random order and block_segments in the simulator
+with a copy of the package at that SLOTS value in ``build/bench``, outside
+sign-off. It fails on a failing run, and unless each frame interval is at
+most 1,996.8 / SLOTS + 3.6 and the workload's ``loop_overhead_cycles`` at
+most SLOTS times that bound less the 2,000-cycle latency. At 32 slots the
+second limit is 112 cycles, the 80 cycles of sending and of the last
+completion's further beats in the plan's slot loop plus 32 for a + b.
 
 Where a slot's region holds exactly one frame (SLOTS from 26 to 32), ``make
 bench-slots`` also runs ``early_error``, ``early_port_abort`` and
@@ -676,10 +685,8 @@ must then abort exactly the bursts that the interface chapter names and leave
 the other whole. ``write_guard`` holds the stream for 300 to 1,200 cycles at a
 time under a host latency of 30 to 70 cycles and must see a completion held
 at the host port for 32 cycles of such a hold. Each run fails when its set-up
-did not occur. At 32 slots on the RTL of dce5428 ``early_port_abort`` fails in
-its last case, in which the abort bit of the new burst's port is cleared again
-before the earlier burst ends. The new burst then logs no code 11 and its slot
-is never released.
+did not occur, and each was seen to fail on a copy of the RTL without the rule
+that it covers. All three pass at 32 slots.
 
 ``make loop-trace SLOTS_TRIAL=32`` runs the same workload with
 ``tests/cases/frame_loop_trace.sv`` as a second top, which prints the reads,
