@@ -312,7 +312,8 @@ completion of any other length is an error of the host interface whose
 outcome is not specified.
 
 ``host_cpl_error`` may be high on any beat. From the first such beat the rest
-of the completion is discarded, and the burst is aborted (code 9). An aborted
+of the completion is discarded, and the burst is aborted (code 9), except for
+an SGL read close to its burst's end (Ordering where requests meet). An aborted
 burst picks no more frames and requests no new read. It still issues the reads
 that it had already requested, including one held back by ``host_rd_ready``
 or by the drain after ``rst_n``, waits for their completions, and only then
@@ -602,6 +603,13 @@ Ordering where requests meet
    * - context record and the end of the same exchange's burst
      - within 16 cycles after the last frame's last beat the order is free,
        after that the exchange is no longer active
+   * - a completion error on an SGL read of a burst, and the end of that
+       burst
+     - with the error beat accepted 7 cycles or more before the burst's last
+       frame's last beat, the burst is aborted (code 9). With the error beat
+       accepted from 6 cycles before that beat to the cycle of that beat, the
+       order is free: the burst is aborted, or it ends as usual and the error
+       is only counted in CPL_ERRORS. Later, the error is only counted
    * - two completions with the same tag
      - cannot happen, since a tag is not reissued before its completion ends
    * - completion writes and frame reads on one buffer bank

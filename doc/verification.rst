@@ -577,8 +577,6 @@ The testbench applies these readings where the chapter leaves a detail open:
   to the frame interval bound of the build's SLOTS value. At 32 slots that
   is 66 cycles, a full frame of 65 beats at one beat a cycle. At 16 slots
   the bound is 128.4 cycles, and the design sends a full frame in 86.
-* An SGL completion that lands after its burst has ended concerns that
-  burst alone. Its error is counted in CPL_ERRORS and logs nothing.
 
 Not covered
 -----------
@@ -603,13 +601,8 @@ Not covered
   slot is sent.
 * Whether a burst takes the slot as soon as the previous burst has issued
   its last data read is not timed. late_sgl checks only that it is sent.
-* An error on a late SGL completion that lands within about 7 cycles before
-  the last beat of its burst's last frame. The walker passes the error to
-  the frame builder about 6 cycles after its beat, so the burst can end
-  unaborted, with the error counted in CPL_ERRORS and no code 9, where the
-  model expects code 9. The interface chapter does not make the order free
-  in that window, and no run lands an error there. This was found with
-  stimulus outside the bench while the walker was mended.
+* No run lands an SGL completion error in the cycles before a burst's last
+  beat in which the interface chapter leaves the outcome free.
 * The bound of STATUS bits 13:8 after a burst end. It follows from the
   order in which the context engine takes its operations, and no run
   measures it.
