@@ -6,8 +6,11 @@ it had been changed by the first review's fixes. Each review worked concrete
 cases through the plan and reported only faults that it could show. R1 to
 R15 are the findings of the first review and S1 to S6 those of the second.
 K1 to K5 are cases against the clock structure of release 1.0, worked
-before the clock structure of release 1.1 was designed, and P1 to P5 cases
-against the power and area recovery of release 1.2.
+before the clock structure of release 1.1 was designed, P1 to P5 cases
+against the power and area recovery of release 1.2, and E1 to E8 cases
+against the plan's changes for 32 slots (reads of a new burst before its
+frame start, the 32-line lead release with its write guard, the oldest-first
+pick), reviewed from the requirements and the plan alone.
 Each row gives the failing case, its severity, how the design stands and the
 test or run that covers it. Tests are named by their purpose, and the
 verification chapter gives the testbench file of each.
@@ -362,6 +365,78 @@ verification chapter gives the testbench file of each.
        18,515.9 um2 (p10). The plan's power breakdown gives each lever's
        share.
      - breakdown table in the plan (Power)
+   * - E1
+     - A burst's port is aborted after its last frame was picked and the
+       frame is dropped. The frame's last 32 lines never go back and the
+       write guard never ends, so the next burst's first completion stops
+       the completion port for every slot.
+     - high
+     - No fault: a picked frame is always sent whole, also after an abort,
+       so its lines go back and its last beat ends the guard. The plan now
+       says so.
+     - early_port_abort (make bench-slots at 32 slots), cases with the
+       earlier burst's port aborted while its last frame is held
+   * - E2
+     - A burst with reads out before its frame start is aborted and frees
+       its walker record after its last data read. A third burst takes the
+       record, continues the ring behind the aborted burst's lines and can
+       never complete its first frame.
+     - high
+     - No fault: such a burst is stopped, not killed, and keeps its walker
+       record until its frame start, after which it ends aborted once its
+       reads are back. The plan now says so.
+     - early_error and early_port_abort (make bench-slots at 32 slots)
+   * - E3
+     - From 24 slots up the oldest-first pick, if it aged a slot from the
+       moment its port gained credit, would always give a returned credit to
+       the lowest slot and starve a higher slot of the same port.
+     - medium
+     - No fault: the age is taken from the cycle in which the slot's next
+       frame became complete, before the credit check, so a frame that
+       waits for credit keeps its age. The plan now says so.
+     - none at the ports, since the interface chapter leaves the order of
+       frames of different bursts free (verification chapter, Not covered)
+   * - E4
+     - The interface chapter still says that a new burst's data reads wait
+       for the previous burst's end, that frames are picked round-robin,
+       and gives 70.33 cycles a frame at 32 slots.
+     - medium
+     - Fixed in the interface chapter (Transfer-ready, Frames, the ordering
+       table and Performance).
+     - document
+   * - E5
+     - Every build that carries the new parts (24 slots and up) holds more
+       than the 19,200 flops of the scan chains, and 32 slots still miss
+       66.0 cycles a frame in the workload.
+     - medium
+     - Stands. Trial synthesis at 32 slots gives 29,462 flops, and the
+       block is built at 16 slots, where the parts do not exist. The
+       workload at 32 slots gives 66.52 to 66.93 cycles a frame
+       (signoff/pending, target:frame_interval_32_slots).
+     - make trial-slots SLOTS_TRIAL=32; make bench-slots SLOTS_TRIAL=32
+   * - E6
+     - The plan said that with a host latency of 2,000 cycles no write is
+       ever held. With ``port_frame_ready`` low for more than about 1,970
+       cycles during a frame, writes are held and completions stop for
+       every slot until the frame ends.
+     - low
+     - Fixed in the plan's wording. There is no deadlock, because frame
+       reads need nothing of the write path.
+     - write_guard (make bench-slots at 32 slots)
+   * - E7
+     - The slot loop derivation (a + b <= 32) was not redone for the lead
+       release, so it no longer says what limits the figure.
+     - low
+     - Fixed in the plan: the loop holds about 34 of the 65 beats of
+       sending, and the frame stream and the completion port bind first.
+     - document
+   * - E8
+     - Three sentences of the plan contradicted the change: the frame
+       record taken before the first data read, burst byte ``b`` in region
+       line ``(b / 32) mod R``, and the round-robin pick in the units table.
+     - low
+     - Fixed in the plan and the units chapter.
+     - document
 
 Slot loop at 16 slots
 ---------------------

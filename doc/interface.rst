@@ -276,7 +276,8 @@ A transfer-ready that passes becomes a burst with its RX_ID. The exchange
 becomes active and its expected offset becomes offset plus length. Bursts take
 free slots in the order in which they pass. A slot is free for a new burst
 once the previous burst in it has issued its last data read, and the new
-burst's data reads wait until the previous burst has ended. While no slot is
+burst's data reads wait until the previous burst has ended, except as the
+ordering table gives for 26 to 32 slots. While no slot is
 free, checking waits, and ``port_xrdy_ready`` falls once 258 transfer-readies
 wait unchecked (256 in the queue and 2 in its input registers).
 ``port_xrdy_ready`` is low during ``rst_n`` and the init sweep.
@@ -389,8 +390,9 @@ are zero.
      - relative offset of the frame's first payload byte
 
 Frames of one burst leave in offset order. Frames of different bursts are
-picked round-robin among those whose data is all present and whose port holds
-credit, so their order is free. A frame is picked only while its port's
+picked among those whose data is all present and whose port holds credit,
+round-robin below 24 slots and oldest first from 24 slots up, so their order
+is free. A frame is picked only while its port's
 credit is above zero, and the pick takes one credit. A new frame can start
 every two cycles when every frame has one data beat.
 

@@ -92,7 +92,8 @@ Units
      - sixteen 256x128
    * - wde_frame_pick
      - south band
-     - eligibility, round-robin pick and credit decrement in two cycles
+     - eligibility, pick (round-robin, from 24 slots up oldest first) and
+       credit decrement in two cycles
      - four credit counters
    * - wde_frame_build
      - south band
@@ -110,10 +111,12 @@ Slots
 A slot has two records. The walker record holds the walk state of one burst,
 and the slot's 32 descriptors in the descriptor store belong to it. The frame
 record holds the header fields of one burst, its frame byte counters and its
-send position. A burst takes the walker record first and, before its first
-data read, the frame record. The walker record is freed in the cycle after
-the burst's last data read is issued, so the next burst can fetch its SGL
-entries while the frame record still sends the previous burst's last frames.
+send position. A burst takes the walker record first and then the frame
+record, before its first data read except where a region holds one frame
+(below). The walker record is freed in the cycle after the burst's last data
+read is issued, so the next burst can fetch its SGL entries while the frame
+record still sends the previous burst's last frames. A picked frame is always
+sent whole, also when its burst is aborted after the pick.
 The new burst's data reads start when the frame record is free, except where
 a region holds one frame (below). An SGL read that the previous burst still has
 outstanding belongs to that burst, so the new burst's first SGL read waits
@@ -132,10 +135,10 @@ bytes until after its frame start, so its walker record is never freed before
 the frame start. A port abort or a completion error does not kill a burst that
 has reads out before its frame start. Its reads stop, it takes the frame record
 as usual, starts it aborted (``frame_start_error``) and ends when its reads are
-back. A burst that ended well does not wait at its end for reads out, because
-those are the next burst's. A burst without reads before its frame start starts
-a new ring at line 0, since an aborted burst may leave lines that were never
-given back.
+back, and it keeps its walker record until then. A burst that ended well does
+not wait at its end for reads out, because those are the next burst's. A burst
+without reads before its frame start starts a new ring at line 0, since an
+aborted burst may leave lines that were never given back.
 
 Walker records are placed in the north band and frame records in the south
 band, so that no slot field has to cross the macro tier in each cycle. Descriptors are
@@ -145,7 +148,9 @@ Slot ``s`` owns buffer lines ``s x R`` to ``s x R + R - 1``. R
 (``REGION_LINES``) is 2,048 / SLOTS rounded down to a multiple of 16 lines.
 Sixteen lines are 512 bytes, the largest read, and a multiple of 16 also makes
 each region start in bank 0. Burst byte ``b`` lies in region line
-``(b / 32) mod R`` at lane ``b mod 32``, so each frame starts on a line.
+``(L + b / 32) mod R`` at lane ``b mod 32``, so each frame starts on a line.
+The start line ``L`` is 0, except that a burst that reads before its frame
+start continues the ring after the burst before it (below).
 
 The frame byte counters of a slot are indexed by frame number modulo
 ``FRAME_COUNTERS``. A window of R lines touches at most (R + 126) / 64 frames
@@ -295,9 +300,11 @@ one frame the release runs 32 lines ahead of the reads: the first 32 lines go
 back when the frame's first read issues and each further 16 lines after 16 more
 reads. The data buffer then holds every write to the slot from the frame's
 first read until its last beat has left (``write_guard``), which lowers
-``host_cpl_ready`` while it holds. With a host read latency of 2,000 cycles no
-write is ever held. The release stays tied to the frame's reads, so the
-walker's reads keep the pace of the frame stream.
+``host_cpl_ready`` for every slot while it holds. Since a picked frame is always
+sent, the guard always ends. With a host read latency of 2,000 cycles a write
+is held only when the stream stops for about 2,000 cycles during a frame. The
+release stays tied to the frame's reads, so the walker's reads keep the pace of
+the frame stream.
 
 The rule replaces two forms of written flag that lose bytes.
 
@@ -355,8 +362,9 @@ those whose next frame is complete, whose burst is not aborted and whose port
 holds credit above zero. In the second it chooses one round-robin and
 decrements that port's credit, so the next pick sees the new count. From 24
 slots up it chooses the oldest eligible frame instead, from a matrix that
-orders the slots as they become eligible (slots that become eligible in one
-cycle by index). It picks
+orders the slots by the cycle in which their next frame became complete, before
+the credit check (slots whose frames became complete in one cycle by index).
+A frame that waits for its port's credit therefore keeps its age. It picks
 the next frame while the current one is being sent. The shortest frame is a
 header beat and one data beat, so a pick every two cycles keeps the stream
 full. A three-cycle pick would leave the stream a third idle on such frames.
@@ -401,7 +409,10 @@ build does not carry them.
 * A frame gives its lines back 32 lines ahead of its reads (Shared lines), so
   a slot's last read of the next frame goes out about 32 cycles earlier. The
   release stays tied to the frame's reads, because reads that go out in bunches
-  wait longer at the host.
+  wait longer at the host. The loop then holds only about 34 of the 65 beats
+  of sending, so a + b with the queueing may take about 63 cycles, and the
+  frame stream (65 of every 66 cycles) and the completion port bind before
+  the budget of a + b does.
 * The walker reads the picked slot's descriptor during the op before, which
   saves the segment and wait steps of a read, and takes a slot back in the
   cycle that its room is enough.
@@ -488,7 +499,10 @@ Trial synthesis counts flops against 19,200 and cells against 75,000 and sets
 SLOTS (planned 32, accepted 12 to 32) to meet both. The result and the chosen
 SLOTS are recorded in runs/. The limits allow a ceiling of twice the planned
 cell count, and the sign-off machine fits about 110,000 synthesized cells in
-one level.
+one level. The parts built only from 24 slots up or where a region holds one
+frame add flops that no build under the flop limit carries: at 32 slots trial
+synthesis of commit 2d310a2 gives 102,579 cells and 29,462 flops, so the block
+is built at 16 slots.
 
 The layout adds about as many cells again as synthesis gives. The table
 counts the placed cells of release 1.0 (run p12, equal to p10), release

@@ -12,8 +12,9 @@ table, the frame picker and the frame builder. Every signal below is in the
 
 Sizes come from ``wde_pkg``. A slot owns the buffer lines ``s x R`` to
 ``s x R + R - 1``, with ``R = REGION_LINES``. Burst byte ``b`` (counted from
-the burst's offset) lies in region line ``(b / 32) mod R``, at lane
-``b mod 32``, so every frame starts on a line. The frame counters of a slot
+the burst's offset) lies in region line ``(L + b / 32) mod R``, at lane
+``b mod 32``, so every frame starts on a line. The start line ``L`` is 0
+except for a burst that reads before its frame start (plan, Slots). The frame counters of a slot
 are indexed by the frame number modulo ``FRAME_COUNTERS``.
 
 Context store and burst creation
