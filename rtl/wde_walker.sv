@@ -328,6 +328,9 @@ module wde_walker
   logic [24:0]         load_lead;
   logic [25-UNIT_SHIFT:0] load_span;
   logic [BEYOND_W-1:0] load_units;
+  logic                load_units_valid;
+  logic [SLOT_W-1:0]   load_units_slot;
+  logic [BEYOND_W-1:0] load_units_q;
   logic                entry_units_valid;
   logic [SLOT_W-1:0]   entry_units_slot;
   logic [25-UNIT_SHIFT:0] entry_units;
@@ -378,6 +381,7 @@ module wde_walker
     logic                sgl_wait;
     logic [BEYOND_W-1:0] beyond;
     logic                units_here;
+    logic                units_load;
     logic                stop;
     logic                kill;
     logic [XID_W-1:0]    xid;
@@ -437,6 +441,7 @@ module wde_walker
     assign end_sgl = end_here & cpl_end_sgl;
     assign flight_here = flight_end_valid && (flight_end_slot == SLOT_W'(s));
     assign units_here = entry_units_valid && (entry_units_slot == SLOT_W'(s));
+    assign units_load = load_units_valid && (load_units_slot == SLOT_W'(s));
     assign sgl_ok = end_sgl & !cpl_end_error & ((state == ST_START) | (state == ST_READ));
     // an SGL read still out while the record is idle or fetching belongs to the burst that left the record
     assign inherited = sgl_pending & ((state == ST_IDLE) | (state == ST_FETCH));
@@ -457,7 +462,7 @@ module wde_walker
     wde_clock_gate u_record_gate (
       .clk         (clk),
       .enable      (!rst_n | load | mine | release_here | end_here | flight_here | room_enough | abort_here | kill_here
-                    | units_here),
+                    | units_here | units_load),
       .test_enable (scan_en),
       .gated_clk   (record_clk)
     );
@@ -506,8 +511,11 @@ module wde_walker
         // Burst bytes past the held entries, in units of 512 or 32 bytes. The count starts rounded down and each entry
         // takes its length rounded up, so it never overstates, and a nonzero count shows that a further entry is
         // needed.
+        // the span is registered first and lands a cycle after the load, long before any entry of the burst
         if (load) begin
-          beyond <= load_units;
+          beyond <= '0;
+        end else if (units_load) begin
+          beyond <= load_units_q;
         end else if (mine && update_sgl && update_list_end) begin
           beyond <= '0;
         end else if (units_here) begin
@@ -954,6 +962,19 @@ module wde_walker
   assign load_lead = {1'b0, burst_offset} - {1'b0, burst_walk_offset};
   assign load_span = (26 - UNIT_SHIFT)'(({1'b0, load_lead} + 26'(burst_length)) >> UNIT_SHIFT);
   assign load_units = load_lead[24] ? '0 : ((load_span[25-UNIT_SHIFT:BEYOND_W] != '0) ? '1 : load_span[BEYOND_W-1:0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_units_valid <= 1'b0;
+    end else begin
+      load_units_valid <= burst_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_units_slot <= burst_slot;
+    load_units_q <= load_units;
+  end
 
   // units of the entries that the realigner writes, applied a cycle later
   function automatic logic [24-UNIT_SHIFT:0] units_up(input logic [23:0] bytes);
