@@ -10,6 +10,12 @@ const
   STRAY_XRDYS: 1;
   READ_ERRORS: 1;
 
+  -- one-frame region (32 slots) of whole lines, and 2,080 bytes scaled to
+  -- a frame of LINES lines
+  ONE_FRAME_REGION: true;
+  LINES: 2;
+  EARLY_RESERVE: 3;
+
   -- earlier rules, one switch each
   OLD_BOUNDARY_FLAG: false;
   OLD_FLAG_IN_WALKER: false;
@@ -17,6 +23,10 @@ const
   COUNT_AT_ARRIVAL: false;
   PICK_WITHOUT_MASK: false;
   RELEASE_DURING_FRAME: false;
+  WRITES_UNGUARDED: false;
+  EARLY_BEFORE_LAST_PICK: false;
+  CLEAR_AT_EARLY_START: false;
+  ERROR_TO_FRAME_RECORD: false;
 
 type
   slot_t: 0..SLOTS-1;
@@ -28,6 +38,8 @@ type
   parts_t: 1..GROUPS;
   boundary_t: 1..GROUPS-1;
   unit_t: 0..MERGE_UNITS-1;
+  ring_line_t: 0..LINES-1;
+  burst_lines_t: 0..FRAMES*LINES;
 
   -- the read that wrote a byte group
   datum_t: record
@@ -37,6 +49,33 @@ type
   end;
 
   line_t: array [group_t] of datum_t;
+
+  -- line of a one-frame region
+  cell_t: record
+    held: boolean;
+    claim: datum_t;
+    unread: boolean;
+    data: datum_t;
+  end;
+
+  -- walk counters and byte counter, kept across bursts
+  ring_t: record
+    line: ring_line_t;
+    free: 0..LINES;
+    reads: 0..TAGS;
+    last_picked: boolean;
+    count: 0..LINES;
+    clearing: boolean;
+    start_clearing: boolean;
+    guard: boolean;
+    cell: array [ring_line_t] of cell_t;
+  end;
+
+  release_t: record
+    valid: boolean;
+    slot: slot_t;
+    line: ring_line_t;
+  end;
 
   word_t: record
     active: boolean;
@@ -96,6 +135,9 @@ type
     frame: index_t;
     part: group_t;
     written: array [index_t] of boolean;
+    launched: boolean;
+    early_error: boolean;
+    first_line: ring_line_t;
   end;
 
   frame_record_t: record
@@ -110,6 +152,8 @@ type
     present: array [index_t] of 0..GROUPS;
     line: array [index_t] of line_t;
     flags: array [index_t] of array [boundary_t] of boolean;
+    start: ring_line_t;
+    ended: boolean;
   end;
 
   tag_kind_t: enum { DESC, DATA_READ };
@@ -123,6 +167,7 @@ type
     frame: index_t;
     part: group_t;
     parts: parts_t;
+    line: ring_line_t;
   end;
 
   part_write_t: record
@@ -133,6 +178,7 @@ type
     frame: index_t;
     part: group_t;
     parts: parts_t;
+    line: ring_line_t;
   end;
 
   merge_unit_t: record
@@ -163,6 +209,8 @@ type
     beat: beat_t;
     queued: boolean;
     next: slot_t;
+    index: ring_line_t;
+    released: 0..LINES;
   end;
 
   state_t: record
@@ -189,6 +237,8 @@ type
     on_link: 0..BB_CREDIT;
     stray_budget: 0..STRAY_XRDYS;
     error_budget: 0..READ_ERRORS;
+    ring: array [slot_t] of ring_t;
+    release: release_t;
     idle_toggle: boolean;
   end;
 
@@ -256,6 +306,74 @@ begin
   return d;
 end;
 
+-- one-frame region, the layout giving the lines of each frame
+
+function region_line(start: ring_line_t; k: ring_line_t): ring_line_t;
+begin
+  if start + k >= LINES then
+    return start + k - LINES;
+  else
+    return start + k;
+  end;
+end;
+
+function lines_left(var c: state_t; slot: slot_t): burst_lines_t;
+var
+  n: burst_lines_t;
+begin
+  n := 0;
+  for i: index_t do
+    if i >= c.walker[slot].frame then
+      if i < c.walker[slot].length then
+        n := n + c.exchange[c.walker[slot].xid].layout[c.walker[slot].offset + i];
+      end;
+    end;
+  end;
+  return n - c.walker[slot].part;
+end;
+
+-- frame_last_picked before its register
+function frame_done_picking(var c: state_t; slot: slot_t): boolean;
+begin
+  if !c.frame[slot].busy then
+    return false;
+  end;
+  return c.frame[slot].sent = c.frame[slot].length |
+    (c.frame[slot].picked & c.frame[slot].sent + 1 = c.frame[slot].length);
+end;
+
+function early_phase(var c: state_t; slot: slot_t): boolean;
+begin
+  if !c.walker[slot].busy then
+    return false;
+  end;
+  return c.walker[slot].launched & !frame_holds(c, slot, c.walker[slot].xid, c.walker[slot].offset);
+end;
+
+function early_read_ok(var c: state_t; slot: slot_t): boolean;
+begin
+  if !c.frame[slot].busy then
+    return false;
+  end;
+  return (EARLY_BEFORE_LAST_PICK | c.ring[slot].last_picked) & lines_left(c, slot) > EARLY_RESERVE;
+end;
+
+function frame_ending(var c: state_t; slot: slot_t): boolean;
+begin
+  if !ONE_FRAME_REGION | !c.frame[slot].busy then
+    return false;
+  end;
+  return !c.frame[slot].aborted & c.frame[slot].sent = c.frame[slot].length;
+end;
+
+function frame_start_ready(var c: state_t; slot: slot_t): boolean;
+begin
+  if !c.walker[slot].busy | c.frame[slot].busy | c.walker[slot].phase != DATA_READS then
+    return false;
+  end;
+  return !c.walker[slot].aborted | (ONE_FRAME_REGION & c.walker[slot].launched);
+end;
+
 -- unit conditions on the current state
 
 function walker_free(var c: state_t): boolean;
@@ -283,6 +401,12 @@ begin
   end;
   if c.walker[slot].phase = DESC_READ then
     return true;
+  end;
+  if ONE_FRAME_REGION then
+    if c.walker[slot].phase != DATA_READS | c.ring[slot].free = 0 then
+      return false;
+    end;
+    return frame_holds(c, slot, c.walker[slot].xid, c.walker[slot].offset) | early_read_ok(c, slot);
   end;
   if c.walker[slot].phase != DATA_READS |
      !frame_holds(c, slot, c.walker[slot].xid, c.walker[slot].offset) then
@@ -378,7 +502,14 @@ begin
   if !f.busy then
     return false;
   end;
-  return f.aborted & f.inflight = 0 & (RELEASE_DURING_FRAME | !f.picked) &
+  if ONE_FRAME_REGION then
+    if c.ring[slot].reads != 0 then
+      return false;
+    end;
+  elsif f.inflight != 0 then
+    return false;
+  end;
+  return f.aborted & (RELEASE_DURING_FRAME | !f.picked) &
     !merges_for(c, slot) &
     !(walker_holds(c, slot, f.xid, f.offset) & c.walker[slot].phase = DESC_WAIT);
 end;
@@ -391,6 +522,9 @@ begin
   if !w.busy then
     return false;
   end;
+  if ONE_FRAME_REGION & w.launched then
+    return false;
+  end;
   return w.aborted & w.phase != DESC_WAIT & !frame_holds(c, slot, w.xid, w.offset);
 end;
 
@@ -401,6 +535,10 @@ begin
   end;
   if c.frame[slot].aborted | c.frame[slot].picked | c.frame[slot].sent = c.frame[slot].length then
     return false;
+  end;
+  if ONE_FRAME_REGION then
+    return !c.ring[slot].clearing & !c.ring[slot].start_clearing &
+      c.ring[slot].count = c.exchange[c.frame[slot].xid].layout[c.frame[slot].offset + c.frame[slot].sent];
   end;
   return c.frame[slot].present[c.frame[slot].sent] = GROUPS;
 end;
@@ -480,7 +618,12 @@ begin
     !c.line_write.valid & c.bank_op.kind = NO_ACCESS & c.merge_count = 0 & !c.builder.busy &
     (forall u: unit_t do c.merge_unit[u].phase = IDLE end) &
     (forall slot: slot_t do !c.walker[slot].busy & !c.frame[slot].busy & !c.eligible[slot] end) &
-    (forall t: tag_t do !c.tag[t].busy end);
+    (forall t: tag_t do !c.tag[t].busy end) &
+    !c.release.valid &
+    (forall slot: slot_t do
+       c.ring[slot].reads = 0 & !c.ring[slot].guard & !c.ring[slot].clearing & !c.ring[slot].start_clearing &
+       !c.ring[slot].last_picked
+     end);
 end;
 
 function pipeline_can_move(var c: state_t): boolean;
@@ -493,10 +636,12 @@ begin
     (exists t: tag_t do c.host_pending[t] end) |
     (exists slot: slot_t do
        frame_eligible(c, slot) != c.eligible[slot] |
-       frame_release_ready(c, slot) | walker_release_ready(c, slot) |
-       (c.walker[slot].busy & !c.walker[slot].aborted & c.walker[slot].phase = DATA_READS &
-        !c.frame[slot].busy)
-     end);
+       frame_release_ready(c, slot) | walker_release_ready(c, slot) | frame_start_ready(c, slot) |
+       frame_ending(c, slot) |
+       c.ring[slot].clearing | c.ring[slot].start_clearing |
+       (ONE_FRAME_REGION & c.ring[slot].last_picked != frame_done_picking(c, slot))
+     end) |
+    c.release.valid;
 end;
 
 -- next-state helpers, writing s
@@ -584,6 +729,97 @@ begin
   end;
 end;
 
+-- line write, frame read and release in a one-frame region
+
+procedure write_cell(var c: state_t; w: part_write_t);
+var
+  cell: cell_t;
+begin
+  cell := c.ring[w.slot].cell[w.line];
+  if !cell.held then
+    error "line write into a line that the walker does not hold";
+  end;
+  if cell.claim != part_datum(w) then
+    error "line write into a line that another read holds";
+  end;
+  if cell.unread then
+    error "line written before the frame that held it has read it";
+  end;
+  if c.ring[w.slot].clearing | c.ring[w.slot].start_clearing then
+    error "bytes landed on a counter being cleared";
+  end;
+  s.ring[w.slot].cell[w.line].data := part_datum(w);
+  s.ring[w.slot].cell[w.line].unread := true;
+  s.ring[w.slot].count := c.ring[w.slot].count + 1;
+end;
+
+procedure read_cell(var c: state_t; slot: slot_t; k: ring_line_t);
+var
+  l: ring_line_t;
+  d: datum_t;
+begin
+  l := region_line(c.frame[slot].start, k);
+  d.xid := c.frame[slot].xid;
+  d.frame := c.frame[slot].offset + c.frame[slot].sent;
+  d.part := k;
+  if !c.ring[slot].cell[l].unread | c.ring[slot].cell[l].data != d then
+    error "frame read with a line that its own read did not write";
+  end;
+  s.ring[slot].cell[l].unread := false;
+  undefine s.ring[slot].cell[l].data;
+end;
+
+procedure give_back(slot: slot_t; l: ring_line_t);
+begin
+  if s.release.valid then
+    error "two line releases in one cycle";
+  end;
+  s.release.valid := true;
+  s.release.slot := slot;
+  s.release.line := l;
+end;
+
+-- frame taken by the builder
+procedure take_frame(var c: state_t; slot: slot_t);
+begin
+  s.builder.slot := slot;
+  s.builder.beat := HEADER;
+  if ONE_FRAME_REGION then
+    s.builder.index := 0;
+    s.builder.released := 1;
+    give_back(slot, c.frame[slot].start);
+    s.ring[slot].guard := true;
+  end;
+end;
+
+function more_lines(var c: state_t): boolean;
+var
+  slot: slot_t;
+begin
+  if !ONE_FRAME_REGION then
+    return false;
+  end;
+  slot := c.builder.slot;
+  return c.builder.index + 1 < c.exchange[c.frame[slot].xid].layout[c.frame[slot].offset + c.frame[slot].sent];
+end;
+
+function held_by_guard(var c: state_t): boolean;
+begin
+  return ONE_FRAME_REGION & !WRITES_UNGUARDED & c.ring[c.line_write.slot].guard;
+end;
+
+-- each frame read gives back the next line, one line ahead of the reads
+procedure release_ahead(var c: state_t);
+var
+  slot: slot_t;
+begin
+  slot := c.builder.slot;
+  if c.builder.released < c.exchange[c.frame[slot].xid].layout[c.frame[slot].offset + c.frame[slot].sent] then
+    give_back(slot, region_line(c.frame[slot].start, c.builder.released));
+    s.builder.released := c.builder.released + 1;
+  end;
+end;
+
 -- one clk cycle
 
 procedure cycle(xin: xrdy_t; cin: completion_t; grant: slot_t; read: slot_t; pick: slot_t;
@@ -603,9 +839,33 @@ var
   bank_next: boolean;
   no_copy: line_t;
   offset: count_t;
+  l: ring_line_t;
 begin
   c := s;
   undefine no_copy;
+
+  -- counter clears and lines given back
+  if ONE_FRAME_REGION then
+    for r: slot_t do
+      if c.ring[r].clearing | c.ring[r].start_clearing then
+        s.ring[r].count := 0;
+        s.ring[r].clearing := false;
+        s.ring[r].start_clearing := false;
+      end;
+      s.ring[r].last_picked := frame_done_picking(c, r);
+    end;
+    if c.release.valid then
+      slot := c.release.slot;
+      if !c.ring[slot].cell[c.release.line].held then
+        error "frame gives back a line that the walker does not hold";
+      end;
+      s.ring[slot].cell[c.release.line].held := false;
+      undefine s.ring[slot].cell[c.release.line].claim;
+      s.ring[slot].free := c.ring[slot].free + 1;
+      undefine s.release;
+      s.release.valid := false;
+    end;
+  end;
 
   -- context store access this cycle
 
@@ -710,6 +970,11 @@ begin
       s.walker[grant].aborted := false;
       s.walker[grant].frame := 0;
       s.walker[grant].part := 0;
+      if ONE_FRAME_REGION then
+        s.walker[grant].launched := false;
+        s.walker[grant].early_error := false;
+        s.walker[grant].first_line := c.ring[grant].line;
+      end;
       if OLD_FLAG_IN_WALKER then
         for i: index_t do
           s.walker[grant].written[i] := false;
@@ -759,9 +1024,31 @@ begin
       s.tag[t].frame := c.walker[read].frame;
       s.tag[t].part := c.walker[read].part;
       s.tag[t].parts := parts;
-      s.frame[read].inflight := s.frame[read].inflight + part_size(parts, c.walker[read].part);
+      if ONE_FRAME_REGION then
+        l := c.ring[read].line;
+        if c.ring[read].cell[l].held then
+          error "walker claims a line that no frame has given back";
+        end;
+        s.tag[t].parts := 1;
+        s.tag[t].line := l;
+        s.ring[read].cell[l].held := true;
+        s.ring[read].cell[l].claim.xid := x;
+        s.ring[read].cell[l].claim.frame := c.walker[read].offset + c.walker[read].frame;
+        s.ring[read].cell[l].claim.part := c.walker[read].part;
+        s.ring[read].line := region_line(l, 1);
+        s.ring[read].free := s.ring[read].free - 1;
+        s.ring[read].reads := s.ring[read].reads + 1;
+        if !frame_holds(c, read, x, c.walker[read].offset) then
+          s.walker[read].launched := true;
+        end;
+      else
+        s.frame[read].inflight := s.frame[read].inflight + part_size(parts, c.walker[read].part);
+      end;
       last := c.walker[read].frame + 1 = c.walker[read].length & c.walker[read].part + 1 = parts;
       if last then
+        if ONE_FRAME_REGION & !frame_holds(c, read, x, c.walker[read].offset) then
+          error "walker record given back before its frame start";
+        end;
         offset := c.walker[read].offset + c.walker[read].length;
         if s.walk_request[x].valid then
           error "second walk position write-back requested before the first was taken";
@@ -781,7 +1068,7 @@ begin
   end;
 
   for r: slot_t do
-    if c.walker[r].busy & !c.walker[r].aborted & c.walker[r].phase = DATA_READS & !c.frame[r].busy then
+    if frame_start_ready(c, r) then
       undefine s.frame[r];
       s.frame[r].busy := true;
       s.frame[r].xid := c.walker[r].xid;
@@ -789,8 +1076,36 @@ begin
       s.frame[r].length := c.walker[r].length;
       s.frame[r].aborted := false;
       s.frame[r].sent := 0;
-      s.frame[r].inflight := 0;
       s.frame[r].picked := false;
+    end;
+
+    -- without early reads the ring starts again at line 0, since an
+    -- aborted burst may have left lines behind
+    if frame_start_ready(c, r) & ONE_FRAME_REGION then
+      s.frame[r].ended := false;
+      if c.walker[r].launched then
+        s.frame[r].start := c.walker[r].first_line;
+        s.frame[r].aborted := c.walker[r].early_error;
+        if CLEAR_AT_EARLY_START then
+          s.ring[r].start_clearing := true;
+        end;
+      else
+        if c.ring[r].reads != 0 then
+          error "ring starts again with reads out in the region";
+        end;
+        s.frame[r].start := 0;
+        s.ring[r].line := 0;
+        s.ring[r].free := LINES;
+        for k: ring_line_t do
+          s.ring[r].cell[k].held := false;
+          undefine s.ring[r].cell[k].claim;
+          s.ring[r].cell[k].unread := false;
+          undefine s.ring[r].cell[k].data;
+        end;
+        s.ring[r].start_clearing := true;
+      end;
+    elsif frame_start_ready(c, r) then
+      s.frame[r].inflight := 0;
       for i: index_t do
         if i < c.walker[r].length then
           s.frame[r].present[i] := 0;
@@ -819,10 +1134,17 @@ begin
       end;
       s.walker[slot].phase := DATA_READS;
     else
-      if !frame_holds(c, slot, x, c.tag[t].offset) then
-        error "data completion outside its burst's region";
+      if ONE_FRAME_REGION then
+        if !frame_holds(c, slot, x, c.tag[t].offset) & !walker_holds(c, slot, x, c.tag[t].offset) then
+          error "data completion outside its burst's region";
+        end;
+        s.ring[slot].reads := s.ring[slot].reads - 1;
+      else
+        if !frame_holds(c, slot, x, c.tag[t].offset) then
+          error "data completion outside its burst's region";
+        end;
+        s.frame[slot].inflight := s.frame[slot].inflight - part_size(c.tag[t].parts, c.tag[t].part);
       end;
-      s.frame[slot].inflight := s.frame[slot].inflight - part_size(c.tag[t].parts, c.tag[t].part);
       if !c.completion.failed then
         w.valid := true;
         w.slot := slot;
@@ -831,6 +1153,9 @@ begin
         w.frame := c.tag[t].frame;
         w.part := c.tag[t].part;
         w.parts := c.tag[t].parts;
+        if ONE_FRAME_REGION then
+          w.line := c.tag[t].line;
+        end;
         if needs_merge(c, t) then
           s.merge_queue[c.merge_count] := w;
           s.merge_count := c.merge_count + 1;
@@ -854,10 +1179,39 @@ begin
       end;
     end;
     if c.completion.failed then
-      if c.tag[t].kind = DATA_READ & c.frame[slot].picked then
-        cover "read error while a frame of the burst is in the frame builder" true;
+      if c.tag[t].kind = DATA_READ & frame_holds(c, slot, x, c.tag[t].offset) then
+        if c.frame[slot].picked then
+          cover "read error while a frame of the burst is in the frame builder" true;
+        end;
       end;
-      abort_burst(slot, x, c.tag[t].offset);
+
+      -- errors go to the slot, as in the RTL. while the walker has early
+      -- reads out they stop that burst and are kept from the frame record,
+      -- which holds the burst before it
+      if ONE_FRAME_REGION & c.tag[t].kind = DATA_READ then
+        s.exchange[x].gap := true;
+        if early_phase(c, slot) & !frame_start_ready(c, slot) & !ERROR_TO_FRAME_RECORD then
+          if !walker_holds(c, slot, x, c.tag[t].offset) then
+            error "read error stops a burst that it does not belong to";
+          end;
+          if walker_holds(s, slot, x, c.tag[t].offset) then
+            s.walker[slot].aborted := true;
+            s.walker[slot].early_error := true;
+          end;
+        else
+          if s.frame[slot].busy then
+            if !frame_holds(s, slot, x, c.tag[t].offset) then
+              error "read error aborts the frame record of another burst";
+            end;
+            s.frame[slot].aborted := true;
+          end;
+          if walker_holds(s, slot, x, c.tag[t].offset) then
+            s.walker[slot].aborted := true;
+          end;
+        end;
+      else
+        abort_burst(slot, x, c.tag[t].offset);
+      end;
     end;
     undefine s.tag[t];
     s.tag[t].busy := false;
@@ -883,13 +1237,21 @@ begin
     if !c.frame[slot].picked then
       error "frame builder reads a frame that was not picked";
     end;
-    for g: group_t do
-      if !landed(c, slot, c.frame[slot].sent, g) then
-        error "frame read with a byte group that its own read did not write";
+    if ONE_FRAME_REGION then
+      read_cell(c, slot, c.builder.index);
+    else
+      for g: group_t do
+        if !landed(c, slot, c.frame[slot].sent, g) then
+          error "frame read with a byte group that its own read did not write";
+        end;
       end;
     end;
   elsif c.bank_op.kind = LINE_WRITE then
-    write_line(c, c.bank_op.entry, true, no_copy);
+    if ONE_FRAME_REGION then
+      write_cell(c, c.bank_op.entry);
+    else
+      write_line(c, c.bank_op.entry, true, no_copy);
+    end;
   elsif c.bank_op.kind = MERGE_READ then
     w := c.merge_unit[c.bank_op.unit].entry;
     if frame_holds(c, w.slot, w.xid, w.offset) then
@@ -909,11 +1271,12 @@ begin
   undefine s.bank_op;
   s.bank_op.kind := NO_ACCESS;
   bank_next := false;
-  if c.builder.busy & c.builder.beat = HEADER & ready then
+  if c.builder.busy & ready &
+     (c.builder.beat = HEADER | (c.builder.beat = PAYLOAD & more_lines(c))) then
     s.bank_op.kind := FRAME_READ;
     bank_next := true;
   end;
-  if !bank_next & c.line_write.valid then
+  if !bank_next & c.line_write.valid & !held_by_guard(c) then
     s.bank_op.kind := LINE_WRITE;
     s.bank_op.entry := c.line_write;
     undefine s.line_write;
@@ -962,13 +1325,15 @@ begin
     end;
     s.frame[pick].picked := true;
     s.credit := s.credit - 1;
+    if ONE_FRAME_REGION then
+      s.ring[pick].clearing := true;
+    end;
     if c.builder.busy then
       s.builder.queued := true;
       s.builder.next := pick;
     else
       s.builder.busy := true;
-      s.builder.slot := pick;
-      s.builder.beat := HEADER;
+      take_frame(c, pick);
     end;
   end;
 
@@ -978,8 +1343,15 @@ begin
     slot := c.builder.slot;
     if c.builder.beat = HEADER & ready then
       s.builder.beat := LINE_READ;
+      if ONE_FRAME_REGION then
+        release_ahead(c);
+      end;
     elsif c.builder.beat = LINE_READ then
       s.builder.beat := PAYLOAD;
+    elsif c.builder.beat = PAYLOAD & ready & more_lines(c) then
+      s.builder.index := c.builder.index + 1;
+      s.builder.beat := LINE_READ;
+      release_ahead(c);
     elsif c.builder.beat = PAYLOAD & ready then
       x := c.frame[slot].xid;
       f := c.frame[slot].sent;
@@ -996,6 +1368,10 @@ begin
 
       s.frame[slot].sent := f + 1;
       s.frame[slot].picked := false;
+      if ONE_FRAME_REGION then
+        s.frame[slot].start := (c.frame[slot].start + c.exchange[x].layout[offset]) % LINES;
+        s.ring[slot].guard := false;
+      end;
       undefine s.frame[slot].line[f];
       undefine s.frame[slot].present[f];
       if f = 1 then
@@ -1005,24 +1381,37 @@ begin
         if c.exchange[x].word.walk != c.frame[slot].offset + c.frame[slot].length then
           error "walk position not written back before the last frame";
         end;
-        release_frame(slot);
+        if !ONE_FRAME_REGION then
+          release_frame(slot);
+        end;
         request_clear(x);
       end;
 
       if c.builder.queued then
-        s.builder.slot := c.builder.next;
-        s.builder.beat := HEADER;
+        take_frame(c, c.builder.next);
         undefine s.builder.next;
         s.builder.queued := false;
       elsif s.builder.queued then
-        s.builder.slot := s.builder.next;
-        s.builder.beat := HEADER;
+        take_frame(c, s.builder.next);
         undefine s.builder.next;
         s.builder.queued := false;
       else
         undefine s.builder;
         s.builder.busy := false;
         s.builder.queued := false;
+      end;
+    end;
+  end;
+
+  -- in a one-frame region the record goes back two cycles after the last
+  -- beat, fewer than in the RTL, so that early reads can land before the
+  -- frame start. the active clear stays at the last beat
+  for r: slot_t do
+    if frame_ending(c, r) then
+      if c.frame[r].ended then
+        release_frame(r);
+      else
+        s.frame[r].ended := true;
       end;
     end;
   end;
@@ -1194,17 +1583,41 @@ begin
   s.on_link := 0;
   s.stray_budget := STRAY_XRDYS;
   s.error_budget := READ_ERRORS;
+  for r: slot_t do
+    s.ring[r].line := 0;
+    s.ring[r].free := LINES;
+    s.ring[r].reads := 0;
+    s.ring[r].last_picked := false;
+    s.ring[r].count := 0;
+    s.ring[r].clearing := false;
+    s.ring[r].start_clearing := false;
+    s.ring[r].guard := false;
+    for k: ring_line_t do
+      s.ring[r].cell[k].held := false;
+      s.ring[r].cell[k].unread := false;
+    end;
+  end;
+  s.release.valid := false;
   s.idle_toggle := false;
 end;
 
--- segment layouts, all lines whole or the first lines shared by three and two reads
+-- segment layouts, all lines whole or the first lines shared by three and two
+-- reads, and in a one-frame region a short or full frame of exchange 1
 ruleset shared: boolean do
   rule "layouts"
     isundefined(s.exchange[0].layout[0])
   ==>
   begin
     s.exchange[0].layout[1] := 1;
-    if shared then
+    if ONE_FRAME_REGION then
+      s.exchange[0].layout[0] := LINES;
+      s.exchange[0].layout[1] := LINES;
+      if shared then
+        s.exchange[1].layout[0] := 1;
+      else
+        s.exchange[1].layout[0] := LINES;
+      end;
+    elsif shared then
       s.exchange[0].layout[0] := 3;
       s.exchange[1].layout[0] := 2;
     else
@@ -1271,8 +1684,25 @@ invariant "a busy tag's burst holds its record"
   forall t: tag_t do
     s.tag[t].busy ->
       (s.tag[t].kind = DESC & walker_holds(s, s.tag[t].slot, s.tag[t].xid, s.tag[t].offset)) |
-      (s.tag[t].kind = DATA_READ & frame_holds(s, s.tag[t].slot, s.tag[t].xid, s.tag[t].offset))
+      (s.tag[t].kind = DATA_READ & frame_holds(s, s.tag[t].slot, s.tag[t].xid, s.tag[t].offset)) |
+      (s.tag[t].kind = DATA_READ & ONE_FRAME_REGION & walker_holds(s, s.tag[t].slot, s.tag[t].xid, s.tag[t].offset))
   end;
+
+function free_cells(var c: state_t; slot: slot_t): 0..LINES;
+var
+  n: 0..LINES;
+begin
+  n := 0;
+  for k: ring_line_t do
+    if !c.ring[slot].cell[k].held then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+invariant "free line count matches the lines given back"
+  forall slot: slot_t do s.ring[slot].free = free_cells(s, slot) end;
 
 invariant "no exchange stays active once its bursts are done"
   quiet(s) -> forall x: xid_t do !s.exchange[x].word.active end;
@@ -1283,13 +1713,55 @@ invariant "credits never above the login BB_credit"
 invariant "work pending implies a unit that moves it"
   isundefined(s.exchange[0].layout[0]) | quiet(s) | pipeline_can_move(s);
 
+-- covers of one region size hold trivially in a run of the other
+
 cover "a line of three reads is complete"
+  ONE_FRAME_REGION |
   exists slot: slot_t do
     frame_eligible(s, slot) & s.exchange[s.frame[slot].xid].layout[s.frame[slot].offset + s.frame[slot].sent] = 3
   end;
 
+cover "a frame of two lines is complete"
+  !ONE_FRAME_REGION |
+  exists slot: slot_t do
+    frame_eligible(s, slot) & s.exchange[s.frame[slot].xid].layout[s.frame[slot].offset + s.frame[slot].sent] = LINES
+  end;
+
 cover "completion stalls on a full merge queue"
-  s.completion.valid & !completion_can_finish(s);
+  ONE_FRAME_REGION | (s.completion.valid & !completion_can_finish(s));
+
+cover "completion stalls behind a write held by the write guard"
+  !ONE_FRAME_REGION | (s.completion.valid & !completion_can_finish(s) & held_by_guard(s));
+
+cover "data read before the frame start"
+  !ONE_FRAME_REGION | exists slot: slot_t do early_phase(s, slot) end;
+
+cover "early read lands before the frame start"
+  !ONE_FRAME_REGION | exists slot: slot_t do early_phase(s, slot) & s.ring[slot].count > 0 end;
+
+cover "early read error stops its burst before its frame start"
+  !ONE_FRAME_REGION | exists slot: slot_t do early_phase(s, slot) & s.walker[slot].early_error end;
+
+cover "burst stopped before its frame start starts aborted"
+  !ONE_FRAME_REGION |
+  exists slot: slot_t do
+    s.walker[slot].busy & s.frame[slot].busy &
+    frame_holds(s, slot, s.walker[slot].xid, s.walker[slot].offset) & s.walker[slot].early_error
+  end;
+
+cover "frame start continues the ring after early reads"
+  !ONE_FRAME_REGION |
+  exists slot: slot_t do
+    s.walker[slot].busy & s.frame[slot].busy &
+    frame_holds(s, slot, s.walker[slot].xid, s.walker[slot].offset) & s.walker[slot].launched &
+    s.frame[slot].start != 0
+  end;
+
+cover "line given back before the frame has read it"
+  !ONE_FRAME_REGION |
+  exists slot: slot_t do exists k: ring_line_t do
+    !s.ring[slot].cell[k].held & s.ring[slot].cell[k].unread
+  end end;
 
 cover "both slots and both tags busy"
   (forall slot: slot_t do s.frame[slot].busy end) & (forall t: tag_t do s.tag[t].busy end);
@@ -1298,6 +1770,7 @@ cover "frame waits for credit"
   s.credit = 0 & (exists slot: slot_t do frame_eligible(s, slot) end);
 
 cover "second frame complete before the first is sent"
+  ONE_FRAME_REGION |
   exists slot: slot_t do
     s.frame[slot].busy & s.frame[slot].sent = 0 & s.frame[slot].length = 2 &
     !isundefined(s.frame[slot].present[1]) & s.frame[slot].present[1] = GROUPS &
