@@ -192,6 +192,20 @@ flops per slot instead of 64.
      - 2,048
      - 2
 
+Where a region holds exactly one frame (32 slots), a new burst reads ahead of
+its frame start into the lines that the last frame of the burst before it gives
+back, and the slot pipeline model (chapter Protocol models) checks this cycle
+by cycle at two slots and two tags, with a frame of two lines whose lines go
+back one line ahead of its reads. It checks that a line is written only by the
+read that claimed it from the lines given back and never before the frame that
+held it has read it, that every frame reads the lines of its own burst, frame
+and SEQ_CNT order, and that no state is stuck. It leaves out shared lines, the
+port abort, reads of more than one line, the walker engine's steps and the pick
+order, so the oldest-first pick is checked only as one of the picker's choices.
+``make model`` ran it (slot_pipeline, 4 threads) in 249 s over 4,370,905
+states without error, and five runs that each restore an unsafe rule stop on
+their errors.
+
 Memories
 --------
 

@@ -129,9 +129,61 @@ wrong offset. One completion in the run may carry host_cpl_error.
      - header beat, line read, data beat with eof, one picked frame queued
        behind the current one. port_frame_ready may drop on either beat.
 
-The region of a slot holds the whole burst (two frames), which is the case of
-fewer than 32 slots, so a second frame can be complete before the first. The
-one-frame window of 32 slots is covered by the burst protocol model.
+The constant ``ONE_FRAME_REGION`` selects the region size. In run
+sp_two_frame_region the region of a slot holds the whole burst (two frames of
+one line), which is the case of fewer than 24 slots, so a second frame can be
+complete before the first.
+
+One-frame region
+~~~~~~~~~~~~~~~~
+
+The main run has a region of exactly one frame, the case of 32 slots
+(``REGION_LINES`` equal to ``FRAME_LINES``). A frame there is up to two lines,
+each written whole by one read, and the region is a ring of two lines.
+Exchange 0 sends two frames of two lines and exchange 1 one frame of one or
+two lines. A burst that follows another in its slot can read ahead of its
+frame start into the lines that the last frame before it gives back. The
+units differ from the table above as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - behaviour per cycle
+   * - walkers
+     - the line pointer and free-line count of a slot run on across bursts. A
+       burst takes the current line as its first line when it is loaded. Once
+       the registered frame_last_picked of its frame record is set, it issues
+       data reads before its frame start while more than three lines remain
+       (``EARLY_RESERVE``, 2,080 bytes scaled to a frame of two lines).
+   * - frame start
+     - when the frame record is free. A burst that read early starts at its
+       first line, keeps the bytes that have landed and starts aborted if an
+       early read failed. Any other burst starts the ring again at line 0
+       with every line free, and its counter is cleared a cycle later.
+   * - realigner
+     - an error on a data read goes to the slot, as in the RTL. While the
+       slot's walker has early reads out and does not start its frame in
+       that cycle, the error stops that burst and does not reach the frame
+       record, which holds the burst before it.
+   * - frame builder
+     - when it takes a frame it gives back the frame's first line and sets
+       the slot's write guard. Each frame read gives back the frame's next
+       line, and the last beat clears the guard. A line is read only after
+       the beat before it has left, so port_frame_ready low holds the reads.
+   * - data buffer bank
+     - a line write waits while its slot's write guard is set, and the
+       completions behind it wait in the one-entry write buffer.
+   * - byte counter
+     - one per slot, as at 32 slots, cleared in the cycle after each pick.
+   * - burst end
+     - the frame record is given back two cycles after the last beat without
+       waiting for reads out, which then belong to the next burst. The
+       active clear is requested at the last beat.
+
+These sizes scale the RTL's frame of 64 lines, whose first 32 lines go back
+when its first read issues and each further 16 lines 32 reads ahead.
 
 Sizes
 -----
@@ -148,12 +200,17 @@ Sizes
    * - frames per exchange, byte groups per line
      - 0 to 2, 3
      - 2 and 1, 3
+   * - lines per frame in a one-frame region
+     - none
+     - exchange 0: 2 and 2, exchange 1: 1 or 2
    * - region of a slot
      - 1 frame
-     - 2 frames
+     - 1 frame of 2 lines (main run), 2 frames of 1 line
+       (sp_two_frame_region)
    * - reads sharing the first frame's line
      - 1, 2 or 3
-     - exchange 0: 1 or 3, exchange 1: 1 or 2
+     - exchange 0: 1 or 3, exchange 1: 1 or 2 (two-frame region), 1
+       (one-frame region)
    * - login BB_credit
      - 1
      - 2
@@ -184,11 +241,18 @@ Checks
        before completing it. Every busy tag's burst holds the walker record
        (descriptor read) or frame record (data read) of its slot. Descriptor
        completions, line writes and merges land only in records and lines of
-       their own burst. One burst per exchange is in the slot table.
+       their own burst. One burst per exchange is in the slot table. In a
+       one-frame region a read claims only a line that the frame builder has
+       given back, the free-line count equals the lines given back, a line is
+       written only by the read that claimed it and never while it holds data
+       that its frame has not read, the walker record is never given back
+       before its frame start, the ring starts again only with no read out,
+       and a read error stops or aborts only its own burst.
    * - data
      - a frame is read only when every byte group holds the datum of its own
        read. Every line write checks that it does not overwrite a byte group
-       that already holds its right datum.
+       that already holds its right datum. No bytes land on a counter in the
+       cycle that clears it.
    * - order
      - the target checks that frames of an exchange arrive in offset order
        (with a gap only after an abort) and that SEQ_CNT counts up from 0
@@ -222,7 +286,13 @@ slots and both tags busy, a frame waiting for credit, the next burst fetching
 descriptors while the frame record still sends, a read error with another read
 of the burst outstanding, a zero-length transfer-ready at the expected offset,
 a second frame complete before the first is sent and a transfer-ready checked
-in the cycles right after the previous burst's last frame.
+in the cycles right after the previous burst's last frame. In a one-frame
+region they also include a data read before the frame start, an early read
+landed before the frame start, an early read error that starts the frame
+record aborted, a frame start that continues the ring at line 1, a line given
+back before its frame has read it and a completion held behind a guarded
+write. A cover point of one region size holds trivially in a run of the
+other.
 
 Decisions
 ---------
@@ -267,9 +337,14 @@ cleared with no minimum gap, given decision 3.
 Results
 -------
 
-All figures come from ``make model`` (runs named as in ``model/model.mk``) with
-rumur v2025.02.02-1 (Debian package rumur), on a 15-core AMD EPYC host. The two main runs use 4
-threads. The old-rule runs use 1 thread so that each trace is a shortest one.
+All figures come from one ``make model`` run (runs named as in
+``model/model.mk``) with rumur v2025.02.02-1 (Debian package rumur), on a
+15-core AMD EPYC host, with the three main runs made first one after another
+and then the old-rule runs four at a time (``make -j4 model``). The main runs
+use 4 threads. The old-rule runs use 1 thread so that each trace is a shortest
+one. The old-rule runs of the two-frame region also set ``ONE_FRAME_REGION``
+to false, and they give the same state counts as before the one-frame region
+was added.
 
 .. list-table::
    :header-rows: 1
@@ -283,22 +358,27 @@ threads. The old-rule runs use 1 thread so that each trace is a shortest one.
      - none
      - no error
      - 7,742,375
-     - 92 s
+     - 99 s
    * - slot_pipeline
-     - none
+     - none (one-frame region)
+     - no error
+     - 4,370,905
+     - 249 s
+   * - sp_two_frame_region
+     - ONE_FRAME_REGION = false
      - no error
      - 3,112,205
-     - 144 s
+     - 173 s
    * - bp_boundary_flag
      - OLD_BOUNDARY_FLAG
      - bytes lost (M1)
      - 140,756
-     - 6 s
+     - 7 s
    * - bp_flag_in_walker
      - OLD_FLAG_IN_WALKER
      - bytes lost (M2)
      - 135,619
-     - 6 s
+     - 7 s
    * - bp_zero_length
      - OLD_ZERO_LENGTH
      - work stuck (M3)
@@ -313,12 +393,12 @@ threads. The old-rule runs use 1 thread so that each trace is a shortest one.
      - OLD_NO_PORT_ABORT
      - work stuck (M5)
      - 283,412
-     - 10 s
+     - 13 s
    * - bp_release_before_merges
      - RELEASE_BEFORE_MERGES
      - merge into another burst's line (M6)
      - 954,959
-     - 36 s
+     - 44 s
    * - bp_release_before_descriptors
      - RELEASE_BEFORE_DESCRIPTORS
      - tag outlives its record (M7)
@@ -328,48 +408,75 @@ threads. The old-rule runs use 1 thread so that each trace is a shortest one.
      - OLD_BOUNDARY_FLAG
      - bytes lost (M1)
      - 180,332
-     - 21 s
+     - 27 s
    * - sp_flag_in_walker
      - OLD_FLAG_IN_WALKER
      - bytes lost (M2)
      - 126,661
-     - 13 s
+     - 17 s
    * - sp_context_rmw
      - OLD_CONTEXT_RMW
      - transfer-ready discarded (P1)
      - 917,629
-     - 158 s
+     - 176 s
    * - sp_count_at_arrival
      - COUNT_AT_ARRIVAL
      - frame read early (P2)
      - 307,954
-     - 37 s
+     - 46 s
    * - sp_merge_units
      - MERGE_UNITS = 2, MERGE_DEPTH = 2
      - bytes lost (P3)
      - 200,662
-     - 23 s
+     - 27 s
    * - sp_pick_without_mask
      - PICK_WITHOUT_MASK, READ_ERRORS = 0
      - frame picked twice (P4)
      - 66,097
-     - 7 s
+     - 9 s
    * - sp_pick_after_abort
      - PICK_WITHOUT_MASK, BB_CREDIT = 1
      - released region read (P5)
      - 248,131
-     - 32 s
+     - 36 s
    * - sp_release_during_frame
      - RELEASE_DURING_FRAME
      - released region read (P6)
      - 248,173
-     - 30 s
+     - 36 s
+   * - sp_unguarded_writes
+     - WRITES_UNGUARDED
+     - line written before it was read (P7)
+     - 915,009
+     - 165 s
+   * - sp_early_before_last_pick
+     - EARLY_BEFORE_LAST_PICK
+     - error reaches the next burst (P8)
+     - 152,849
+     - 22 s
+   * - sp_clear_at_early_start
+     - CLEAR_AT_EARLY_START
+     - bytes landed on a clearing counter (P9)
+     - 861,727
+     - 154 s
+   * - sp_error_to_frame_record
+     - ERROR_TO_FRAME_RECORD
+     - error aborts the burst before (P10)
+     - 469,914
+     - 84 s
+   * - sp_early_without_reserve
+     - EARLY_RESERVE = 0
+     - walker record freed before frame start (P11)
+     - 381,512
+     - 65 s
 
-The whole target, verifier compilation included, took 31 min. One further
-run, not part of ``make model``, checked the slot pipeline model with all nine
-pairs of layouts (one, two or three reads on the first line of each exchange).
-It is too long for the five-minute limit, so ``make model`` runs two of the
-pairs. Its figures are given in section Runs outside make model.
+The main runs took 14 min, verifier compilation included, and the old-rule
+runs a further 13 min. One further run, not part of ``make model``, checked
+the slot pipeline model of the two-frame region with all nine pairs of layouts
+(one, two or three reads on the first line of each exchange). It is too long
+for the five-minute limit, so ``make model`` runs two of the pairs. Its figures
+are given in section Runs outside make model. The main run of the one-frame
+region, at 249 s, is close to that limit.
 
 Counterexamples
 ---------------
@@ -511,6 +618,56 @@ P6, aborted burst released during its frame
   4 removes it. The errors run repeats the P5 sweep with ``port_frame_ready``
   held low for 600 cycles after the error while the next burst waits.
 
+The next five scenarios are of a one-frame region. In each, the burst before
+is exchange 1's one frame and the next burst is exchange 0's, in the same
+slot, unless the scenario says otherwise. None of them is yet a testbench case.
+
+P7, writes not held while a frame reads
+  Run sp_unguarded_writes. Exchange 0's burst of two frames has landed both
+  lines of its first frame. The frame builder takes the first frame and
+  gives back line 0 while port_frame_ready is low, so the header beat and the
+  frame's first line read wait. The walker reads the second frame's first
+  line into line 0, the host completes it at once and the line write
+  overwrites data that the first frame has not read. The write guard removes
+  it. In the RTL the same order arises for any line of a frame past the first
+  32, which go back before they are read.
+
+P8, early reads before the last pick
+  Run sp_early_before_last_pick, early reads as soon as the frame record is
+  busy. Exchange 1's frame of one line holds line 0 with its read out. The
+  next burst reads line 1 early. Exchange 1's read completes with
+  host_cpl_error, and because errors go to the slot and the slot's walker has
+  early reads out, the error stops the next burst and never reaches the
+  frame record that it belongs to. A run outside ``make model`` with
+  READ_ERRORS = 0 as well stopped on a line write landing in the cycle in
+  which the pick clears the slot's counter (170,025 states, 30 s).
+  Waiting for frame_last_picked removes both, since by then every read of the
+  burst before has landed and its counter has been cleared.
+
+P9, counter clear at the start of a burst that read early
+  Run sp_clear_at_early_start. Exchange 1's frame of one line is picked, the
+  next burst reads line 1 early, and the frame record is given back. The
+  early read's line write lands in the cycle after the frame start, in which
+  the start clears the slot's counter, so its bytes would be lost and the
+  frame would never be complete. Keeping the counter at the start of such a
+  burst removes it.
+
+P10, early read error passed to the frame record
+  Run sp_error_to_frame_record. Exchange 1's frame is picked and the next
+  burst reads line 1 early. That read completes with host_cpl_error, which
+  goes to the slot's frame record and aborts exchange 1's burst, while the
+  next burst would start its frame unaborted and wait for a line that never
+  lands. Keeping the error from the frame record and stopping the burst that
+  read early removes it.
+
+P11, early reads without the reserve
+  Run sp_early_without_reserve, early reads while any line of the burst
+  remains. The next burst is exchange 0's burst of one frame of two lines.
+  After exchange 1's frame is picked, its two lines come back and the next
+  burst reads both of them before its frame start. Its last read gives the
+  walker record back, so no unit is left to start its frame record. The
+  reserve of more than a frame's worth of lines removes it.
+
 Left out
 --------
 
@@ -523,11 +680,24 @@ outstanding. Such a completion is discarded without a change of state, which
 is safe only because the drain after rst_n keeps old completions off reused
 tags.
 
+In a one-frame region the slot pipeline model also leaves out lines shared by
+two reads (every line is written whole, so no merges), reads of more than one
+line and their cuts, the walker engine's steps and its SGL read sizes (one
+descriptor read a burst), the bytes in flight limit (the free lines bound the
+reads more tightly), the builder's read credits (a line is read only after the
+beat before it) and the pick order. The picker may choose any eligible slot,
+so the oldest-first pick is one of the choices checked and its fairness is not
+checked. A port abort, which stops a burst with early reads out in the RTL as
+an early read error does, is not in the model, so only the error path of that
+rule is checked. The end of a burst takes two cycles here against more in the
+RTL, and the active clear is requested at the last beat rather than with the
+end.
+
 The slot pipeline model leaves out context records and first bursts (the
 exchanges start open), the port abort bit and link failure, multi-beat
 completions (so freeing a tag at the first or the last beat cannot be told
 apart), the 256-entry transfer-ready queue (one input register), back-pressure
-on host_rd_ready, the one-frame window of 32 slots, byte rotation, descriptor
+on host_rd_ready, byte rotation, descriptor
 contents and segment search, and a target that sends its next transfer-ready
 before it has received the previous burst. Every line of the region lies in
 one bank, which is the worst case for bank conflicts. Frame eligibility, the
@@ -561,8 +731,8 @@ Running the models
 ------------------
 
 ``make model`` (``model/model.mk``) builds and runs both models into
-``build/model/``. Each old-rule run is made by copying the model with its
-constants rewritten, and the target fails if a constant is not found, if a main
+``build/model/``. Each old-rule run, and the main run sp_two_frame_region, is
+made by copying the model with its constants rewritten, and the target fails if a constant is not found, if a main
 run reports an error or a missed cover point or runs longer than five minutes,
 or if an old-rule run does not stop on its expected error. Each run leaves its
 log and a one-line summary (``.pass`` or ``.fail``) next to the verifier.
