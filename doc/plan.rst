@@ -130,9 +130,9 @@ its burst (``frame_last_picked``), the new burst issues data reads into the
 lines that this frame gives back, before its own frame start. It starts on the
 line after the previous burst's last line and passes that line to the frame
 record with its frame start (``frame_start_line``), and the frame record keeps
-the bytes that landed before it. Such a burst leaves at least its last 2,080
-bytes until after its frame start, so its walker record is never freed before
-the frame start. A port abort or a completion error does not kill a burst that
+the bytes that landed before it. Such a burst makes a read before its frame
+start only while more than 2,080 bytes of it are left, so its last read, after
+which its walker record is freed, always follows the frame start. A port abort or a completion error does not kill a burst that
 has reads out before its frame start. Its reads stop, it takes the frame record
 as usual, starts it aborted (``frame_start_error``) and ends when its reads are
 back, and it keeps its walker record until then. A burst that ended well does
@@ -192,7 +192,7 @@ flops per slot instead of 64.
      - 2,048
      - 2
 
-Where a region holds exactly one frame (32 slots), a new burst reads ahead of
+Where a region holds exactly one frame (26 to 32 slots), a new burst reads ahead of
 its frame start into the lines that the last frame of the burst before it gives
 back, and the slot pipeline model (chapter Protocol models) checks this cycle
 by cycle at two slots and two tags, with a frame of two lines whose lines go
