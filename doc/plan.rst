@@ -134,7 +134,8 @@ the bytes that landed before it. Such a burst makes a read before its frame
 start only while more than 2,080 bytes of it are left, so its last read, after
 which its walker record is freed, always follows the frame start. A port abort or a completion error does not kill a burst that
 has reads out before its frame start. Its reads stop, it takes the frame record
-as usual, starts it aborted (``frame_start_error``) and ends when its reads are
+as usual, starts it aborted (``frame_start_error``, or ``frame_start_killed``
+after a port abort) and ends when its reads are
 back, and it keeps its walker record until then. A burst that ended well does
 not wait at its end for reads out, because those are the next burst's. A burst
 without reads before its frame start starts a new ring at line 0, since an

@@ -639,6 +639,8 @@ Not covered
   fail at 32 slots on their own set-up checks, because their stimulus is
   timed for 16 slots, and the oldest-first pick has no run of its own, since
   the interface chapter leaves the order of frames of different bursts free.
+  The protocol model's cases P8 (early reads before the last pick) and P11
+  (early reads of a burst shorter than the reserve) have no run.
 * The RTL from an all-ones start state stops at the frame builder's
   assertions in the first ``clk`` cycle, because those assertions are
   enabled by the synchronized reset, which is high in that state until the
