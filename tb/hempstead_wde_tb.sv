@@ -3901,10 +3901,9 @@ module hempstead_wde_tb;
   endtask
 
   // Burst a, the first burst of a new exchange xa, takes the free slot, and burst b of the open exchange xb waits
-  // for it. The stream is held once a has sent every frame but its last, so b's data reads start while a's last
-  // frame has yet to leave. ok is low when b issued no data read before a ended.
-  task automatic early_start(input string name, input int xa, input int port_a, input int units_a, input int xb,
-                             input int offset_b, input int length_b, output burst_c a, output burst_c b, output bit ok);
+  // for it. The stream is held once a has sent every frame but its last. ok is low when either burst was not made.
+  task automatic early_pair(input string name, input int xa, input int port_a, input int units_a, input int xb,
+                            input int offset_b, input int length_b, output burst_c a, output burst_c b, output bit ok);
     int waited = 0;
     longint unsigned ptr = build_sgl(0, xa, units_a * 512 + 16384, SEG_ALIGNED);
     ok = 1'b0;
@@ -3930,9 +3929,19 @@ module hempstead_wde_tb;
       hold_last_of = null;
       return;
     end
+    ok = 1'b1;
+  endtask
+
+  // early_pair, then b's data reads start while a's last frame has yet to leave. ok is low when b issued no data
+  // read before a ended.
+  task automatic early_start(input string name, input int xa, input int port_a, input int units_a, input int xb,
+                             input int offset_b, input int length_b, output burst_c a, output burst_c b, output bit ok);
+    int waited = 0;
+    early_pair(name, xa, port_a, units_a, xb, offset_b, length_b, a, b, ok);
+    if (!ok) return;
+    ok = 1'b0;
 
     // the set-up: a data read of b while a's last frame has not left
-    waited = 0;
     while (b.first_data_cycle == 0 && !a.done && waited < 20000) begin
       @(posedge clk);
       waited++;
@@ -4179,6 +4188,151 @@ module hempstead_wde_tb;
     if (fail_count == 0) passed("early_read_port_abort");
   endtask
 
+  // header of burst a's last frame offered at the stream, which shows that the frame has been picked
+  function automatic bit last_header_offered(burst_c a);
+    bit [15:0] ox_id = {port_frame_data[135:128], port_frame_data[143:136]};
+    bit [15:0] seq_cnt = {port_frame_data[119:112], port_frame_data[127:120]};
+    return port_frame_valid && port_frame_sof && ox_id == 16'(a.xid) && seq_cnt == 16'(a.frames - 1);
+  endfunction
+
+  // Where burst b's data reads may start against the last frame of burst a, the burst before it in the slot. First
+  // a's last data read is held until well after b's SGL entries are back, and then fails or lands. Then b is no
+  // longer than the 2,080-byte reserve while a's last frame is picked and held, so b may read only after a ends.
+  task automatic test_early_order();
+    burst_c a;
+    burst_c b;
+    bit ok;
+    int held_sizes[8] = '{3, 6, 2, 5, 1, 7, 4, 3};
+    int sizes_a[6] = '{4, 8, 12, 6, 3, 2};
+    int lengths_b[3] = '{2048, 1024, 2080};
+    start_run(1000);
+    for (int p = 0; p < 3; p++) credit_auto[p] = 1;
+    credit_delay_low = 20;
+    credit_delay_high = 60;
+    host_latency = 300;
+    hold_other_slots(800);
+
+    // Burst a's last data read held past b's entries. Where a's last frame is shorter than 2,048 bytes, part of the
+    // region stays free, so b has room to read into as soon as it may.
+    for (int k = 0; k < 8; k++) begin
+      int xa = 100 + k;
+      int xb = 400 + k;
+      int units_a = held_sizes[k];
+      int length_b = k % 2 ? 8192 : 4096;
+      bit error = k % 4 < 2;
+      int error_beat = k % 2 ? 16 : 0;
+      host_rule_c held;
+      read_c last;
+      longint unsigned back_cycle;
+      longint unsigned release_cycle;
+      int waited = 0;
+      string name = $sformatf("early order %0d, a's last data read held, then %s", k,
+                              error ? (k % 2 ? "an error on its last beat" : "an error on its first beat") : "good data");
+      open_exchange(xb, (k + 1) % 3, length_b, 0);
+      held = add_rule(READ_DATA, 0, xa, units_a * 512 - 1, 0, 1000000, error ? error_beat : -1);
+      early_pair(name, xa, k % 3, units_a, xb, 0, length_b, a, b, ok);
+      if (!ok) return;
+
+      // the set-up: b's first entries back while a's last data read is out
+      while (!(held.hit_read != null && b.delivered.exists(b.ex.entry_at(b.offset))) && !a.done && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+      end
+      last = held.hit_read;
+      if (last == null || !b.delivered.exists(b.ex.entry_at(b.offset)) || a.done || last.first_beat_cycle != 0 ||
+          last.rel + last.len != a.offset + a.length || b.first_read_cycle <= last.issue_cycle) begin
+        fail($sformatf("%s: set-up not reached, a's last data read %s, b's first SGL read at %0d and its entries %0s back, a done %0d",
+                       name, last == null ? "not issued" : $sformatf("issued at %0d for offset 0x%0h length %0d", last.issue_cycle, last.rel, last.len),
+                       b.first_read_cycle, b.delivered.exists(b.ex.entry_at(b.offset)) ? "" : "not", a.done));
+        frame_hold = 0;
+        hold_last_of = null;
+        return;
+      end
+      back_cycle = cycle;
+      wait_cycles(500);
+      if (last.first_beat_cycle != 0) fail($sformatf("%s: set-up not reached, a's held read landed at %0d", name, last.first_beat_cycle));
+      last.due_cycle = cycle + 1;
+      release_cycle = cycle;
+      waited = 0;
+      while (last.last_beat_cycle == 0 && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      wait_cycles(300);
+      frame_hold = 0;
+      hold_last_of = null;
+      early_finish(name, a, b, error, 0, ok);
+      if (error && a.abort_code != CODE_CPL_ERROR) fail($sformatf("%s: burst a aborted with code %0d, expected %0d", name, a.abort_code, CODE_CPL_ERROR));
+      if (b.first_data_cycle == 0 || last.last_beat_cycle == 0 || b.first_data_cycle <= last.last_beat_cycle)
+        fail($sformatf("%s: b's first data read at %0d, not after the last beat of a's last data read at %0d", name,
+                       b.first_data_cycle, last.last_beat_cycle));
+      if (error && b.first_data_cycle <= a.end_cycle)
+        fail($sformatf("%s: b's first data read at %0d, not after aborted burst a ended at %0d", name, b.first_data_cycle, a.end_cycle));
+      $display("%s: a exchange %0d of %0d frames, b exchange %0d; b's entries back by %0d, a's last read issued at %0d, released at %0d, landed %0d to %0d in %0d beats (error beat %0d); b's first data read at %0d, a ended at %0d",
+               name, a.xid, a.frames, b.xid, back_cycle, last.issue_cycle, release_cycle, last.first_beat_cycle, last.last_beat_cycle,
+               last.beats, last.error_beat, b.first_data_cycle, a.end_cycle);
+      if (!ok) return;
+    end
+
+    // b no longer than the reserve, a's last frame picked and held
+    for (int k = 0; k < 6; k++) begin
+      int xa = 200 + k;
+      int xb = 420 + k;
+      int length_b = lengths_b[k % 3];
+      host_rule_c last_rule;
+      longint unsigned offered_cycle = 0;
+      int waited = 0;
+      string name = $sformatf("early order %0d, b of %0d bytes", 8 + k, length_b);
+      open_exchange(xb, (k + 1) % 3, length_b + 1024, 0);
+      last_rule = add_rule(READ_DATA, 0, xa, sizes_a[k] * 512 - 1, 0, -1, -1);
+      early_pair(name, xa, k % 3, sizes_a[k], xb, 0, length_b, a, b, ok);
+      if (!ok) return;
+
+      // the set-up: a's last header offered and held while b's entries are back
+      while (!(offered_cycle != 0 && b.delivered.exists(b.ex.entry_at(b.offset))) && !a.done && waited < 20000) begin
+        @(posedge clk);
+        waited++;
+        if (offered_cycle == 0 && last_header_offered(a)) offered_cycle = cycle;
+      end
+      if (offered_cycle == 0 || !b.delivered.exists(b.ex.entry_at(b.offset)) || a.done || last_rule.hit_read == null ||
+          b.first_read_cycle <= last_rule.hit_read.issue_cycle) begin
+        fail($sformatf("%s: set-up not reached, a's last header offered at %0d, b's first SGL read at %0d and its entries %0s back, a done %0d",
+                       name, offered_cycle, b.first_read_cycle, b.delivered.exists(b.ex.entry_at(b.offset)) ? "" : "not", a.done));
+        frame_hold = 0;
+        hold_last_of = null;
+        return;
+      end
+      wait_cycles(600);
+      if (a.done) fail($sformatf("%s: set-up not reached, a ended at %0d while its last frame was held", name, a.end_cycle));
+      frame_hold = 0;
+
+      // b must start only after a's last beat, and end within 5,000 cycles of it
+      waited = 0;
+      while (!a.done && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      waited = 0;
+      while (a.done && !b.done && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!a.done || !b.done) begin
+        fail($sformatf("%s: burst b of exchange %0d did not end within 5,000 cycles of a's end (a done %0d at %0d, b's first data read at %0d, %0d of %0d frames, %0d reads out)",
+                       name, b.xid, a.done, a.end_cycle, b.first_data_cycle, b.next_frame, b.frames, b.reads_outstanding));
+        return;
+      end
+      early_finish(name, a, b, 0, 0, ok);
+      if (b.first_data_cycle <= a.end_cycle) fail($sformatf("%s: b's first data read at %0d, before a ended at %0d", name, b.first_data_cycle, a.end_cycle));
+      $display("%s: a exchange %0d of %0d frames, b exchange %0d; a's last header offered at %0d with b's entries back, a ended at %0d, b's first data read at %0d, b ended at %0d",
+               name, a.xid, a.frames, b.xid, offered_cycle, a.end_cycle, b.first_data_cycle, b.end_cycle);
+      if (!ok) return;
+    end
+
+    release_held_slots("early order");
+    if (fail_count == 0) passed("early_reads_wait_for_last_pick_and_reserve");
+  endtask
+
   // Bursts in every slot with a short host latency and the stream held for long stretches, so that completions
   // meet lines that a frame has given back but not yet read. Every byte is checked, and the run must see the
   // host port held while the stream was.
@@ -4279,7 +4433,7 @@ module hempstead_wde_tb;
   // compiles the tests apart.
   int part_now = -1;
   string part_names[$] = '{"workload", "unaligned", "latency", "short_frames", "violations", "errors", "credits", "abort", "sgl", "registers", "reset", "reset_random", "sgl_block", "late_sgl", "end_row", "long_frames", "stray_cpl", "long_bursts", "block_segments", "early_error",
-                            "early_port_abort", "write_guard"};
+                            "early_port_abort", "write_guard", "early_order"};
 
   task automatic run_part(input string part);
     int found[$] = part_names.find_first_index(name) with (name == part);
@@ -4313,6 +4467,7 @@ module hempstead_wde_tb;
   initial forever begin wait (part_now == 19); test_early_error(); part_now = -1; end
   initial forever begin wait (part_now == 20); test_early_port_abort(); part_now = -1; end
   initial forever begin wait (part_now == 21); test_write_guard(); part_now = -1; end
+  initial forever begin wait (part_now == 22); test_early_order(); part_now = -1; end
 
   task automatic finish_run();
     if (model.extra_cuts != 0) fail($sformatf("%0d data reads end before the first cut point (segment end, host 512-byte boundary, frame boundary, burst end); first: %s",
