@@ -623,7 +623,8 @@ is exchange 1's one frame and the next burst is exchange 0's, in the same
 slot, unless the scenario says otherwise. P7 is the case of the write_guard run
 and P10 a case of the early_error run, and every early read in those runs and
 in the 32-slot workload lands before or after its frame start as in P9, each
-in ``make bench-slots`` at 32 slots. P8 and P11 have no testbench case.
+in ``make bench-slots`` at 32 slots. P8 and P11 are the cases of the early_order
+run there.
 
 P7, writes not held while a frame reads
   Run sp_unguarded_writes. Exchange 0's burst of two frames has landed both

@@ -635,12 +635,11 @@ Not covered
   (26 to 32 slots) or from 24 slots up are outside sign-off's bench, mutants
   and coverage, which run the build's 16 slots. ``make bench-slots
   SLOTS_TRIAL=32`` runs the throughput runs and early_error,
-  early_port_abort and write_guard there. The abort, errors and late_sgl runs
-  fail at 32 slots on their own set-up checks, because their stimulus is
-  timed for 16 slots, and the oldest-first pick has no run of its own, since
-  the interface chapter leaves the order of frames of different bursts free.
-  The protocol model's cases P8 (early reads before the last pick) and P11
-  (early reads of a burst shorter than the reserve) have no run.
+  early_port_abort, write_guard and early_order there. The abort, errors and
+  late_sgl runs fail at 32 slots on their own set-up checks, because their
+  stimulus is timed for 16 slots, and the oldest-first pick has no run of its
+  own, since the interface chapter leaves the order of frames of different
+  bursts free.
 * The RTL from an all-ones start state stops at the frame builder's
   assertions in the first ``clk`` cycle, because those assertions are
   enabled by the synchronized reset, which is high in that state until the
@@ -670,18 +669,43 @@ second limit is 112 cycles, the 80 cycles of sending and of the last
 completion's further beats in the plan's slot loop plus 32 for a + b.
 
 Where a slot's region holds exactly one frame (SLOTS from 26 to 32), ``make
-bench-slots`` also runs ``early_error``, ``early_port_abort`` and
-``write_guard``, and elsewhere it skips them with a line that says so. In the
-first two every slot but one is held by a burst of port 3 without credit, so
-each new burst takes the slot of the burst before it and reads data while that
-burst's last frame is held by ``port_frame_ready``. A completion error on such
-a read or on the new burst's second SGL read, or the abort bit of either port,
-must then abort exactly the bursts that the interface chapter names and leave
-the other whole. ``write_guard`` holds the stream for 300 to 1,200 cycles at a
-time under a host latency of 30 to 70 cycles and must see a completion held
-at the host port for 32 cycles of such a hold. Each run fails when its set-up
-did not occur, and each was seen to fail on a copy of the RTL without the rule
-that it covers. All three pass at 32 slots.
+bench-slots`` also runs ``early_error``, ``early_port_abort``, ``write_guard``
+and ``early_order``, and elsewhere it skips them with a line that says so. In
+``early_error``, ``early_port_abort`` and ``early_order`` all slots but one
+are held by bursts of port 3 without credit, so each new burst (b) takes the
+slot of the burst before it (a). In the first two, b reads data while a's last
+frame is held by ``port_frame_ready``. A completion error on such a read or on
+b's second SGL read, or the abort bit of either port, must then abort exactly
+the bursts that the interface chapter names and leave the other whole.
+``write_guard`` holds the stream for 300 to 1,200 cycles at a time under a
+host latency of 30 to 70 cycles and must see a completion held at the host
+port for 32 cycles of such a hold. Each run fails when its set-up did not
+occur, and each was seen to fail on a copy of the RTL without the rule that it
+covers. All four pass at 32 slots.
+
+``early_order`` holds the protocol model's cases P8 and P11. In eight cases
+the last data read of burst a is held by the host until 500 cycles after the
+first SGL entries of burst b are back, and then completes with
+``host_cpl_error`` (on its first or its last beat) or with good data. In seven
+of them a's last frame is shorter than 2,048 bytes, so b has free lines to
+read into. Burst a must be aborted with code 9 or sent whole, burst b must be
+sent whole with nothing logged for it, and b's first data read must follow the
+last beat of a's held read, because a's last frame cannot be picked before it.
+In six more cases b is 1,024, 2,048 or 2,080 bytes, no more than the
+2,080-byte reserve of the plan (Slots), and a's last header is held at the
+stream for 600 cycles after b's entries are back. The first data read of b
+must then follow a's last beat, and b must end within 5,000 cycles of it.
+
+At seed 1 of ``make bench-slots SLOTS_TRIAL=32``, b's first data read came 23
+to 29 cycles after the held read's last beat (before a's last frame left in
+the four cases with good data), and in the reserve cases 20 cycles after a's
+last beat, with b ending 405 to 742 cycles after it. With the walker's early
+reads allowed before ``frame_last_picked``, the first case failed as it is
+and on a copy of the testbench that gives it good data (b read at cycle
+10,295, the held read ended at 10,840, and b never ended). With the reserve set to 0 bytes, the first reserve
+case failed (b of 2,048 bytes read at 38,992 before a ended at 39,655, and
+never ended). The set-up checks were seen to fail on copies of the testbench
+whose held read had a latency of 50 cycles or whose stream was not held.
 
 ``make loop-trace SLOTS_TRIAL=32`` runs the same workload with
 ``tests/cases/frame_loop_trace.sv`` as a second top, which prints the reads,
