@@ -251,6 +251,7 @@ module wde_walker
   logic [63:0]         address;
   logic [4:0]          entries;
   logic [23:0]         segment_position;
+  logic [23:0]         to_end_full;
   logic [9:0]          to_end;
   logic [10+FRAME_COUNTER_W:0] relative;
   logic [7:0]          region_line;
@@ -1027,6 +1028,9 @@ module wde_walker
   assign lines = lane_sum[9:5] + 5'd1;
   assign line_sum = {1'b0, region_line} + {4'd0, line_advance};
   assign line_close = (lane_sum[4:0] == 5'd31) | (EARLY & (length == to_end));
+
+  // the bytes left are saturated after their register, since the slot select and the subtraction fill the load step
+  assign to_end = saturate({1'b0, to_end_full});
   assign line_wrapped = (line_sum >= 9'(REGION_LINES)) ? 8'(line_sum - 9'(REGION_LINES)) : line_sum[7:0];
 
   always_ff @(posedge clk) begin
@@ -1034,7 +1038,7 @@ module wde_walker
       S_LOAD: begin
         first_entry <= sel_index + 13'(sel_desc_count);
         segment_position <= sel_position - sel_walk_offset;
-        to_end <= saturate({1'b0, sel_bound - sel_position});
+        to_end_full <= sel_bound - sel_position;
         relative <= sel_position[10+FRAME_COUNTER_W:0] - sel_shared[WALK_OFFSET_LOW +: 11 + FRAME_COUNTER_W];
         region_line <= sel_shared[WALK_LINE +: 8];
       end
