@@ -180,6 +180,42 @@ count.
      - no congestion warning
      - 0
      - 572.40 x 143.10
+   * - X1
+     - 2d310a2
+     - 16
+     - GDS
+     - 66,760 (synthesized)
+     - 19,066
+     - -12.9 (sign-off's slack check)
+     - -0.10 (flow)
+     - 0.0 (flow)
+     - 5% of the die over, up to 139%
+     - 0
+     - 572.40 x 143.10
+   * - X2
+     - cba5246
+     - 16
+     - GDS, sign-off stopped
+     - 66,582 (synthesized)
+     - 19,079
+     - -4.3 (flow)
+     - -0.01 (flow)
+     - 0.0 (flow)
+     - not recorded
+     - 0
+     - 572.40 x 143.10
+   * - p18
+     - c060a22
+     - 16
+     - GDS, whole sign-off, recorded
+     - 125,984
+     - 19,093
+     - -9.6 (sign-off)
+     - -0.01 (sign-off)
+     - +1.4 (sign-off)
+     - not recorded
+     - 0
+     - 572.40 x 143.10
 
 Run p12 (``runs/p12_signoff.rst``) is ``make signoff`` on a clean clone of
 8e181ac, whose flow rebuilt p10's layout byte for byte; its figures are
@@ -203,7 +239,12 @@ release run of 72107a0 is release 1.3. The record
 ``runs/frame_loop_32.rst`` splits the slot loop of the workload at 32 slots
 on that RTL into its parts and compares a cycle model of it; it runs no
 layout. Synthesis at 32 slots on the RTL of 72107a0 gives 89,606 cells and
-26,478 flops.
+26,478 flops. X1, X2 and p18 (``runs/p18_frame_interval.rst``) laid out the RTL with
+the SGL read-ahead mended and the 32-slot slot loop changed, X1 and X2 each
+followed by an RTL commit for the walker path that missed setup, and p18 is
+``make signoff`` on a clean clone of c060a22, which fails sign-off on setup
+and slew. The record ``runs/frame_loop_32_changes.rst`` gives the 32-slot
+changes and their figures; it runs no layout.
 
 Trial synthesis at other SLOTS values
 -------------------------------------
