@@ -114,6 +114,12 @@ module wde_walker
   localparam int UNIT_SHIFT = SLIM ? 5 : 9;
   localparam int BEYOND_W = SLIM ? 16 : 8;
 
+  // With a region of one frame the completion port runs nearly full, and a host that returns due completions in any
+  // order finishes a frame's last read late. Reads therefore wait in a short queue and leave it no faster than the
+  // port returns their beats, so that the host holds at most one due read and returns completions in read order.
+  localparam bit PACE = EARLY;
+  localparam int READ_QUEUE = 4;
+
   // until the frame start a slot's shared field holds the header, after it the walk counters
   localparam int HEADER_RX_ID = 0;
   localparam int HEADER_D_ID = 16;
@@ -277,6 +283,12 @@ module wde_walker
   logic                halt_now;
   logic                issue_step;
   logic                issue_ready;
+  logic                read_room;
+  logic                read_load;
+  logic [TAG_W-1:0]    read_tag;
+  logic [63:0]         read_addr;
+  logic [9:0]          read_len;
+  logic                read_sgl;
   logic                issue;
   logic                cancel;
   logic [3:0]          desc_read_bank;
@@ -818,7 +830,7 @@ module wde_walker
 
 
   assign issue_step = (step == S_SGL_ISSUE) | ((step == S_ISSUE) & !advance_only & read_fits);
-  assign issue_ready = tag_avail & !host_rd_valid & !draining & !(read_last & (step == S_ISSUE) & walkback_valid);
+  assign issue_ready = tag_avail & read_room & !draining & !(read_last & (step == S_ISSUE) & walkback_valid);
   assign tag_write_valid = issue_step & issue_ready & tag_write_ready & !halt_now;
   assign tag_write_tag = tag_next;
   assign cancel = issue_step & halt_now;
@@ -1231,7 +1243,7 @@ module wde_walker
       end else if (walkback_ready) begin
         walkback_valid <= 1'b0;
       end
-      if (issue) begin
+      if (read_load) begin
         host_rd_valid <= 1'b1;
       end else if (host_rd_ready) begin
         host_rd_valid <= 1'b0;
@@ -1280,17 +1292,123 @@ module wde_walker
   assign frame_start_error = EARLY & sel_early_error;
   assign frame_start_killed = EARLY & sel_early_kill;
 
+  // paced read queue
+  if (PACE) begin : g_pace
+    localparam int PTR_W = $clog2(READ_QUEUE);
+
+    typedef struct packed {
+      logic [SLOT_W-1:0] slot;
+      logic [TAG_W-1:0]  tag;
+      logic [63:0]       addr;
+      logic [9:0]        len;
+      logic              sgl;
+      logic [4:0]        beats;
+    } queued_t;
+
+    queued_t          entry [READ_QUEUE];
+    queued_t          incoming;
+    logic [PTR_W-1:0] head;
+    logic [PTR_W-1:0] tail;
+    logic [PTR_W:0]   count;
+    logic [4:0]       debt;
+    logic [4:0]       low_bits;
+    logic [9:0]       length_bytes;
+    logic             rush;
+
+    // beats of the completion, from the lanes below the address and the length
+    assign low_bits = sgl_op ? {address[4], 4'd0} : address[4:0];
+    assign length_bytes = sgl_op ? {1'b0, entries, 4'd0} : length;
+    assign incoming = '{
+      slot:  engine_slot,
+      tag:   tag_next,
+      addr:  sgl_op ? {address[63:4], 4'd0} : address,
+      len:   length_bytes,
+      sgl:   sgl_op,
+      beats: 5'((10'(low_bits) + length_bytes + 10'd31) >> 5)
+    };
+
+    // Reads that a stopped or killed burst had already requested leave without spacing, so that an abort is not
+    // followed by reads for longer than without the queue.
+    always_comb begin
+      rush = 1'b0;
+      for (int i = 0; i < READ_QUEUE; i++) begin
+        logic [SLOT_W-1:0] waiting;
+        waiting = entry[PTR_W'(head + PTR_W'(i))].slot;
+        if ((PTR_W + 1)'(i) < count) begin
+          rush = rush | slot_stop[waiting] | slot_kill[waiting];
+        end
+      end
+    end
+
+    // the request register loads only when empty, so host_rd_ready reaches no more than host_rd_valid
+    assign read_room = count != (PTR_W + 1)'(READ_QUEUE);
+    assign read_load = (count != '0) & ((debt == '0) | rush) & !host_rd_valid;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head <= '0;
+        tail <= '0;
+        count <= '0;
+        debt <= '0;
+      end else begin
+        if (issue) begin
+          tail <= tail + 1'b1;
+        end
+        if (read_load) begin
+          head <= head + 1'b1;
+        end
+        count <= count + (PTR_W + 1)'(issue) - (PTR_W + 1)'(read_load);
+        // the next read leaves once the port has had a cycle for each beat of this one
+        debt <= read_load ? entry[head].beats - 5'd1 : debt - 5'(debt != '0);
+      end
+    end
+
+    for (genvar i = 0; i < READ_QUEUE; i++) begin : g_entry
+      logic    entry_clk;
+      queued_t held;
+
+      wde_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (issue && tail == PTR_W'(i)),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        held <= incoming;
+      end
+
+      assign entry[i] = held;
+    end
+
+    assign read_tag = entry[head].tag;
+    assign read_addr = entry[head].addr;
+    assign read_len = entry[head].len;
+    assign read_sgl = entry[head].sgl;
+  end else begin : g_no_pace
+    assign read_room = !host_rd_valid;
+    assign read_load = issue;
+    assign read_tag = tag_next;
+    assign read_addr = '0;
+    assign read_len = '0;
+    assign read_sgl = 1'b0;
+  end
+
   // host read request register
   wde_clock_gate u_host_rd_gate (
     .clk         (clk),
-    .enable      (issue),
+    .enable      (read_load),
     .test_enable (scan_en),
     .gated_clk   (host_rd_clk)
   );
 
   always_ff @(posedge host_rd_clk) begin
-    host_rd_tag <= tag_next;
-    if (step == S_SGL_ISSUE) begin
+    host_rd_tag <= read_tag;
+    if (PACE) begin
+      host_rd_addr <= read_addr;
+      host_rd_len <= read_len;
+      host_rd_sgl <= read_sgl;
+    end else if (step == S_SGL_ISSUE) begin
       host_rd_addr <= {address[63:4], 4'd0};
       host_rd_len <= {1'b0, entries, 4'd0};
       host_rd_sgl <= 1'b1;
