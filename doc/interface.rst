@@ -316,7 +316,7 @@ outcome is not specified.
 of the completion is discarded, and the burst is aborted (code 9), except for
 an SGL read close to its burst's end (Ordering where requests meet). An aborted
 burst picks no more frames and requests no new read. It still issues the reads
-that it had already requested, including one held back by ``host_rd_ready``
+that it had already requested, including any held back by ``host_rd_ready``
 or by the drain after ``rst_n``, waits for their completions, and only then
 releases its slot. Its exchange becomes not active and not open at that
 release, not at the error beat or at the abort bit. A frame
@@ -650,11 +650,12 @@ Performance
 The engine is specified so that, with a host read latency of 2,000 cycles, 32
 slots send one 2,048-byte frame every 66 cycles and 12 slots one every 170.
 The testbench measures these figures. The design as built meets the bound at
-16 slots, its SLOTS value, and misses it at 12 slots and from 17 to 31. At 32
-slots it meets the bound on long bursts with completions returned in the order
-of the reads (65.71 to 65.81 cycles a frame at seeds 1 to 4) and misses it with
-completions in random order (65.99 to 66.59) and in the sustained workload
-(66.52 to 66.93).
+16 slots, its SLOTS value, and misses it at 12 slots and from 17 to 30. At 31
+and 32 slots it meets the bound in the sustained workload and on long bursts
+with completions returned in either order, at seeds 1 to 4. At 32 slots the
+workload gives 65.73 to 65.81 cycles a frame and long bursts 65.76 to 65.84 in
+read order and 65.81 to 65.88 in random order, while 512-byte segments miss
+the bound (66.24 to 66.45).
 
 .. list-table::
    :header-rows: 1

@@ -342,7 +342,8 @@ Latencies
 A transfer-ready accepted on the south edge must leave as a host read request
 on the north edge within 16 cycles when nothing else is in flight, because
 that time lengthens the read loop that sizes the buffer. A burst's first host
-read is its SGL read. The stages add up to about 12 cycles (estimate).
+read is its SGL read. The stages add up to about 12 cycles (estimate). Where
+a region holds one frame the read queue (Throughput) adds a cycle.
 
 .. list-table::
    :header-rows: 1
@@ -410,11 +411,11 @@ a frame. The workload run reports the loop less the host latency
 the last completion's beats, and the time that completions and frames queue.
 At 66 cycles a frame the completion port and the frame stream each carry about
 97% of the beats they can, so that queueing alone takes far more than the 2
-cycles a frame that the budget leaves. A build at 32 slots gives 66.55 cycles a
-frame at seed 1, with a loop overhead of 130.1 cycles.
+cycles a frame that the budget leaves. A build at 32 slots gives 65.74 cycles a
+frame at seed 1, with a loop overhead of 103.2 cycles.
 
 The derivation holds a slot that keeps its burst and reads as fast as its
-lines come back. At 32 slots five measures bring the loop close to it. Each is
+lines come back. At 32 slots six measures bring the loop close to it. Each is
 built only where a region holds one frame or from 24 slots up, so the 16-slot
 build does not carry them.
 
@@ -435,8 +436,19 @@ build does not carry them.
   burst is seen to need a further entry, counted in 32-byte units. This cuts the
   SGL beats at the completion port from about one a frame to a third.
 * The picker takes the oldest eligible frame (Latencies).
+* Where a region holds one frame, issued reads wait in a queue of four and
+  leave it no faster than the completion port can return them. A read is
+  offered no sooner than one cycle for each completion beat of the read before
+  it. With a fixed host latency the completions then fall due one after
+  another, so a host that returns any due completion first still returns them
+  in the order of the reads. Without the queue, the four or five reads of a
+  frame met other frames' reads at the host, and the frame's last read waited
+  about 34 cycles there and often completed after reads issued later. A read
+  of a burst that has been stopped or killed leaves the queue without waiting,
+  so that an abort is followed by reads no later than without the queue. The
+  queue adds a cycle to the transfer-ready to read latency.
 
-The figures at 32 slots, from the testbench at commit 48eb0bf, seeds 1 to 4, in
+The figures at 32 slots, from the testbench at commit 96e2eb4, seeds 1 to 4, in
 cycles a frame against the bound of 66.0:
 
 .. list-table::
@@ -446,25 +458,26 @@ cycles a frame against the bound of 66.0:
      - figures
      - met
    * - long bursts, completions in read order
-     - 65.71 to 65.81
+     - 65.76 to 65.84
      - yes
    * - long bursts, completions in random order
-     - 65.99 to 66.59
-     - at seed 1 only
+     - 65.81 to 65.88
+     - yes
    * - sustained workload (16 KB bursts, random order)
-     - 66.52 to 66.93
-     - no
+     - 65.73 to 65.81
+     - yes
    * - 512-byte segments, read order
-     - 66.19 to 66.37
+     - 66.24 to 66.45
      - no
 
 Over 512-byte segments the SGL entries add two beats to each frame's 64, so the
 completion port alone needs 66 cycles a frame, and the bound cannot be met on
-that input at 32 slots. With completions in random order the frames of the
-slots complete in bunches, and the stream is idle about 2 cycles a frame with
-no frame ready while frames queue for it at other times. The run record "Frame
-interval at 32 slots: the architecture changes" gives the loop's parts and the
-runs behind these figures.
+that input at 32 slots. The figures hold for the testbench's host, whose
+latency is fixed. With the queue, a host whose latency varies by a few cycles
+still returns completions out of order, and the frame interval rises again.
+The run record "Frame interval at 32 slots: the architecture changes" gives
+the loop's parts, the runs behind these figures and those of a varying
+latency.
 
 With fewer slots the region grows and the loop loses the sending time. At 12
 slots a 2 KB region would give at best (65 + 2,000 + 15) / 12 = 173 cycles.

@@ -443,8 +443,9 @@ not judge the figures against their bounds, which the goals in the
 sign-off limits do. The exceptions are the workload, long_bursts and
 block_segments runs, which fail when their frame interval is over
 1,996.8 / SLOTS + 3.6, and the long_frames run, because the frame interval
-bound also limits the gap between two ready frames. A build at 12 slots, from
-17 to 31 or at 32 slots therefore fails the workload run.
+bound also limits the gap between two ready frames. A build at 12 slots or
+from 17 to 30 therefore fails at least one of these runs, and a build at 32
+slots fails block_segments.
 
 Review findings and cases
 -------------------------
@@ -640,6 +641,21 @@ Not covered
   stimulus is timed for 16 slots, and the oldest-first pick has no run of its
   own, since the interface chapter leaves the order of frames of different
   bursts free.
+* Out-of-order completions from 26 to 32 slots. There the walker spaces its
+  reads by their completion beats, and the host model's completions, due a
+  fixed latency after their reads, then seldom meet. At 32 slots only 12 to
+  17 of about 6,200 completions of the workload and 15 to 46 of about 11,500
+  of long bursts in random order return out of order (seeds 1 to 4), and at 29
+  to 31 slots some seeds return none, so that those runs fail their check that
+  a completion returned out of order. No run at these sizes varies the host
+  latency. At 16 slots, where the walker does not space its reads, the
+  workload returns 372 of 3,123 completions out of order at seed 1.
+* The walker's rule that reads of a stopped or killed burst leave its read
+  queue without spacing has no run that fails without it. Over the 77 reads
+  of aborted bursts in the abort, errors, late_sgl, early, write_guard,
+  violations and reset runs at 32 slots (seeds 1 to 4), the latest was
+  issued 27 cycles after the abort without the rule and 20 with it, against
+  the 64 cycles that the testbench allows.
 * The RTL from an all-ones start state stops at the frame builder's
   assertions in the first ``clk`` cycle, because those assertions are
   enabled by the synchronized reset, which is high in that state until the
