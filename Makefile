@@ -325,14 +325,14 @@ trial-slots:
 # then fails on any failing run. A figure run fails unless its figure is printed and within 1,996.8 / SLOTS + 3.6.
 # The workload run also fails unless its loop overhead is within SLOTS times that bound less the 2,000-cycle
 # latency, which at 32 slots is the 80 cycles of sending and last completion plus 32 for a + b.
-# The early_error, early_port_abort, write_guard and early_order runs follow where a slot's region holds exactly one
-# frame (64 lines, SLOTS 26 to 32), because a new burst reads before its frame start only there. Elsewhere they are
-# skipped with a line that says so.
+# The early_error, early_port_abort, write_guard, early_order, abort_queue and stray_queued runs follow where a slot's
+# region holds exactly one frame (64 lines, SLOTS 26 to 32), because a new burst reads before its frame start and
+# reads wait in the walker's read queue only there. Elsewhere they are skipped with a line that says so.
 BENCH_TRIAL := $(BUILD)/bench/slots$(SLOTS_TRIAL)
 BENCH_FILES = tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tests/cases/clock_gate_cell.sv \
 	$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_EARLY = $(filter 64,$(shell echo $$(( 2048 / $(SLOTS_TRIAL) / 16 * 16 ))))
-BENCH_EARLY_RUNS := early_error early_port_abort write_guard early_order
+BENCH_EARLY_RUNS := early_error early_port_abort write_guard early_order abort_queue stray_queued
 BENCH_TRIAL_RUNS = long_frames workload long_bursts long_bursts_random block_segments $(if $(BENCH_EARLY),$(BENCH_EARLY_RUNS))
 
 # one run: log name and plusargs; a failed run leaves NAME.fail
@@ -374,6 +374,8 @@ bench-slots:
 	$(if $(BENCH_EARLY),$(call bench_trial,early_port_abort,+test=early_port_abort))
 	$(if $(BENCH_EARLY),$(call bench_trial,write_guard,+test=write_guard))
 	$(if $(BENCH_EARLY),$(call bench_trial,early_order,+test=early_order))
+	$(if $(BENCH_EARLY),$(call bench_trial,abort_queue,+test=abort_queue))
+	$(if $(BENCH_EARLY),$(call bench_trial,stray_queued,+test=stray_queued))
 	$(if $(BENCH_EARLY),,@echo "bench-slots: SLOTS $(SLOTS_TRIAL), $(BENCH_EARLY_RUNS) skipped, a slot's region holds more than one frame")
 	@failed=""; for run in $(BENCH_TRIAL_RUNS); do \
 		if test -e $(BENCH_TRIAL)/$$run.fail || ! test -s $(BENCH_TRIAL)/$$run.log; then failed="$$failed $$run"; fi; \

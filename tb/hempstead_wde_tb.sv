@@ -4390,6 +4390,152 @@ module hempstead_wde_tb;
     if (fail_count == 0) passed("write_guard_completions_held");
   endtask
 
+  // Three bursts of port 0 and one of port 1 read together, so that the walker's read queue stays full. The first
+  // data read of the burst of port 1 fails on its last beat. An 8 KB burst still has reads to request then, a 2 KB
+  // burst may have requested its last, and the interface chapter bounds the reads that follow the error for each.
+  localparam int QUEUED_ABORT_CYCLES = 16;
+  localparam int PACED_ABORT_CYCLES = 80;
+
+  task automatic test_abort_queue();
+    int queued_cases = 0;
+    int latest_held = -1;
+    int latest_ended = -1;
+    start_run(1000);
+    for (int p = 0; p < 4; p++) credit_auto[p] = 1;
+    host_latency = 300;
+    wait_drain();
+
+    for (int k = 0; k < 48; k++) begin
+      int base = 300 + 8 * k;
+      int target = base + 3;
+      bit held = k % 2 == 0;
+      int bound = held ? QUEUED_ABORT_CYCLES : PACED_ABORT_CYCLES;
+      int after = 0;
+      int latest = -1;
+      int waited = 0;
+      bit seen[read_c];
+      burst_c b;
+      string name = $sformatf("abort in the read queue %0d, %0s", k, held ? "reads left to request" : "2 KB burst");
+      wait_quiet(name, 40000);
+
+      for (int i = 0; i < 4; i++) begin
+        longint unsigned ptr = build_sgl(0, base + i, 8192, SEG_ALIGNED);
+        push_record(base + i, make_record(ptr, 8192, (i == 3 && !held) ? 4 : 16, 0, 24'h6A0000 + base + i, i == 3 ? 2'd1 : 2'd0));
+      end
+      void'(add_rule(READ_DATA, 0, target, 0, 0, held ? k / 2 : 120 + 8 * (k / 2), 15));
+      wait_ctx_sent();
+      b = model.ex[target].cur;
+      if (b == null) begin
+        fail($sformatf("bench: %s, exchange %0d made no first burst", name, target));
+        return;
+      end
+      while (!b.aborted && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (!b.aborted) begin
+        fail($sformatf("%s: set-up not reached, exchange %0d's burst was not aborted", name, target));
+        return;
+      end
+
+      // reads of the burst handed over from the error beat on, which the host model keeps for 300 cycles
+      for (int t = 0; t < 200; t++) begin
+        @(posedge clk);
+        foreach (model.tags[tag]) begin
+          read_c r = model.tags[tag];
+          if (r.b == b && r.issue_cycle >= b.abort_cycle && !seen.exists(r)) begin
+            seen[r] = 1;
+            after++;
+            if (int'(r.issue_cycle - b.abort_cycle) > latest) latest = int'(r.issue_cycle - b.abort_cycle);
+          end
+        end
+      end
+      $display("%s: exchange %0d's error beat at %0d, %0d of its reads after it, the latest %0d cycles after", name, target,
+               b.abort_cycle, after, latest);
+      if (latest > bound) fail($sformatf("%s: exchange %0d's read issued %0d cycles after its error beat, more than %0d", name,
+                                         target, latest, bound));
+      if (held && after > 0) queued_cases++;
+      if (held && latest > latest_held) latest_held = latest;
+      if (!held && latest > latest_ended) latest_ended = latest;
+      wait_quiet(name, 40000);
+      check_log(name);
+      if (fail_count != 0) return;
+    end
+    $display("abort in the read queue: reads left to request, latest %0d cycles after the error beat in %0d cases with a read after it; 2 KB bursts, latest %0d cycles",
+             latest_held, queued_cases, latest_ended);
+    if (queued_cases < 12) fail($sformatf("abort in the read queue: set-up not reached, only %0d of 24 bursts with reads left had a read after the error beat", queued_cases));
+    check_counters("abort in the read queue");
+    if (fail_count == 0) passed("abort_leaves_read_queue");
+  endtask
+
+  // A stray beat on each of the lowest free tags while host_rd_ready is low, with a burst's first data read waiting
+  // at the request port. From 26 to 32 slots the burst's later data reads hold the lowest free tags in the walker's
+  // read queue, and the interface chapter counts none of them as outstanding.
+  task automatic test_stray_queued();
+    start_run(1000);
+    for (int p = 0; p < 4; p++) credit_auto[p] = 1;
+    host_latency = 40;
+    wait_drain();
+
+    for (int k = 0; k < 8; k++) begin
+      int xid = 700 + k;
+      int waited = 0;
+      int strays = 0;
+      read_c sent[$];
+      longint unsigned ptr;
+      burst_c b;
+      string name = $sformatf("stray completions while reads wait %0d", k);
+      wait_quiet(name, 20000);
+      ptr = build_sgl(0, xid, 2048, SEG_ALIGNED);
+      push_record(xid, make_record(ptr, 2048, 4, 0, 24'h720000 + k, k % 4));
+      wait_ctx_sent();
+      b = model.ex[xid].cur;
+      while (!(b != null && b.first_read_seen) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      rd_hold = 1;
+
+      // the first data read waits at the port, and the walker has had 80 cycles for the others
+      waited = 0;
+      while (!(host_rd_valid && b.sgl_reads > 0 && host_rd_addr[63:40] != SGL_AREA[63:40]) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (waited >= 2000) begin
+        fail($sformatf("bench: %s, no data read presented", name));
+        rd_hold = 0;
+        return;
+      end
+      wait_cycles(80);
+      for (int tag = 0; tag < 256 && strays < 6; tag++) begin
+        if (model.tags.exists(tag) || tag == host_rd_tag) continue;
+        sent.push_back(stray_completion(tag, cycle));
+        strays++;
+        waited = 0;
+        while (sent[sent.size() - 1].first_beat_cycle == 0 && waited < 1000) begin
+          @(posedge clk);
+          waited++;
+        end
+      end
+      rd_hold = 0;
+      waited = 0;
+      while (!b.done && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      $display("%s: strays on tags %0d to %0d, exchange %0d's burst %0s", name, sent[0].tag, sent[sent.size() - 1].tag, xid,
+               b.done && !b.aborted && b.next_frame == b.frames ? "sent whole" : "not sent whole");
+      if (!b.done || b.aborted || b.next_frame != b.frames) fail($sformatf("%s: exchange %0d's burst not sent whole (%0d of %0d frames)",
+                                                                           name, xid, b.next_frame, b.frames));
+      wait_quiet(name, 20000);
+      check_log(name);
+      if (fail_count != 0) return;
+    end
+    check_counters("stray completions while reads wait");
+    if (fail_count == 0) passed("violation_code_10_stray_on_queued_tag");
+  endtask
+
   task automatic bench_defaults();
     ctx_queue.delete();
     ctx_later.delete();
@@ -4433,7 +4579,7 @@ module hempstead_wde_tb;
   // compiles the tests apart.
   int part_now = -1;
   string part_names[$] = '{"workload", "unaligned", "latency", "short_frames", "violations", "errors", "credits", "abort", "sgl", "registers", "reset", "reset_random", "sgl_block", "late_sgl", "end_row", "long_frames", "stray_cpl", "long_bursts", "block_segments", "early_error",
-                            "early_port_abort", "write_guard", "early_order"};
+                            "early_port_abort", "write_guard", "early_order", "abort_queue", "stray_queued"};
 
   task automatic run_part(input string part);
     int found[$] = part_names.find_first_index(name) with (name == part);
@@ -4468,6 +4614,8 @@ module hempstead_wde_tb;
   initial forever begin wait (part_now == 20); test_early_port_abort(); part_now = -1; end
   initial forever begin wait (part_now == 21); test_write_guard(); part_now = -1; end
   initial forever begin wait (part_now == 22); test_early_order(); part_now = -1; end
+  initial forever begin wait (part_now == 23); test_abort_queue(); part_now = -1; end
+  initial forever begin wait (part_now == 24); test_stray_queued(); part_now = -1; end
 
   task automatic finish_run();
     if (model.extra_cuts != 0) fail($sformatf("%0d data reads end before the first cut point (segment end, host 512-byte boundary, frame boundary, burst end); first: %s",
