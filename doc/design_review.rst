@@ -10,7 +10,9 @@ before the clock structure of release 1.1 was designed, P1 to P5 cases
 against the power and area recovery of release 1.2, and E1 to E8 cases
 against the plan's changes for 32 slots (reads of a new burst before its
 frame start, the 32-line lead release with its write guard, the oldest-first
-pick), reviewed from the requirements and the plan alone.
+pick), reviewed from the requirements and the plan alone. E9 to E15 are cases
+against the walker's read queue of commit 96e2eb4 (26 to 32 slots), worked
+through its RTL and the plan and interface chapter, with the runs named.
 Each row gives the failing case, its severity, how the design stands and the
 test or run that covers it. Tests are named by their purpose, and the
 verification chapter gives the testbench file of each.
@@ -437,6 +439,89 @@ verification chapter gives the testbench file of each.
      - low
      - Fixed in the plan and the units chapter.
      - document
+   * - E9
+     - The tag record is written when a read enters the queue, and the tag
+       table counts a tag as outstanding unless it is free, reserved or on
+       ``host_rd_tag``. A stray completion on the tag of a read still in the
+       queue is therefore taken as that read's completion. It is not logged
+       (code 10), it lands as the read's data, and it returns the tag while
+       the read still waits, so the tag can be issued again before the read
+       reaches the host. Under ``host_rd_ready`` back-pressure four reads
+       can wait so.
+     - medium
+     - Stands, RTL fault. The tag table must also leave out the tags of
+       queued reads, for instance by a flag per tag set at the read
+       handshake. At 32 slots the burst never sends its frame and two of six
+       strays are logged.
+     - stray_queued (make bench-slots at 32 slots) fails, and passes at 16
+       slots
+   * - E10
+     - The queue lets reads through without spacing only while the slot's
+       stop or kill flag is set. The walker clears both at its release of
+       the stopped record, at least four cycles after the stop, and never
+       sets stop for a burst that had already requested its last read, since
+       its record is then idle. Reads further back keep their spacing, so the
+       plan's claim that an abort is followed by reads no later than without
+       the queue does not hold. A stopped burst's flag also releases other
+       bursts' reads ahead of it without spacing.
+     - low
+     - Stands in the RTL, which would need an abort mark per queue entry.
+       The interface chapter (Completions) now bounds these reads at 80
+       cycles, and at 16 cycles for reads that pass before the release. The
+       2 KB bursts of abort_queue issue reads up to 44 cycles after the
+       error beat, and the bursts with reads left to request up to 10 (48
+       with ``rush`` forced to 0). In that run each of them had one read
+       queued at the error, so no run shows a read left behind by the
+       release.
+     - abort_queue (make bench-slots at 32 slots)
+   * - E11
+     - A completion, a reset or the drain could meet a read that waits in
+       the queue.
+     - medium
+     - No fault apart from E9. A true completion cannot come before its
+       read's handshake. ``rst_n`` clears the queue's pointers and count,
+       and the tags with them, so nothing queued ever reaches the host, and
+       the walker issues nothing into the queue while ``draining`` is high.
+     - none at 32 slots, since reset and reset_random run only at 16
+   * - E12
+     - A burst killed with a read in the queue could leave that read
+       behind for the next burst of its record.
+     - low
+     - No fault. A kill comes only before the burst's first data read, and
+       its abort waits for the SGL completion, which cannot come before the
+       SGL read has left the queue.
+     - none of its own
+   * - E13
+     - The queue adds a cycle, and the spacing of a read that left just
+       before can hold a new burst's SGL read for up to 15 more cycles,
+       against the 16 cycles allowed from transfer-ready to read.
+     - low
+     - No fault. The spacing applies only after a read that is still in
+       flight, which the figure excludes. The latency run gives 12 cycles at
+       32 slots and 11 at 16.
+     - latency (run by hand at 32 slots, seed 1)
+   * - E14
+     - With ``host_rd_ready`` low and the queue full, an issue could
+       overwrite an entry, and the request could change before its
+       handshake.
+     - low
+     - No fault. The walker issues only while the count is below four, and
+       the request register loads only while ``host_rd_valid`` is low.
+     - stray_queued holds three reads in the queue under back-pressure and
+       checks that the request stays stable. No run fills the queue under
+       back-pressure.
+   * - E15
+     - The beat count that spaces an SGL read could be wrong for a
+       16-byte aligned list, and the new entries could escape the clock gate
+       and scan rules.
+     - low
+     - No fault. The count takes ``address[4]`` as the first lane offset and
+       16 bytes an entry, which gives the interface chapter's completion
+       length (one entry in the upper half is one beat, 16 entries there
+       nine). Each entry has its own gate with ``scan_en`` as test enable,
+       and pointers, count and spacing are reset. The 384 flops add to E5.
+       No four-state or scan run covers 32 slots.
+     - none at 32 slots
 
 Slot loop at 16 slots
 ---------------------
