@@ -444,8 +444,10 @@ build does not carry them.
   in the order of the reads. Without the queue, the four or five reads of a
   frame met other frames' reads at the host, and the frame's last read waited
   about 34 cycles there and often completed after reads issued later. A read
-  of a burst that has been stopped or killed leaves the queue without waiting,
-  so that an abort is followed by reads no later than without the queue. The
+  of a burst that has been stopped or killed leaves the queue without waiting
+  until the walker releases the burst's record, a few cycles after the stop,
+  and reads still queued after that keep their spacing (design review, case
+  E10). The
   queue adds a cycle to the transfer-ready to read latency.
 
 The figures at 32 slots, from the testbench at commit 96e2eb4, seeds 1 to 4, in

@@ -636,7 +636,8 @@ Not covered
   (26 to 32 slots) or from 24 slots up are outside sign-off's bench, mutants
   and coverage, which run the build's 16 slots. ``make bench-slots
   SLOTS_TRIAL=32`` runs the throughput runs and early_error,
-  early_port_abort, write_guard and early_order there. The abort, errors and
+  early_port_abort, write_guard, early_order, abort_queue and stray_queued
+  there. The abort, errors and
   late_sgl runs fail at 32 slots on their own set-up checks, because their
   stimulus is timed for 16 slots, and the oldest-first pick has no run of its
   own, since the interface chapter leaves the order of frames of different
@@ -651,11 +652,12 @@ Not covered
   latency. At 16 slots, where the walker does not space its reads, the
   workload returns 372 of 3,123 completions out of order at seed 1.
 * The walker's rule that reads of a stopped or killed burst leave its read
-  queue without spacing has no run that fails without it. Over the 77 reads
-  of aborted bursts in the abort, errors, late_sgl, early, write_guard,
-  violations and reset runs at 32 slots (seeds 1 to 4), the latest was
-  issued 27 cycles after the abort without the rule and 20 with it, against
-  the 64 cycles that the testbench allows.
+  queue without spacing is covered by abort_queue only for bursts with one
+  read in the queue at the error. No run leaves a read of a stopped burst in
+  the queue past the walker's release of its record (design review, case
+  E10), and no run covers a port abort or a kill against the queue.
+* stray_queued fails at 32 slots (design review, case E9). It is a listed
+  miss of ``make bench-slots SLOTS_TRIAL=32``, beside block_segments.
 * The RTL from an all-ones start state stops at the frame builder's
   assertions in the first ``clk`` cycle, because those assertions are
   enabled by the synchronized reset, which is high in that state until the
@@ -686,7 +688,8 @@ completion's further beats in the plan's slot loop plus 32 for a + b.
 
 Where a slot's region holds exactly one frame (SLOTS from 26 to 32), ``make
 bench-slots`` also runs ``early_error``, ``early_port_abort``, ``write_guard``
-and ``early_order``, and elsewhere it skips them with a line that says so. In
+``early_order``, ``abort_queue`` and ``stray_queued``, and elsewhere it skips
+them with a line that says so. In
 ``early_error``, ``early_port_abort`` and ``early_order`` all slots but one
 are held by bursts of port 3 without credit, so each new burst (b) takes the
 slot of the burst before it (a). In the first two, b reads data while a's last
@@ -698,6 +701,25 @@ host latency of 30 to 70 cycles and must see a completion held at the host
 port for 32 cycles of such a hold. Each run fails when its set-up did not
 occur, and each was seen to fail on a copy of the RTL without the rule that it
 covers. All four pass at 32 slots.
+
+``abort_queue`` starts three 8 KB first bursts of port 0 and one of port 1
+together 48 times, so that the walker's read queue stays full, and fails the
+first data read of the burst of port 1 on its last beat after 0 to 23 cycles,
+or after 120 to 304 cycles where that burst is 2 KB. Its reads issued from the
+error beat on must follow it by at most 16 cycles where it is 8 KB and still
+has reads to request, and by at most 80 where it is 2 KB (interface chapter,
+Completions). At seed 1 the latest came 10 and 44 cycles after the error
+beat, and each 8 KB burst had one read issued after it. On a copy of the RTL
+with ``rush`` forced to 0 the first case failed at 48 cycles. The set-up
+check, that at least 12 of the 24 bursts of 8 KB issue a read after the error
+beat, was seen to fail on a copy of the testbench with a latency of 1,500
+cycles for those reads.
+
+``stray_queued`` holds ``host_rd_ready`` low once a 2 KB burst's first data
+read waits at the port, sends one-beat completions on the six lowest tags
+that are neither outstanding nor on ``host_rd_tag``, and then releases the
+port. Each must be logged with code 10 and the burst sent whole. It passes at
+16 slots and fails at 32 (design review, case E9).
 
 ``early_order`` holds the protocol model's cases P8 and P11. In eight cases
 the last data read of burst a is held by the host until 500 cycles after the
