@@ -449,12 +449,12 @@ verification chapter gives the testbench file of each.
        reaches the host. Under ``host_rd_ready`` back-pressure four reads
        can wait so.
      - medium
-     - Stands, RTL fault. The tag table must also leave out the tags of
-       queued reads, for instance by a flag per tag set at the read
-       handshake. At 32 slots the burst never sends its frame and two of six
-       strays are logged.
-     - stray_queued (make bench-slots at 32 slots) fails, and passes at 16
-       slots
+     - Fixed in the RTL. The walker passes the tags of its queued reads to
+       the tag table, which counts them as not outstanding. Before the fix
+       the burst never sent its frame at 32 slots and two of six strays
+       were logged.
+     - stray_queued (make bench-slots at 32 slots), which failed before the
+       fix and passes at 16 and 32 slots
    * - E10
      - The queue lets reads through without spacing only while the slot's
        stop or kill flag is set. The walker clears both at its release of

@@ -656,8 +656,6 @@ Not covered
   read in the queue at the error. No run leaves a read of a stopped burst in
   the queue past the walker's release of its record (design review, case
   E10), and no run covers a port abort or a kill against the queue.
-* stray_queued fails at 32 slots (design review, case E9). It is a listed
-  miss of ``make bench-slots SLOTS_TRIAL=32``, beside block_segments.
 * The RTL from an all-ones start state stops at the frame builder's
   assertions in the first ``clk`` cycle, because those assertions are
   enabled by the synchronized reset, which is high in that state until the
@@ -719,7 +717,8 @@ cycles for those reads.
 read waits at the port, sends one-beat completions on the six lowest tags
 that are neither outstanding nor on ``host_rd_tag``, and then releases the
 port. Each must be logged with code 10 and the burst sent whole. It passes at
-16 slots and fails at 32 (design review, case E9).
+16 and 32 slots, and it failed at 32 slots before the tag table left out the
+tags of queued reads (design review, case E9).
 
 ``early_order`` holds the protocol model's cases P8 and P11. In eight cases
 the last data read of burst a is held by the host until 500 cycles after the

@@ -517,6 +517,8 @@ module hempstead_wde
 
   logic                       tag_avail;
   logic [TAG_W-1:0]           tag_next;
+  logic [READ_QUEUE-1:0]      queued_valid;
+  logic [TAG_W-1:0]           queued_tag [READ_QUEUE];
   logic                       tag_take;
   logic                       tag_write_valid;
   logic                       tag_write_ready;
@@ -614,6 +616,8 @@ module hempstead_wde
     .host_rd_addr              (host_rd_addr),
     .host_rd_len               (host_rd_len),
     .host_rd_tag               (host_rd_tag),
+    .queued_valid              (queued_valid),
+    .queued_tag                (queued_tag),
     .tag_avail                 (tag_avail),
     .tag_next                  (tag_next),
     .tag_take                  (tag_take),
@@ -658,7 +662,9 @@ module hempstead_wde
     .free_valid       (free_tag_valid),
     .free_tag         (free_tag),
     .host_rd_valid    (host_rd_valid),
-    .host_rd_tag      (host_rd_tag)
+    .host_rd_tag      (host_rd_tag),
+    .queued_valid     (queued_valid),
+    .queued_tag       (queued_tag)
   );
 
   wde_cpl_realign #(.RECORD_W(RECORD_W)) u_cpl_realign (

@@ -21,3 +21,5 @@ lint_off -rule UNUSEDSIGNAL -file "*/hempstead_wde.sv" -match "*reg_wdata*"
 lint_off -rule UNUSEDSIGNAL -file "*/hempstead_wde.sv" -match "*scan_in*"
 // the slot table keeps its own copy of the walker record's exchange for aborts
 lint_off -rule UNUSEDSIGNAL -file "*/hempstead_wde.sv" -match "*walker_abort_xid*"
+// the walker queues host reads only where a region holds one frame
+lint_off -rule UNUSEDSIGNAL -file "*/wde_tag_table.sv" -match "*queued_*"

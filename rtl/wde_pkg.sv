@@ -12,6 +12,10 @@ package wde_pkg;
   localparam int FRAME_LINES = 64;
   localparam int FRAME_BYTES = 2048;
 
+  // host reads wait in a paced queue where a region holds one frame
+  localparam bit READ_PACE = REGION_LINES == FRAME_LINES;
+  localparam int READ_QUEUE = 4;
+
   // per-slot frame byte counters, enough for every frame that the region window can hold
   localparam int FRAME_COUNTERS = (REGION_LINES + 126) / 64 <= 2 ? 2 : 4;
   localparam int FRAME_COUNTER_W = $clog2(FRAME_COUNTERS);

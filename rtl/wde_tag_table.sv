@@ -30,9 +30,11 @@ module wde_tag_table
   input  logic              free_valid,
   input  logic [TAG_W-1:0]  free_tag,
 
-  // read waiting for its handshake
+  // reads waiting for their handshake
   input  logic              host_rd_valid,
-  input  logic [TAG_W-1:0]  host_rd_tag
+  input  logic [TAG_W-1:0]  host_rd_tag,
+  input  logic [READ_QUEUE-1:0] queued_valid,
+  input  logic [TAG_W-1:0]  queued_tag [READ_QUEUE]
 );
 
   localparam int GROUPS = TAGS / 16;
@@ -57,6 +59,7 @@ module wde_tag_table
   logic               read_pending;
   logic               read_wait;
   logic               known;
+  logic               queued_hit;
   logic               known_wait;
   logic               free_known;
   logic               free_go;
@@ -188,10 +191,24 @@ module wde_tag_table
   assign free_known = read_wait ? known_wait : record_known;
   assign free_go = free_valid & free_known;
 
-  // the reserved candidate, the read waiting on host_rd_* and the tag returning in this cycle are not outstanding
+  // the reads still in the walker's queue
+  if (READ_PACE) begin : g_queued
+    always_comb begin
+      queued_hit = 1'b0;
+      for (int i = 0; i < READ_QUEUE; i++) begin
+        queued_hit = queued_hit | (queued_valid[i] & (queued_tag[i] == ram_addr));
+      end
+    end
+  end else begin : g_no_queue
+    assign queued_hit = 1'b0;
+  end
+
+  // the reserved candidate, the reads waiting for their handshake and the tag returning in this cycle are not
+  // outstanding
   assign known = !free[ram_addr]
                & !(tag_avail & (tag_next == ram_addr))
                & !(host_rd_valid & (host_rd_tag == ram_addr))
+               & !queued_hit
                & !(free_go & (free_tag == ram_addr));
 
   always_ff @(posedge clk) begin

@@ -66,6 +66,8 @@ module wde_walker
   output logic [63:0]                host_rd_addr,
   output logic [9:0]                 host_rd_len,
   output logic [TAG_W-1:0]           host_rd_tag,
+  output logic [READ_QUEUE-1:0]      queued_valid,
+  output logic [TAG_W-1:0]           queued_tag [READ_QUEUE],
 
   // tag table
   input  logic                       tag_avail,
@@ -117,8 +119,7 @@ module wde_walker
   // With a region of one frame the completion port runs nearly full, and a host that returns due completions in any
   // order finishes a frame's last read late. Reads therefore wait in a short queue and leave it no faster than the
   // port returns their beats, so that the host holds at most one due read and returns completions in read order.
-  localparam bit PACE = EARLY;
-  localparam int READ_QUEUE = 4;
+  localparam bit PACE = READ_PACE;
 
   // until the frame start a slot's shared field holds the header, after it the walk counters
   localparam int HEADER_RX_ID = 0;
@@ -1381,11 +1382,19 @@ module wde_walker
       assign entry[i] = held;
     end
 
+    // queued tags, which the tag table must not count as outstanding
+    for (genvar i = 0; i < READ_QUEUE; i++) begin : g_queued
+      assign queued_valid[i] = (PTR_W + 1)'(PTR_W'(PTR_W'(i) - head)) < count;
+      assign queued_tag[i] = entry[i].tag;
+    end
+
     assign read_tag = entry[head].tag;
     assign read_addr = entry[head].addr;
     assign read_len = entry[head].len;
     assign read_sgl = entry[head].sgl;
   end else begin : g_no_pace
+    assign queued_valid = '0;
+    assign queued_tag = '{default: '0};
     assign read_room = !host_rd_valid;
     assign read_load = issue;
     assign read_tag = tag_next;
