@@ -319,15 +319,14 @@ burst picks no more frames and requests no new read. It still issues the reads
 that it had already requested, including any held back by ``host_rd_ready``
 or by the drain after ``rst_n``, waits for their completions, and only then
 releases its slot. From 26 to 32 slots, with ``host_rd_ready`` high, those
-reads are all offered within 80 cycles of the error beat or of the abort bit,
-because at most five of them wait (the request register and the walker's read
-queue of four) and each follows the one before by at most 16 cycles, and where
-the burst still has reads to request when its error completion ends, each of
-its reads then in the queue is offered within 16 cycles of that completion's
-last beat, because the queue lets a stopped burst's reads pass without
-spacing, unless the walker releases the burst's record before the read has
-passed (design review, case E10). Its exchange becomes not active and not open at that
-release, not at the error beat or at the abort bit. A frame
+reads are offered within 80 cycles of the error beat or of the abort bit.
+At most five of them wait (the request register and the walker's read queue
+of four), each at most 16 cycles after the one before. Where the burst still
+had reads to request when its error completion ended, its queued reads are
+offered within 16 cycles of that completion's last beat, unless the walker
+has released the burst's record first (design review, case E10). Its
+exchange becomes not active and not open at that release, not at the error
+beat or at the abort bit. A frame
 whose data had all landed before the error beat may already have been picked.
 Whether such a frame is sent is not specified, but if it is, it is sent whole
 with the data it holds, and its header is first offered at most 32 cycles
