@@ -16,30 +16,33 @@ remove_fillers
 # A gate whose leaf buffers lie far apart can read over the clock slew limit once routed (49.4 ps at the input of
 # ten leaf buffers under a register file gate copy), which the estimates of the tree stage do not show. Such a gate
 # takes ICGx8DC, and its nets are routed again before the repair, so that the hold repair after it sees the new
-# arrivals.
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+# arrivals. Where the gate's own clock input is already slow, its driver is sized up first, since the larger gate
+# loads that net further (run p18: three gate copies on one leaf net reached 71.3 ps at their clock inputs). A
+# leaf buffer (one that drives registers, SRAMs and gates only) whose net reads over 43.5 ps once routed is sized up
+# too, since the tree stage's leaf buffers come out at 43 to 45 ps against the limit of 45 ps (run Y3: two at
+# 45.0 ps).
 set block [ord::get_db_block]
 set gate_slew_aim 42.0
+set gate_input_aim 35.0
+set leaf_slew_aim 43.5
 set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
-set strong_gates {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        set worst [expr {max($worst, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
-    }
-    if {$worst > $gate_slew_aim} { lappend strong_gates $inst }
+set driver_sizes $cts_buffers
+
+proc pin_slew {iterm} {
+    get_property [sta::db_to_sta_pin $iterm] slew_max
 }
 
-# only the swapped gates move in legalisation
-if {[llength $strong_gates]} {
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# legalize the changed cells alone and route their nets again
+proc place_and_route_changed {changed} {
     global_route -start_incremental
-    foreach inst $strong_gates {
-        $inst setDoNotTouch 0
-        $inst swapMaster $strong_gate
-        $inst setDoNotTouch 1
+    foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -48,8 +51,8 @@ if {[llength $strong_gates]} {
         }
     }
     set held {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $strong_gates} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
             $inst setPlacementStatus LOCKED
             lappend held $inst
         }
@@ -59,8 +62,66 @@ if {[llength $strong_gates]} {
     global_route -end_incremental
     detailed_route
 }
+
+set strong_gates {}
+set sized_drivers {}
+for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    set swaps {}
+    set resizes {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] { set worst [expr {max($worst, [pin_slew $iterm])}] }
+        set input [pin_slew [$inst findITerm CLK]]
+        set strong [expr {[$inst getMaster] eq $strong_gate}]
+        if {$worst <= $gate_slew_aim && !($strong && $input > $gate_slew_aim)} continue
+        if {$input > $gate_input_aim} {
+            set driver [net_driver [[$inst findITerm CLK] getNet]]
+            set size [lsearch $driver_sizes [[$driver getMaster] getName]]
+            if {$size >= 0 && $size < [llength $driver_sizes] - 1 && $driver ni $resizes} {
+                lappend resizes $driver
+                continue
+            }
+        }
+        if {!$strong} { lappend swaps $inst }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || $driver in $resizes} continue
+        set size [lsearch $driver_sizes [[$driver getMaster] getName]]
+        if {$size < 0 || $size == [llength $driver_sizes] - 1} continue
+        set worst 0.0
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            set worst [expr {max($worst, [pin_slew $iterm])}]
+            if {[$iterm isOutputSignal]} continue
+            if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+        }
+        if {$leaf && $worst > $leaf_slew_aim} { lappend resizes $driver }
+    }
+    if {![llength $swaps] && ![llength $resizes]} break
+    foreach driver $resizes {
+        set size [lsearch $driver_sizes [[$driver getMaster] getName]]
+        $driver setDoNotTouch 0
+        $driver swapMaster [[ord::get_db] findMaster [lindex $driver_sizes [expr {$size + 1}]]]
+        $driver setDoNotTouch 1
+        lappend sized_drivers "[$driver getName] [[$driver getMaster] getName]"
+    }
+    foreach inst $swaps {
+        $inst setDoNotTouch 0
+        $inst swapMaster $strong_gate
+        $inst setDoNotTouch 1
+        lappend strong_gates [$inst getName]
+    }
+    place_and_route_changed [concat $swaps $resizes]
+    puts "eco: round $round, [llength $swaps] clock gates take ICGx8DC, [llength $resizes] clock buffers sized up"
+}
 puts "eco: [llength $strong_gates] clock gates over [format %.1f $gate_slew_aim] ps at a clock pin take ICGx8DC\
-([join [lmap inst $strong_gates { $inst getName }] {, }])"
+([join $strong_gates {, }]); clock buffers sized up: [join $sized_drivers {, }]"
 
 # The last setup, slew and capacitance misses on the routed wires, each round routed again. Sign-off read up to
 # 2 ps below the flow's extraction on earlier layouts, so the ECO keeps 10 ps in hand. A round is kept for any
