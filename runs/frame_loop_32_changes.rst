@@ -329,8 +329,11 @@ Not met
   completion port on top of its 64 data beats, so the port alone needs 66
   cycles a frame and the bound cannot be met on that input at 32 slots. With
   the queue it gives 66.24 to 66.45, against 66.19 to 66.37 before.
-* The read queue has no run of its own. In particular, no run fails without
-  the rule that lets reads of an aborted burst through at once.
+* The read queue's runs came after 96e2eb4. abort_queue fails on a copy of
+  the RTL without the rule that lets reads of a stopped burst through at
+  once, and stray_queued failed until 2d6d224 made the tag table leave out
+  the tags of queued reads (design review, cases E9 and E10). 2d6d224 gives
+  the same frame intervals as 96e2eb4 at every seed.
 * The changes exist only at 32 slots (and the SGL, engine and pick changes
   from 24 slots up). Sign-off's bench, mutants and coverage run at 16 slots
   and do not reach them. ``make bench-slots SLOTS_TRIAL=32`` runs the
