@@ -325,10 +325,11 @@ release 1.3. The file of 3bb23f2 held unchanged through releases 1.0, 1.1 and
 1.2. In release 1.3 the pins follow a first placement of the mended netlist,
 so 901 of the 988 lines changed: every group keeps its edge, but most pins
 moved within it, and a neighbour built to release 1.2 must be built again to
-that file. The file now holds the pins of run p18 (c060a22), which is not
-released: they follow a first placement of the netlist with the SGL
-read-ahead mended, and 851 of the 988 lines differ from release 1.3's file,
-which stays at tag release-1.3. The groups and spans below are release 1.3's.
+that file. The file now holds the pins of runs p18 (c060a22) and p19
+(5578bf1), which are not released and share one synthesized netlist: they
+follow a first placement of the netlist with the SGL read-ahead mended, and
+851 of the 988 lines differ from release 1.3's file, which stays at tag
+release-1.3. The groups and spans below are release 1.3's.
 
 .. list-table::
    :header-rows: 1

@@ -662,7 +662,9 @@ and 32 slots it meets the bound in the sustained workload and on long bursts
 with completions returned in either order, at seeds 1 to 4. At 32 slots the
 workload gives 65.73 to 65.81 cycles a frame and long bursts 65.76 to 65.84 in
 read order and 65.81 to 65.88 in random order, while 512-byte segments miss
-the bound (66.24 to 66.45).
+the bound (66.24 to 66.45). These 32-slot figures need a host latency of
+exactly 2,000 cycles. Spread evenly over 8 cycles or more around it, the workload
+misses the bound again (plan, Throughput).
 
 .. list-table::
    :header-rows: 1

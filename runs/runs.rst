@@ -216,6 +216,114 @@ count.
      - not recorded
      - 0
      - 572.40 x 143.10
+   * - Y1
+     - uncommitted
+     - 16
+     - global route, stopped
+     - 67,549 (synthesized)
+     - 19,093
+     - -21.4 (flow)
+     - -0.44 (flow)
+     - -0.3 (flow)
+     - 6% of the die over, up to 142%
+     - not run
+     - 572.40 x 143.10
+   * - Y2
+     - uncommitted
+     - 16
+     - global route, stopped
+     - 67,549 (synthesized)
+     - 19,093
+     - -8.6 (flow)
+     - -0.05 (flow)
+     - -0.3 (flow)
+     - 5% of the die over, up to 140%
+     - not run
+     - 572.40 x 143.10
+   * - Y3
+     - uncommitted
+     - 16
+     - GDS, sign-off slack and electrical
+     - 67,549 (synthesized)
+     - 19,093
+     - +12.2 (sign-off)
+     - 0.0 (sign-off)
+     - +2.8 (sign-off)
+     - 5% of the die over, up to 136%
+     - 0 (router)
+     - 572.40 x 143.10
+   * - Y4
+     - uncommitted
+     - 16
+     - GDS
+     - 67,549 (synthesized)
+     - 19,093
+     - -2.6 (flow)
+     - -0.01 (flow)
+     - +3.4 (flow)
+     - as Y3
+     - 0 (router)
+     - 572.40 x 143.10
+   * - Y5
+     - uncommitted
+     - 16
+     - ECO, stopped
+     - 67,549 (synthesized)
+     - 19,093
+     - as Y3
+     - as Y3
+     - as Y3
+     - as Y3
+     - not run
+     - 572.40 x 143.10
+   * - Y6
+     - c3908e9
+     - 16
+     - GDS
+     - 67,549 (synthesized)
+     - 19,093
+     - +11.1 (flow)
+     - 0.0 (flow)
+     - +3.2 (flow)
+     - as Y3
+     - 0 (router)
+     - 572.40 x 143.10
+   * - Y7
+     - uncommitted
+     - 16
+     - GDS
+     - 67,549 (synthesized)
+     - 19,093
+     - -21.8 (flow)
+     - -0.02 (flow)
+     - +2.9 (flow)
+     - as Y3
+     - 0 (router)
+     - 572.40 x 143.10
+   * - Y8
+     - uncommitted
+     - 16
+     - GDS
+     - 67,549 (synthesized)
+     - 19,093
+     - -21.8 (flow)
+     - -0.02 (flow)
+     - +2.9 (flow)
+     - as Y3
+     - 0 (router)
+     - 572.40 x 143.10
+   * - p19
+     - 5578bf1
+     - 16
+     - GDS, whole sign-off, recorded
+     - 124,958
+     - 19,093
+     - +12.2 (sign-off)
+     - 0.0 (sign-off)
+     - +2.5 (sign-off)
+     - 5% of the die over, up to 136%
+     - 0
+     - 572.40 x 143.10
 
 Run p12 (``runs/p12_signoff.rst``) is ``make signoff`` on a clean clone of
 8e181ac, whose flow rebuilt p10's layout byte for byte; its figures are
@@ -244,7 +352,12 @@ the SGL read-ahead mended and the 32-slot slot loop changed, X1 and X2 each
 followed by an RTL commit for the walker path that missed setup, and p18 is
 ``make signoff`` on a clean clone of c060a22, which fails sign-off on setup
 and slew. The record ``runs/frame_loop_32_changes.rst`` gives the 32-slot
-changes and their figures; it runs no layout.
+changes and their figures; it runs no layout. Y1 to Y8 and p19
+(``runs/p19_read_registers.rst``) laid out the same netlist with the data
+buffer's read registers drawn to their macros after global placement and
+with clock sizing in the ECO. Y1 to Y5 and Y7 and Y8 ran on uncommitted
+copies of the flow scripts, whose changes the record gives, and p19 is
+``make signoff`` on a clean clone of 5578bf1, whose flow is Y6's.
 
 Trial synthesis at other SLOTS values
 -------------------------------------
