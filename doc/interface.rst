@@ -655,16 +655,14 @@ Performance
 -----------
 
 The engine is specified so that, with a host read latency of 2,000 cycles, 32
-slots send one 2,048-byte frame every 66 cycles and 12 slots one every 170.
-The testbench measures these figures. The design as built meets the bound at
-16 slots, its SLOTS value, and misses it at 12 slots and from 17 to 30. At 31
-and 32 slots it meets the bound in the sustained workload and on long bursts
-with completions returned in either order, at seeds 1 to 4. At 32 slots the
-workload gives 65.73 to 65.81 cycles a frame and long bursts 65.76 to 65.84 in
-read order and 65.81 to 65.88 in random order, while 512-byte segments miss
-the bound (66.24 to 66.45). These 32-slot figures need a host latency of
-exactly 2,000 cycles. Spread evenly over 8 cycles or more around it, the workload
-misses the bound again (plan, Throughput).
+slots send one 2,048-byte frame every 66 cycles and 12 slots one every 170,
+over segments of at least 4 KB. Shorter segments cost the completion port
+beats that carry no frame data, and cut a frame into more reads. An SGL entry
+is 16 bytes, half a beat of the completion port, so over 512-byte segments a
+2,048-byte frame takes 64 data beats and 2 beats of entries. At 32 slots the
+completion port alone then needs 66 cycles a frame, which it meets only if it
+is never idle. The testbench measures these figures. The figures of the design
+at each SLOTS value are in the plan (Throughput).
 
 .. list-table::
    :header-rows: 1
@@ -673,8 +671,9 @@ misses the bound again (plan, Throughput).
      - definition
      - bound
    * - frame interval
-     - mean cycles between frame starts in the sustained workload, on long
-       bursts over 32-byte aligned segments with every slot busy
+     - mean cycles between frame starts in a sustained workload: long bursts
+       over segments of at least 4 KB whose address and length are multiples
+       of 32 bytes, with every slot busy
      - 1,996.8 / SLOTS + 3.6
    * - transfer-ready to read
      - cycles from a transfer-ready's handshake to the handshake of its

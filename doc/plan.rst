@@ -411,8 +411,8 @@ a frame. The workload run reports the loop less the host latency
 the last completion's beats, and the time that completions and frames queue.
 At 66 cycles a frame the completion port and the frame stream each carry about
 97% of the beats they can, so that queueing alone takes far more than the 2
-cycles a frame that the budget leaves. A build at 32 slots gives 65.74 cycles a
-frame at seed 1, with a loop overhead of 103.2 cycles.
+cycles a frame that the budget leaves. At seed 1 a build of 96e2eb4 at 32
+slots has a loop overhead of 103.2 cycles.
 
 The derivation holds a slot that keeps its burst and reads as fast as its
 lines come back. At 32 slots six measures bring the loop close to it. Each is
@@ -450,36 +450,38 @@ build does not carry them.
   E10). The
   queue adds a cycle to the transfer-ready to read latency.
 
-The figures at 32 slots, from the testbench at commit 96e2eb4, seeds 1 to 4, in
-cycles a frame against the bound of 66.0:
+The design as built, at 16 slots, meets the bound. Builds at 12 slots and at
+17 to 30 slots miss it, and builds at 31 and 32 slots meet it with the host
+latency fixed at 2,000 cycles. The figures at 32 slots, from the testbench at
+commit 96e2eb4, seeds 1 to 4, in cycles a frame against the bound of 66.0:
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - figures
-     - met
+     - within 66.0
    * - long bursts, completions in read order
      - 65.76 to 65.84
      - yes
    * - long bursts, completions in random order
      - 65.81 to 65.88
      - yes
-   * - sustained workload (16 KB bursts, random order)
+   * - sustained workload (16 KB bursts over segments of 2 to 16 KB, random
+       order)
      - 65.73 to 65.81
      - yes
-   * - 512-byte segments, read order
+   * - 512-byte segments (block_segments), read order
      - 66.24 to 66.45
-     - no
+     - no, an input outside the bound's definition (interface chapter,
+       Performance)
 
-Over 512-byte segments the SGL entries add two beats to each frame's 64, so the
-completion port alone needs 66 cycles a frame, and the bound cannot be met on
-that input at 32 slots. The figures hold for the testbench's host, whose
-latency is fixed. With the queue, a host whose latency varies by a few cycles
-still returns completions out of order, and the frame interval rises again.
-The run record "Frame interval at 32 slots: the architecture changes" gives
-the loop's parts, the runs behind these figures and those of a varying
-latency.
+The figures hold for the testbench's host, whose latency is fixed. With the
+queue, a host whose latency varies by a few cycles still returns completions
+out of order, and the frame interval rises again: spread evenly over 8 cycles
+or more around 2,000, the workload misses 66.0. The run record "Frame interval
+at 32 slots: the architecture changes" gives the loop's parts, the runs behind
+these figures and those of a varying latency.
 
 With fewer slots the region grows and the loop loses the sending time. At 12
 slots a 2 KB region would give at best (65 + 2,000 + 15) / 12 = 173 cycles.
@@ -509,10 +511,10 @@ frame interval <= 1,996.8 / SLOTS + 3.6
 
 The walker cuts reads at segment ends, at host 512-byte boundaries (which
 also keeps each read inside a 4 KB page) and at frame boundaries, so a full
-read returns 16 beats. The bound figure is measured on long bursts over
-segments whose address and length are multiples of 32 bytes, with all slots
-busy. The workload prints ``slots`` and ``frame_interval_cycles``. A second
-run with unaligned segments reports its own figure, which is not bound.
+read returns 16 beats. The bound holds over the segments that its definition
+names (interface chapter, Performance). The workload prints ``slots`` and
+``frame_interval_cycles``. A second run with unaligned segments reports its
+own figure, which is not bound.
 
 Flops and cells
 ---------------

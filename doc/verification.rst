@@ -363,7 +363,9 @@ short_frames.
      - The long-burst input with every segment exactly 512 bytes long at a
        512-byte aligned address, so the walker needs an SGL entry for every
        512 bytes and a new SGL block every 32 entries. Prints
-       ``block_segment_frame_interval_cycles`` and fails over the same bound.
+       ``block_segment_frame_interval_cycles`` and fails over the same
+       value, 1,996.8 / SLOTS + 3.6, which times the read of the next SGL
+       block.
    * - ``+test=stray_cpl``
      - 24 one-frame bursts of three data reads land their reads with a
        chosen one last, and a one-beat completion on that read's tag follows
@@ -443,9 +445,14 @@ not judge the figures against their bounds, which the goals in the
 sign-off limits do. The exceptions are the workload, long_bursts and
 block_segments runs, which fail when their frame interval is over
 1,996.8 / SLOTS + 3.6, and the long_frames run, because the frame interval
-bound also limits the gap between two ready frames. A build at 12 slots or
-from 17 to 30 therefore fails at least one of these runs, and a build at 32
-slots fails block_segments.
+bound also limits the gap between two ready frames. Of these inputs only
+long_bursts lies wholly inside the bound's definition (interface chapter,
+Performance): the workload's segments start at 2 KB and block_segments' are
+512 bytes long, and those two runs hold their inputs to the same value. A
+build at a SLOTS value that misses the bound (plan, Throughput) therefore
+fails at least one of these runs, and a build at 32 slots fails
+block_segments, since its SGL entries then need 66 cycles a frame at the
+completion port.
 
 Review findings and cases
 -------------------------
@@ -682,7 +689,8 @@ sign-off. It fails on a failing run, and unless each frame interval is at
 most 1,996.8 / SLOTS + 3.6 and the workload's ``loop_overhead_cycles`` at
 most SLOTS times that bound less the 2,000-cycle latency. At 32 slots the
 second limit is 112 cycles, the 80 cycles of sending and of the last
-completion's further beats in the plan's slot loop plus 32 for a + b.
+completion's further beats in the plan's slot loop plus 32 for a + b. At 32
+slots it therefore fails on block_segments (Figures).
 
 Where a slot's region holds exactly one frame (SLOTS from 26 to 32), ``make
 bench-slots`` also runs ``early_error``, ``early_port_abort``, ``write_guard``
