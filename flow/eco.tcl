@@ -123,6 +123,163 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "eco: [llength $strong_gates] clock gates over [format %.1f $gate_slew_aim] ps at a clock pin take ICGx8DC\
 ([join $strong_gates {, }]); clock buffers sized up: [join $sized_drivers {, }]"
 
+# Skew. The tree stage balances the taps by their latest sinks, but not the leaves below one tap: on run p19's
+# layout it left the clocks of two walker descriptor SRAMs at 374.8 ps and about 500 registers near 394 ps,
+# against the latest sink at 455.5 ps (80.6 ps against the limit of 60 ps). A leaf driver (a buffer or gate that
+# drives register, latch or SRAM clock pins) whose earliest sink lies more than the aim before the latest sink of
+# clk takes delay cells at its clock input: as many as close that gap, while its own latest sink stays 2 ps before
+# the latest and the paths that its sinks launch keep 10 ps of setup slack over the delay. The nets between the
+# cells lie above the leaves, so they keep to M6 and M7 like the other trunk nets (grt.tcl).
+set skew_aim 55.0
+set skew_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set skew_delay_unit 20.0
+set skew_delay_cells 0
+
+proc clock_leaf_groups {port} {
+    set groups {}
+    set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            } else {
+                lappend sinks $iterm
+            }
+        }
+        set driver [net_driver $net]
+        if {[llength $sinks] && $driver ne "NULL"} { lappend groups [list $driver $sinks] }
+    }
+    return $groups
+}
+
+proc pin_arrival {iterm} {
+    set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+    if {![string is double -strict $arrival]} { error "eco: no clock arrival at [$iterm getName]" }
+    return $arrival
+}
+
+# worst setup slack of the paths that the sinks launch
+proc launch_slack {sinks} {
+    set worst 1e9
+    foreach iterm $sinks {
+        foreach output [[$iterm getInst] getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set slack [get_property [sta::db_to_sta_pin $output] slack_max]
+            if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+        }
+    }
+    return $worst
+}
+
+proc insert_skew_delay {driver count} {
+    set block [ord::get_db_block]
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    set touched [list [$input getNet]]
+    lassign [$driver getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set name clock_skew_delay_[incr ::skew_delay_cells]
+        set cell [odb::dbInst_create $block $::skew_delay_master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set input_net [$input getNet]
+        set held [$driver isDoNotTouch]
+        $driver setDoNotTouch 0
+        $input disconnect
+        $input connect $net
+        $driver setDoNotTouch $held
+        [$cell findITerm A] connect $input_net
+        [$cell findITerm Y] connect $net
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        $cell setDoNotTouch 1
+        lappend touched $net
+        lappend ::skew_cells $cell
+    }
+    return $touched
+}
+
+set skew_cells {}
+set skew_report {}
+for {set round 1} {$round <= 2} {incr round} {
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    set groups [clock_leaf_groups clk]
+    set latest 0.0
+    set spans {}
+    foreach group $groups {
+        set arrivals [lmap iterm [lindex $group 1] { pin_arrival $iterm }]
+        lappend spans [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+        set latest [expr {max($latest, [lindex $spans end 1])}]
+    }
+    set earliest [tcl::mathfunc::min {*}[lmap span $spans { lindex $span 0 }]]
+    puts [format "eco: skew round %d, clk sinks %.1f to %.1f ps, %d leaf drivers" $round $earliest $latest [llength $groups]]
+    if {$latest - $earliest <= $skew_aim} break
+
+    set touched {}
+    set changed {}
+    set delayed {}
+    foreach group $groups span $spans {
+        lassign $group driver sinks
+        lassign $span first last
+        if {$first >= $latest - $skew_aim} continue
+        set need [expr {int(ceil(($latest - $skew_aim - $first) / $skew_delay_unit))}]
+        set room [expr {int(floor(($latest - 2.0 - $last) / $skew_delay_unit))}]
+        set slack [launch_slack $sinks]
+        set slack_room [expr {int(floor(($slack - 10.0) / $skew_delay_unit))}]
+        set count [tcl::mathfunc::min $need $room $slack_room]
+        if {$count < 1} {
+            lappend skew_report [format "%s held (%.1f to %.1f ps, launch slack %.1f ps)" [$driver getName] $first $last $slack]
+            continue
+        }
+        lappend touched {*}[insert_skew_delay $driver $count]
+        lappend changed $driver
+        lappend delayed [list $driver $count $last]
+        lappend skew_report [format "%s %d (%.1f to %.1f ps)" [$driver getName] $count $first $last]
+    }
+    if {![llength $delayed]} break
+
+    global_route -start_incremental
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set_net_routing -layers M6-M7 [lsort -unique $touched]
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $skew_cells} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    global_route -end_incremental
+    detailed_route
+
+    # the delay of one cell, from the drivers that took cells
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+    set gained 0.0
+    set cells 0
+    foreach entry $delayed {
+        lassign $entry driver count last
+        set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+        set now [tcl::mathfunc::max {*}[lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? 0.0 : [pin_arrival $iterm]} }]]
+        set gained [expr {$gained + $now - $last}]
+        incr cells $count
+    }
+    set skew_delay_unit [expr {max(5.0, $gained / $cells)}]
+    puts [format "eco: skew round %d, %d delay cells at %d leaf drivers, %.1f ps a cell" $round $cells [llength $delayed] $skew_delay_unit]
+}
+puts "eco: $skew_delay_cells skew delay cells ([join $skew_report {, }])"
+
 # The last setup, slew and capacitance misses on the routed wires, each round routed again. Sign-off read up to
 # 2 ps below the flow's extraction on earlier layouts, so the ECO keeps 10 ps in hand. A round is kept for any
 # gain, since a first round that missed by 4 ps was undone whole for too little gain.

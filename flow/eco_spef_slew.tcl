@@ -63,6 +63,17 @@ detailed_placement
 global_route -end_incremental
 detailed_route
 
+# A slew repair can lengthen a path that had slack: on a layout with skew delay cells (run Y7 of p19's record)
+# three rounds buffered one register block net into a chain of eleven BUFx2, and a reset path went from +127 ps to
+# -21.8 ps, which no later step repaired. Setup is therefore repaired again once the slew repair is routed.
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+set setup_slack [worst_slack -max]
+if {$setup_slack < 5.0} {
+    repair_routed_timing -extract_args [list -ext_model_file $rcx_rules] -skip_hold -skip_design -all_gains -setup_margin 10
+    extract_parasitics -for_timing -ext_model_file $rcx_rules
+}
+puts [format "eco: setup after the slew repair %.1f ps, %.1f ps after its own repair" $setup_slack [worst_slack -max]]
+
 reroute_loops
 filler_placement $filler_cells
 global_connect
