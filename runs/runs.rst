@@ -324,6 +324,30 @@ count.
      - 5% of the die over, up to 136%
      - 0
      - 572.40 x 143.10
+   * - Z1
+     - 0739fc7
+     - 16
+     - GDS, ECO from p19's routed layout
+     - 125,014
+     - 19,093
+     - +6.1 (flow)
+     - 0.0 (flow)
+     - +2.6 (flow)
+     - as p19
+     - 0 (router)
+     - 572.40 x 143.10
+   * - p20
+     - f01e42b
+     - 16
+     - GDS, whole sign-off, recorded, release 1.4
+     - 125,014
+     - 19,093
+     - +11.2 (sign-off)
+     - 0.0 (sign-off)
+     - +1.9 (sign-off)
+     - as p19
+     - 0
+     - 572.40 x 143.10
 
 Run p12 (``runs/p12_signoff.rst``) is ``make signoff`` on a clean clone of
 8e181ac, whose flow rebuilt p10's layout byte for byte; its figures are
@@ -357,7 +381,10 @@ changes and their figures; it runs no layout. Y1 to Y8 and p19
 buffer's read registers drawn to their macros after global placement and
 with clock sizing in the ECO. Y1 to Y5 and Y7 and Y8 ran on uncommitted
 copies of the flow scripts, whose changes the record gives, and p19 is
-``make signoff`` on a clean clone of 5578bf1, whose flow is Y6's.
+``make signoff`` on a clean clone of 5578bf1, whose flow is Y6's. Z1 and p20
+(``runs/p20_skew_cells.rst``) add delay cells at the early leaf drivers in the
+ECO: Z1 ran the ECO of 0739fc7 on p19's routed layout, and p20, ``make
+signoff`` on a clean clone of f01e42b, is release 1.4.
 
 Trial synthesis at other SLOTS values
 -------------------------------------
