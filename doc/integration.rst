@@ -37,10 +37,11 @@ edge. Both must run during their resets. ``scan_en`` must be low in
 functional operation.
 
 Both clocks are propagated inside the block. Sign-off measured a ``clk``
-latency of 398.4 ps at SS, 306.1 ps at TT and 262.5 ps at FF in run p17
-(layout of 72107a0, release 1.3), with a port skew of 25.0 ps, and a
-``reg_clk`` latency of 131.3, 98.9 and 83.8 ps. Release 1.2 had 395.9 ps,
-release 1.1 421.6 ps and release 1.0 369.5 ps for ``clk`` at SS. The top balances its own registers at the neighbours' boundary
+latency of 401.5 ps at SS, 308.5 ps at TT and 264.4 ps at FF in run p20
+(layout of f01e42b, release 1.4), with a port skew of 26.6 ps, and a
+``reg_clk`` latency of 129.5, 97.7 and 82.9 ps. Release 1.3 had 398.4 ps,
+release 1.2 395.9 ps, release 1.1 421.6 ps and release 1.0 369.5 ps for
+``clk`` at SS. The top balances its own registers at the neighbours' boundary
 against the mean arrival that the hand-off SDC of the same layout gives. The
 figures follow the closure work on the clock tree and are to be taken again
 from each new hand-off build.
@@ -212,7 +213,7 @@ Scan
 The tester shifts both clocks at 200 MHz with ``scan_en`` high and both
 resets held inactive. Every flop of the block is a scan flop, and each chain
 runs from ``scan_in[k]`` to ``scan_out[k]`` on the east edge. The trace of the
-final netlist of release 1.3 (run p17) gives these chains.
+final netlist of release 1.4 (run p20) gives these chains.
 
 .. list-table::
    :header-rows: 1
@@ -221,18 +222,22 @@ final netlist of release 1.3 (run p17) gives these chains.
      - flops each
      - clocks
    * - 0
-     - 789
+     - 796
      - the ``reg_clk`` flops, a lock-up latch (``DLLx1``, transparent while
        ``reg_clk`` is low), then ``clk`` flops
    * - 1 to 22
-     - 789
+     - 796
      - ``clk``
    * - 23
-     - 768
+     - 785
      - ``clk``
 
-That is 18,915 flops, and the limit is 800 a chain. The trace finds no
-net inversion on any chain, so each shifts its data upright. Because
+That is 19,093 flops, and the limit is 800 a chain. Every scan flop gives
+its QN to the next scan input, so a chain inverts once for each flop and each
+inverter on its way. Chains 0 to 22 have an even count and shift their data
+upright. Chain 23 has an odd count: its ``scan_out[23]`` gives the complement
+of the bit shifted into ``scan_in[23]``, and the tester's patterns for it must
+be inverted to match. Because
 chain 0 is headed by the ``reg_clk`` flops, ``scan_in[0]`` is timed on
 ``reg_clk`` and the other scan inputs on ``clk``. In functional mode the scan
 ports keep 207 ps, the tester's share of the main period, and in shift mode
@@ -240,10 +245,10 @@ the 1.5 ns of the table above.
 
 ``scan_en`` drives the SE pin of every scan flop and the test enable of every
 clock gate through a planned buffer tree inside the block: a root at the east
-pin, a spine of buffers every 10 um along each band and 815 leaf buffers of
+pin, a spine of buffers every 10 um along each band and 827 leaf buffers of
 up to 24 SE pins each, those of the register port fence inside it. Both
 modes hold it by case analysis, so its delay through the tree is timed in
-neither mode. In sign-off of run p17 every SE pin was within the 70 ps
+neither mode. In sign-off of run p20 every SE pin was within the 70 ps
 limit at SS, TT and FF. The spine is a chain along each
 band, so the tester must leave several nanoseconds between a change of
 ``scan_en`` and the next clock edge, which the 5 ns shift period gives; the
@@ -265,16 +270,17 @@ typical corner, and the block is signed off to that limit measured from its
 M9 pins with every strap fed. That 3% is the block's share. The drop of the
 chip grid from the bumps to the block's pins adds to it, so the top must hold
 its own grid to what the chip's budget per rail leaves after the block's 3%.
-The block reached 1.47% (10.3 mV) on VDD and 1.15% on VSS in run p17, so
-1.53 points of its share are unused, and the top may count on them only if the block's limit is lowered
+The block reached 1.17% (8.16 mV) on VDD and 1.05% (7.32 mV) on VSS in run
+p20, so 1.83 points of its share are unused, and the top may count on them only if the block's limit is lowered
 to match.
 
 The drop and the power of the block use 4 mW per 256x128 SRAM and 2.5 mW per
 256x64 SRAM at the main clock as the whole SRAM power, 21 x 4 + 13 x 2.5 =
 116.5 mW. The SRAM Liberty views that every run reads carry no power of their
-own. Sign-off of run p17 reported 164.5 mW for the block, of which 117.7 mW is
-the SRAMs' stated power and 18.6 mW the clock network (release 1.2: 164.5
-and 17.6 mW, release 1.1: 180.3 and 34.5 mW).
+own. Sign-off of run p20 reported 161.8 mW for the block, of which 117.1 mW is
+the SRAMs' stated power and 18.0 mW the clock network (release 1.3: 164.5
+and 18.6 mW, release 1.2: 164.5 and 17.6 mW, release 1.1: 180.3 and 34.5
+mW).
 
 Layers and keep-outs
 --------------------
@@ -320,16 +326,14 @@ the file and fails on any difference, so a layout whose pins moved cannot be
 handed off until the file is written again and the neighbours are told.
 Positions are in um from the lower left corner of the die, and the order runs
 west to east on the north and south edges and north to south on the west and
-east edges. The groups below are those of the file written from the layout of
-release 1.3. The file of 3bb23f2 held unchanged through releases 1.0, 1.1 and
-1.2. In release 1.3 the pins follow a first placement of the mended netlist,
-so 901 of the 988 lines changed: every group keeps its edge, but most pins
-moved within it, and a neighbour built to release 1.2 must be built again to
-that file. The file now holds the pins of runs p18 (c060a22) and p19
-(5578bf1), which are not released and share one synthesized netlist: they
-follow a first placement of the netlist with the SGL read-ahead mended, and
-851 of the 988 lines differ from release 1.3's file, which stays at tag
-release-1.3. The groups and spans below are release 1.3's.
+east edges. The groups below are those of the file of release 1.4. The file of
+3bb23f2 held unchanged through releases 1.0, 1.1 and 1.2. In release 1.3 the
+pins followed a first placement of the mended netlist, so 901 of the 988
+lines changed. In release 1.4 they follow a first placement of the netlist
+with the SGL read-ahead mended (that of runs p18 to p20), and 851 of the 988
+lines differ from release 1.3's file (at 72107a0). Every group keeps its edge,
+but most pins moved within it, so a neighbour built to release 1.3 must be
+built again to this file.
 
 .. list-table::
    :header-rows: 1
@@ -341,19 +345,19 @@ release-1.3. The groups and spans below are release 1.3's.
      - next to
    * - north
      - 1 to 140
-     - x 92.2 to 129.3
+     - x 72.0 to 129.3
      - context record: ``host_ctx_valid``, ``host_ctx_ready``,
        ``host_ctx_xid[9:0]``, ``host_ctx_record[127:0]``
      - context store
    * - north
      - 141 to 224
-     - x 150.9 to 249.6
+     - x 157.3 to 249.6
      - read request: ``host_rd_valid``, ``host_rd_ready``,
        ``host_rd_addr[63:0]``, ``host_rd_len[9:0]``, ``host_rd_tag[7:0]``
      - queue, tag and descriptor columns
    * - north
      - 225 to 494
-     - x 286.2 to 424.3
+     - x 286.2 to 443.6
      - completion: ``host_cpl_valid``, ``host_cpl_ready``,
        ``host_cpl_tag[7:0]``, ``host_cpl_data[255:0]``, ``host_cpl_last``,
        ``host_cpl_error``, after ``clk`` (position 225, x 286.2) and
@@ -361,7 +365,7 @@ release-1.3. The groups and spans below are release 1.3's.
      - data buffer
    * - south
      - 1 to 92
-     - x 101.1 to 129.3
+     - x 80.3 to 129.3
      - transfer-ready: ``port_xrdy_valid``, ``port_xrdy_ready``,
        ``port_xrdy_xid[9:0]``, ``port_xrdy_rx_id[15:0]``,
        ``port_xrdy_offset[31:0]``, ``port_xrdy_length[31:0]``
@@ -373,7 +377,7 @@ release-1.3. The groups and spans below are release 1.3's.
      - checker and picker
    * - south
      - 97 to 363
-     - x 384.4 to 441.9
+     - x 379.2 to 441.9
      - frame stream: ``port_frame_valid``, ``port_frame_ready``,
        ``port_frame_data[255:0]``, ``port_frame_sof``, ``port_frame_eof``,
        ``port_frame_bytes[4:0]``, ``port_frame_port[1:0]``
@@ -390,7 +394,7 @@ release-1.3. The groups and spans below are release 1.3's.
    * - east
      - 1 to 49
      - y 140.9 to 2.2
-     - ``scan_out[23:0]`` at the north end, ``scan_en`` at y 65.6,
+     - ``scan_out[23:0]`` at the north end, ``scan_en`` at y 64.0,
        ``scan_in[23:0]`` at the south end
      -
 
@@ -404,7 +408,7 @@ Hand-off views
 folder of the build (``handoff/`` beside ``final/``). None of them is kept in
 the repository. Each timing view is written in a layout session of its own
 with one corner loaded, so that no corner's delays reach another's view. For
-the layout of release 1.3 (run p17) the build took about 45 s with 4 threads once
+the layout of release 1.4 (run p20) the build took 67 s with 4 threads once
 the layout existed.
 
 .. list-table::
@@ -431,12 +435,12 @@ the layout existed.
        the extracted layout, written without the neighbours' driving cell
    * - netlist
      - ``hempstead_wde.v``, ``hempstead_wde_physical.v``
-     - the routed netlist without taps and fillers (123,825 cells for the
-       layout of release 1.3, the 34 SRAMs included) and with them (540,470)
+     - the routed netlist without taps and fillers (125,048 cells for the
+       layout of release 1.4, the 34 SRAMs included) and with them (532,785)
    * - SPEF
      - ``hempstead_wde.spef``
-     - the parasitics of the routed layout (128,786 nets for the layout of
-       release 1.3)
+     - the parasitics of the routed layout (130,256 nets for the layout of
+       release 1.4)
    * - SDC
      - ``hempstead_wde.func.sdc``, ``hempstead_wde.shift.sdc``
      - the block's own constraints of each mode as the block was closed,
