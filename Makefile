@@ -229,14 +229,18 @@ OWN_CHECKS := clock_slew clock_skew clock_wires slvt_share reset_x reset_x_netli
 	signoff
 check-clock-slew check-clock-skew check-clock-wires check-slvt: THREADS = 2
 
+# The clock checks read the layout's wires as sign-off's extractor gives them, which OpenROAD's extractor writes
+# (flow/eco_spef.tcl); the layout tool's own extraction reads long clock nets faster than sign-off does.
 define corner_mode_check
 	@mkdir -p $(CHECKS)
+	@SPEF_DEF=$(CHECK_LAYOUT).def SPEF_OUT=$(CHECKS)/$(1).spef $(OPENROAD) flow/eco_spef.tcl > $(CHECKS)/$(1).spef.log 2>&1 \
+		|| { tail -5 $(CHECKS)/$(1).spef.log; exit 2; }
 	@status=0; for corner in $(CHECK_CORNERS); do for mode in $(CHECK_MODES); do \
 		log=$(CHECKS)/$(1).$$mode.$$corner.log; \
-		CHECK_DB=$(CHECK_LAYOUT).odb CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DIR=$(CHECKS) \
+		CHECK_DB=$(CHECK_LAYOUT).odb CHECK_SPEF=$(CHECKS)/$(1).spef CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DIR=$(CHECKS) \
 			$(LAYOUT) scripts/checks/$(1).tcl > $$log 2>&1 || status=1; \
 		grep "^$(1)" $$log || { tail -5 $$log; status=1; }; \
-	done; done; exit $$status
+	done; done; rm -f $(CHECKS)/$(1).spef; exit $$status
 endef
 
 check-clock-slew: $(call odb,$(CHECK_STAGE))

@@ -780,8 +780,11 @@ check reads the layout or netlist and never writes it back.
    * - ``check-clock-slew``
      - ``scripts/checks/clock_slew.tcl``
      - the database of ``CHECK_STAGE`` (``final`` by default), at SS, TT and
-       FF in modes func and shift
-     - slew at most 45 ps at every pin of the clock network
+       FF in modes func and shift, with the wires of a routed layout as
+       OpenROAD's extractor gives them, which is how sign-off extracts
+       (``flow/eco_spef.tcl``)
+     - slew at most 45 ps, the SDC's limit on clock paths, at every pin of
+       the clock network
    * - ``check-clock-skew``
      - ``scripts/checks/clock_skew.tcl``
      - as above

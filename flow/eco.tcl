@@ -18,13 +18,14 @@ remove_fillers
 # takes ICGx8DC, and its nets are routed again before the repair, so that the hold repair after it sees the new
 # arrivals. Where the gate's own clock input is already slow, its driver is sized up first, since the larger gate
 # loads that net further (run p18: three gate copies on one leaf net reached 71.3 ps at their clock inputs). A
-# leaf buffer (one that drives registers, SRAMs and gates only) whose net reads over 43.5 ps once routed is sized up
-# too, since the tree stage's leaf buffers come out at 43 to 45 ps against the limit of 45 ps (run Y3: two at
-# 45.0 ps).
+# tree buffer whose net reads over 43.5 ps once routed is sized up too, since the tree stage's leaf buffers come
+# out at 43 to 45 ps against the limit of 45 ps (run Y3: two at 45.0 ps), and so can a buffer above the leaves: on
+# run p20's layout the BUFx16f of clknet_0_clock_north_tap1_net drove twelve leaf buffers, whose inputs read up
+# to 44.7 ps here and 45.55 ps on sign-off's extraction.
 set block [ord::get_db_block]
 set gate_slew_aim 42.0
 set gate_input_aim 35.0
-set leaf_slew_aim 43.5
+set tree_slew_aim 43.5
 set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set driver_sizes $cts_buffers
 
@@ -95,13 +96,8 @@ for {set round 1} {$round <= 3} {incr round} {
         set size [lsearch $driver_sizes [[$driver getMaster] getName]]
         if {$size < 0 || $size == [llength $driver_sizes] - 1} continue
         set worst 0.0
-        set leaf 1
-        foreach iterm [$net getITerms] {
-            set worst [expr {max($worst, [pin_slew $iterm])}]
-            if {[$iterm isOutputSignal]} continue
-            if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
-        }
-        if {$leaf && $worst > $leaf_slew_aim} { lappend resizes $driver }
+        foreach iterm [$net getITerms] { set worst [expr {max($worst, [pin_slew $iterm])}] }
+        if {$worst > $tree_slew_aim} { lappend resizes $driver }
     }
     if {![llength $swaps] && ![llength $resizes]} break
     foreach driver $resizes {

@@ -21,8 +21,40 @@ set pins_over 0
 foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin slew_max] > $slew_aim} { incr pins_over }
 }
+
+# Clock pins against the SDC's limit on clock paths. The repair below leaves clock nets alone, and the ECO's clock
+# sizing reads the flow's extraction, which read the inputs of clknet_0_clock_north_tap1_net's leaf buffers at
+# 44.7 ps on run p20's layout where this extraction reads 45.55 ps. A tree buffer whose net has a pin over the
+# aim is sized up, one size a round; a net whose driver is no tree buffer or already the largest is reported.
+# The SDC's limit on clock paths (aged set-up) is 45 ps; 1 ps of it is kept in hand.
+set clock_slew_aim 44.0
+set clock_resizes {}
+set clock_held {}
+set clock_pins_over 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set over 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        if {[get_property [sta::db_to_sta_pin $iterm] slew_max] > $clock_slew_aim} { incr over }
+    }
+    if {!$over} continue
+    set size [expr {$driver eq "NULL" ? -1 : [lsearch $cts_buffers [[$driver getMaster] getName]]}]
+    if {$size < 0 || $size == [llength $cts_buffers] - 1} {
+        lappend clock_held [$net getName]
+        continue
+    }
+    incr clock_pins_over $over
+    lappend clock_resizes $driver
+}
+if {[llength $clock_held]} {
+    puts "eco: clock nets with a pin over [format %.1f $clock_slew_aim] ps whose driver cannot be sized up: [join $clock_held {, }]"
+}
+incr pins_over $clock_pins_over
 if {!$pins_over} {
-    puts "eco: slew at SS on sign-off's extraction to [format %.1f $slew_aim] ps, 0 pins over, nothing repaired"
+    puts "eco: slew at SS on sign-off's extraction to [format %.1f $slew_aim] ps and clock pins to\
+[format %.1f $clock_slew_aim] ps, 0 pins over, nothing repaired"
     exit
 }
 
@@ -51,11 +83,28 @@ foreach net [[ord::get_db_block] getNets] {
     if {$worst > $slew_aim} { lappend wide_crossings $net }
 }
 
+set sized_clock_drivers {}
+foreach driver $clock_resizes {
+    set size [lsearch $cts_buffers [[$driver getMaster] getName]]
+    $driver setDoNotTouch 0
+    $driver swapMaster [[ord::get_db] findMaster [lindex $cts_buffers [expr {$size + 1}]]]
+    $driver setDoNotTouch 1
+    lappend sized_clock_drivers "[$driver getName] [[$driver getMaster] getName]"
+}
+
 remove_fillers
 global_route -start_incremental
 foreach net $wide_crossings {
     assign_ndr -ndr clock_wide -net [$net getName]
     odb::dbWire_destroy [$net getWire]
+}
+foreach driver $clock_resizes {
+    foreach iterm [$driver getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ne "POWER" && [$net getSigType] ne "GROUND" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
 }
 if {[llength $wide_crossings]} { set_net_routing -layers M6-M7 $wide_crossings }
 repair_design -slew_margin $eco_spef_slew_margin
@@ -82,7 +131,8 @@ set wiring_faults [check_wiring]
 detailed_route -check_only -output_drc $build_dir/eco/drc.rpt
 set router_faults [count_router_violations $build_dir/eco/drc.rpt]
 set unrouted [unrouted_nets]
-puts "eco: slew at SS on sign-off's extraction to [format %.1f $slew_aim] ps, $pins_over pins over, [llength $wide_crossings] crossings on M6 and M7,\
+puts "eco: slew at SS on sign-off's extraction to [format %.1f $slew_aim] ps and clock pins to [format %.1f $clock_slew_aim] ps,\
+$pins_over pins over ($clock_pins_over clock pins, drivers sized up: [join $sized_clock_drivers {, }]), [llength $wide_crossings] crossings on M6 and M7,\
 wiring faults $wiring_faults, router faults $router_faults, unrouted nets $unrouted"
 write_route_summary eco $router_faults $wiring_faults $unrouted
 

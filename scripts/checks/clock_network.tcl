@@ -1,10 +1,11 @@
 # usage: sourced by the clock checks after flow/settings.tcl. CHECK_DB names the layout (.odb or .def),
-# CHECK_CORNER the corner (SS, TT or FF), CHECK_MODE the mode (func or shift), CHECK_DIR the report folder.
+# CHECK_CORNER the corner (SS, TT or FF), CHECK_MODE the mode (func or shift), CHECK_DIR the report folder, and
+# CHECK_SPEF, for a routed layout, its parasitics as sign-off's extractor gives them (flow/eco_spef.tcl).
 set check_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/final/$design.odb"}]
 set check_corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "SS"}]
 set check_mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 set check_dir [expr {[info exists ::env(CHECK_DIR)] ? $::env(CHECK_DIR) : "build/checks"}]
-set extraction_rules $platform_dir/rcx_patterns.rules
+set check_spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 set unannotated [dict create]
 
 proc cannot_run {message} {
@@ -12,11 +13,13 @@ proc cannot_run {message} {
     exit 2
 }
 
-# the layout at one corner and mode, clocks propagated, with extracted wires where it is routed
+# The layout at one corner and mode, clocks propagated, with extracted wires where it is routed. Those come from
+# OpenROAD's extractor, as sign-off's do: the layout tool's own extraction read 44.7 ps at the slowest clock pin of
+# run p20's layout, where sign-off's extractor reads 45.55 ps.
 proc load_layout {} {
     if {$::check_corner ni {SS TT FF}} { cannot_run "corner $::check_corner is not SS, TT or FF" }
     if {$::check_mode ni {func shift}} { cannot_run "mode $::check_mode is not func or shift" }
-    foreach file [list $::check_db constraints/$::check_mode.sdc $::extraction_rules] {
+    foreach file [list $::check_db constraints/$::check_mode.sdc] {
         if {![file readable $file]} { cannot_run "cannot read $file" }
     }
 
@@ -41,14 +44,11 @@ proc load_layout {} {
         }
     }
     if {$routed} {
-        file mkdir $::check_dir
-        set spef $::check_dir/$::check_name.$::check_mode.$::check_corner.spef
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::extraction_rules
-        write_spef $spef
-        read_spef $spef
-        file delete $spef
-        set ::parasitics extracted
+        if {$::check_spef eq "" || ![file readable $::check_spef]} {
+            cannot_run "the layout is routed, and CHECK_SPEF names no readable extraction of it"
+        }
+        read_spef $::check_spef
+        set ::parasitics "sign-off's extractor ($::check_spef)"
 
         # drivers that the extraction left without wires, refused later where they drive a clock net
         sta::redirect_string_begin
