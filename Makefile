@@ -156,7 +156,7 @@ $(call odb,eco): $(FLOW)/eco/inputs.md5
 	@grep "^eco:" $(FLOW)/eco/hold_log.txt
 	@$(LAYOUT) flow/eco_hold_ff.tcl > $(FLOW)/eco/hold_ff_log.txt 2>&1 || { tail -30 $(FLOW)/eco/hold_ff_log.txt; exit 1; }
 	@grep "^eco:" $(FLOW)/eco/hold_ff_log.txt
-	@for round in 1 2 3 4; do \
+	@rm -f $(FLOW)/eco/slew_over.txt; for round in 1 2 3 4; do \
 		$(OPENROAD) flow/eco_spef.tcl > $(FLOW)/eco/spef_$$round.log 2>&1 || { tail -30 $(FLOW)/eco/spef_$$round.log; exit 1; }; \
 		$(LAYOUT) flow/eco_spef_slew.tcl > $(FLOW)/eco/spef_slew_$$round.log 2>&1 || { tail -30 $(FLOW)/eco/spef_slew_$$round.log; exit 1; }; \
 		grep "^eco:" $(FLOW)/eco/spef_slew_$$round.log; \

@@ -18,8 +18,53 @@ set slew_aim [expr {70.0 * (100 - $eco_spef_slew_margin) / 100}]
 # Each round routes the repaired nets again, and in crowded places the new routes can detour, so rounds go on
 # until one finds no pin over the aim.
 set pins_over 0
+set nets_over {}
 foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin slew_max] > $slew_aim} { incr pins_over }
+    if {[get_property $pin slew_max] > $slew_aim} {
+        incr pins_over
+        lappend nets_over [get_full_name [get_nets -of_objects $pin]]
+    }
+}
+set nets_over [lsort -unique $nets_over]
+
+# A net that the last round left over the aim was not mended by the repair: on run p21's layout the load of
+# net478728, 11 um from its BUFx3, read 77.9 ps through four rounds, since its route detours over 88 um of wire.
+# Its buffer or inverter driver is sized up two steps and the net routed again. The list of the last round is
+# written here, and the Makefile removes it before the first round.
+set over_file $build_dir/eco/slew_over.txt
+set last_over {}
+if {[file exists $over_file]} {
+    set handle [open $over_file]
+    set last_over [split [string trim [read $handle]] "\n"]
+    close $handle
+}
+set handle [open $over_file w]
+puts $handle [join $nets_over "\n"]
+close $handle
+set driver_ladders {
+    BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    INV {INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+set stuck_nets {}
+set stuck_sized {}
+foreach name $nets_over {
+    if {$name ni $last_over} continue
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    lappend stuck_nets $net
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || [$driver isDoNotTouch]} continue
+    if {![regexp {^((BUF|INV)x[0-9]+f?)(_ASAP7_75t_.*)$} [[$driver getMaster] getName] -> size kind suffix]} continue
+    set ladder [dict get $driver_ladders $kind]
+    set index [lsearch $ladder $size]
+    if {$index < 0} continue
+    set master [[ord::get_db] findMaster [lindex $ladder [expr {min($index + 2, [llength $ladder] - 1)}]]$suffix]
+    if {$master eq "NULL" || $master eq [$driver getMaster]} continue
+    $driver swapMaster $master
+    lappend stuck_sized "[$driver getName] [$master getName]"
 }
 
 # Clock pins against the SDC's limit on clock paths. The repair below leaves clock nets alone, and the ECO's clock
@@ -98,6 +143,9 @@ foreach net $wide_crossings {
     assign_ndr -ndr clock_wide -net [$net getName]
     odb::dbWire_destroy [$net getWire]
 }
+foreach net $stuck_nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 foreach driver $clock_resizes {
     foreach iterm [$driver getITerms] {
         set net [$iterm getNet]
@@ -133,6 +181,7 @@ set router_faults [count_router_violations $build_dir/eco/drc.rpt]
 set unrouted [unrouted_nets]
 puts "eco: slew at SS on sign-off's extraction to [format %.1f $slew_aim] ps and clock pins to [format %.1f $clock_slew_aim] ps,\
 $pins_over pins over ($clock_pins_over clock pins, drivers sized up: [join $sized_clock_drivers {, }]), [llength $wide_crossings] crossings on M6 and M7,\
+[llength $stuck_nets] nets left over by the last round routed again (drivers sized up: [join $stuck_sized {, }]),\
 wiring faults $wiring_faults, router faults $router_faults, unrouted nets $unrouted"
 write_route_summary eco $router_faults $wiring_faults $unrouted
 
