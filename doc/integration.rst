@@ -46,6 +46,12 @@ against the mean arrival that the hand-off SDC of the same layout gives. The
 figures follow the closure work on the clock tree and are to be taken again
 from each new hand-off build.
 
+Inside release 1.4, two leaf buffer inputs on
+``clknet_0_clock_north_tap1_net`` read 45.55 and 45.27 ps at SS on
+sign-off's extraction, over the clock slew limit of 45 ps (README, Known
+issues). The flow of the head mends them in its ECO; that layout is not
+released.
+
 Resets
 ------
 

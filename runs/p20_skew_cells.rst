@@ -57,7 +57,10 @@ p19's build folder, so it starts from p19's routed layout.
      - pass, setup +11.2 ps, hold +1.9 ps
    * - own checks
      - skew 55.0 ps at SS, 41.3 at TT, 38.0 at FF; clock slew 44.7 ps, 0
-       over; no clock wire below M6; SLVT 19.78%; placement legal
+       over, on the layout tool's extraction (on sign-off's extraction, which
+       the checks of 6f013fc read, 45.6 ps and 2 pins over: see
+       ``runs/p21_clock_slew.rst``); no clock wire below M6; SLVT 19.78%;
+       placement legal
 
 Release run p20
 ---------------
@@ -106,9 +109,10 @@ region).
    * - ``clk`` latency at SS, TT, FF (sign-off)
      - 401.5, 308.5, 264.4 ps
      - 401.0, 308.1, 264.1 ps
-   * - clock slew, worst at SS (own)
-     - 44.7 ps, none over 45 ps
-     - the same
+   * - clock slew, worst at SS (own, the layout tool's extraction)
+     - 44.7 ps, none over 45 ps; on sign-off's extraction 45.6 ps, 2 pins
+       over (``runs/p21_clock_slew.rst``)
+     - the same on the layout tool's extraction
    * - placed cells, cell area, final utilization
      - 125,014, 18,913.4 um2, 73.1%
      - 124,958, 18,909.6 um2, 73.1%

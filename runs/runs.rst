@@ -348,6 +348,42 @@ count.
      - as p19
      - 0
      - 572.40 x 143.10
+   * - Z2
+     - 6f013fc
+     - 16
+     - final layout (no GDS), ECO from p20's routed layout
+     - 125,007
+     - 19,093
+     - +6.9 (flow)
+     - 0.0 (flow)
+     - +2.6 (flow)
+     - as p19
+     - 0 (router)
+     - 572.40 x 143.10
+   * - p21
+     - 6f013fc
+     - 16
+     - GDS, whole sign-off, recorded (fails electrical and rtl)
+     - 125,007
+     - 19,093
+     - +11.0 (sign-off)
+     - 0.0 (sign-off)
+     - +1.9 (sign-off)
+     - as p19
+     - 0
+     - 572.40 x 143.10
+   * - Z4
+     - 924e65e
+     - 16
+     - final layout (no GDS), ECO from p21's routed layout
+     - 125,007
+     - 19,093
+     - +11.0 (sign-off, ``--only``)
+     - 0.0 (sign-off, ``--only``)
+     - +1.9 (sign-off, ``--only``)
+     - as p19
+     - 0 (router)
+     - 572.40 x 143.10
 
 Run p12 (``runs/p12_signoff.rst``) is ``make signoff`` on a clean clone of
 8e181ac, whose flow rebuilt p10's layout byte for byte; its figures are
@@ -384,7 +420,11 @@ copies of the flow scripts, whose changes the record gives, and p19 is
 ``make signoff`` on a clean clone of 5578bf1, whose flow is Y6's. Z1 and p20
 (``runs/p20_skew_cells.rst``) add delay cells at the early leaf drivers in the
 ECO: Z1 ran the ECO of 0739fc7 on p19's routed layout, and p20, ``make
-signoff`` on a clean clone of f01e42b, is release 1.4.
+signoff`` on a clean clone of f01e42b, is release 1.4. Z2, p21 and Z4
+(``runs/p21_clock_slew.rst``) size the tree buffers against the clock slew
+limit on sign-off's extraction: Z2 ran the ECO of 6f013fc on p20's routed
+layout, p21 is ``make signoff`` on a clean clone of 6f013fc, and Z4 ran the
+ECO of 924e65e on p21's routed layout.
 
 Trial synthesis at other SLOTS values
 -------------------------------------
