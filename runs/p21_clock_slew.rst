@@ -95,7 +95,12 @@ failed: equiv, rtl, electrical; open: placement``:
 Lock, size, structure, design, crossings, LVS, grid, bench (16 of 16),
 parasitics, slack, corners, coverage, power, macros, IR, exceptions,
 constrained, clocks, sdc, routing, gatesim (24 of 24), drc and mutants
-passed. Power read 161.85 mW and cell area 18,913 um2.
+passed. Power read 161.85 mW and cell area 18,913 um2. The own checks, run
+by ``make signoff`` after the verdict, ended ``own checks: 0 failed, 0 open``:
+clock slew 44.0 ps at SS, 40.1 at TT and 40.7 at FF (0 over, both modes, on
+sign-off's extraction), ``clk`` skew 55.1 ps at SS, and clock wires, SLVT
+share, reset, scan, floorplan and placement_legal passed. ``make signoff``
+exited with sign-off's status 1.
 
 Slack from sign-off's timing reports: setup +11.0, +115.2 and +152.0 ps at
 SS, TT and FF (func), hold +14.4, +6.6 and +1.9 ps.
