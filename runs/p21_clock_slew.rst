@@ -71,7 +71,7 @@ Run p21
 -------
 
 ``make signoff`` from a clean clone of 6f013fc, build folder new, eight flow
-threads. Its final DEF is byte for byte Z2's. The flow took 56 minutes. The
+threads, 207 min in all. Its final DEF is byte for byte Z2's. The flow took 56 minutes. The
 sign-off part ran beside the CI run of 79b640e, the ECO run Z4 and Z4's
 ``--only`` run, so the machine was loaded over its 15 cores for part of the
 time. It ended ``SIGNOFF FAIL hempstead_wde (not signed off): 24 passed;
