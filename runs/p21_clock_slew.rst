@@ -1,5 +1,5 @@
-Run p21: clock slew on sign-off's extraction
-=============================================
+Runs p21 and p22: clock slew on sign-off's extraction
+======================================================
 
 On release 1.4's layout (run p20, f01e42b) two clock pins read over the
 SDC's limit on clock paths, 45 ps at SS, on sign-off's extraction:
@@ -105,7 +105,8 @@ exited with sign-off's status 1.
 Slack from sign-off's timing reports: setup +11.0, +115.2 and +152.0 ps at
 SS, TT and FF (func), hold +14.4, +6.6 and +1.9 ps.
 
-**The equiv and rtl failures are not explained.** In p20 the same 146
+**The equiv failure is not explained; the rtl failure recurs only inside
+a whole run (p22, below).** In p20 the same 146
 registers of ``u_cpl_realign.cpl_base`` were a note of the rtl check (146
 compare points resting on 20,000 random cycles), and equiv and rtl passed;
 here equiv leaves them undecided. The eight SRAM clock inputs are those
@@ -115,9 +116,10 @@ whose driver the ECO sized up. The ECO changes no logic there (a BUFx16f
 becomes a BUFx24), and the equivalence step of the CI run of 79b640e, whose
 final netlist is p21's, proved the final netlist equal to the RTL with the
 530 gate copies joined to their gates (``final: EQUIVALENT in 40 s``). p20's
-rtl check passed 7 of 7 on the same RTL. Whether the load on the machine
-left the checks' proofs undecided was not tried: neither check was run
-again on p21's or Z4's layout, alone or otherwise. Both stay listed misses.
+rtl check passed 7 of 7 on the same RTL. Neither check was run again on
+p21's layout. Run p22 (below), on Z4's layout with nothing else on the
+machine, passed the equiv check and failed the rtl check in the same way;
+the rtl check alone passed on that layout.
 
 The electrical failure: ``_082451_/A`` is the load of ``net478728``, 11 um
 from its driver ``load_slew568024`` (BUFx3), but routed over 88 um of wire
@@ -132,8 +134,9 @@ Z4: the ECO of 924e65e on p21's routed layout
 
 The eco and final stages of 924e65e, run by hand in a build folder holding
 p21's routed layout. Nothing before the ECO changed after 6f013fc, so a
-clean build of 924e65e runs p21's stages up to the route; no clean build of
-924e65e was compared with Z4.
+clean build of 924e65e runs p21's stages up to the route. Run p22, a
+clean build of adb0e24 (the flow of 924e65e), gave Z4's final DEF byte for
+byte (below).
 
 * The clock sizing, skew rounds and hold rounds are Z2's.
 * The slew repair on sign-off's extraction: round 1, 15 pins over; round 2,
@@ -174,13 +177,78 @@ clean build of 924e65e runs p21's stages up to the route; no clean build of
      - 125,007
      - 125,014
 
+Run p22
+-------
+
+``make signoff`` from a clean clone of adb0e24 (the flow of 924e65e), build
+folder new, eight flow threads, sign-off at ``-j 4``, 187 min in all, with
+nothing else on the machine until the verdict. Its final DEF is byte for byte
+Z4's (md5 24376b32). It ended ``SIGNOFF FAIL hempstead_wde (not signed off):
+26 passed; failed: rtl; open: placement``:
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 149 s
+   PASS  electrical   13 of 13 items passed, 2542 s
+   PASS  slack        36 of 36 items passed, 2550 s
+   PASS  gatesim      24 of 24 items passed, 5534 s
+   PASS  equiv        6 of 6 items passed, 5558 s
+   FAIL  rtl          4 of 6 items passed, 6100 s
+           error registers: 6 of 19097 registers' next states are undecided, with differences elsewhere: u_walker.last_pick[0], u_walker.last_pick[2], u_walker.pick_slot[0], u_walker.update_beyond, u_walker.walkback_index[0] and 1 more
+           fail macros: 8 of 3894 macro inputs differ from the RTL: u_burst_check.g_ctx[3].u_state.u_macro/clk, u_burst_check.g_ctx[3].u_record.u_macro/clk, u_burst_check.g_ctx[2].u_state.u_macro/clk, u_burst_check.g_ctx[2].u_record.u_macro/clk, u_burst_check.g_ctx[1].u_state.u_macro/clk and 3 more
+           note: 5 registers of the final netlist have no partner: scan_lockup_latch, u_check_gate.u_cell_north_1, u_check_gate.u_cell_north_2_1, u_check_gate.u_cell_north_3, u_check_gate.u_cell_south_1_1
+   PASS  drc          3 of 3 items passed, 7666 s
+   PASS  mutants      2 of 2 items passed, 7798 s
+
+The electrical check passed in both modes at SS, TT and FF: the worst data
+pin is ``_082244_/A`` at 66.1 ps at SS, and no clock pin is over 45 ps. The
+own clock slew check, on OpenROAD's extraction of the final DEF, gives
+``clock_slew func SS: 25592 pins, worst 44.0 ps at
+clkbuf_leaf_5_clock_north_tap1_net/A, 0 over 45 ps`` (the same in shift;
+40.1 ps at TT and 40.7 ps at FF). On Z4, whose DEF is this one, the same pin
+read 44.07 ps in OpenROAD's timer on sign-off's ``SS.spef``.
+
+The equiv check, which failed in p21, passed. The rtl check failed as in
+p21, on the same eight SRAM clock inputs and the same five registers without
+a partner. ``signoff run --only rtl -j 4`` on p22's layout, alone on the
+machine after the whole run, passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1008 s
+           note: not a full proof: 146 of 61725 compare points rest on 20000 random cycles (u_cpl_realign.cpl_base[0], u_cpl_realign.cpl_base[1], u_cpl_realign.cpl_base[2] and 143 more)
+
+The same final netlist thus passes the check alone and fails it inside the
+whole run, as release 1.1's layout did in ``runs/p16_power.rst`` (The rtl
+check in a whole run). Inside the whole run the check's folder shows three
+readings of the RTL (``read_slang-written`` at 01:33, ``read_verilog-written``
+to 02:21, ``read_slang-optimised`` at 03:03) and the verdict at 03:12; alone it
+read the RTL twice and passed. The final netlist differs from p20's, whose
+whole run passed the check, in 17 hold and slew buffers that only p20 has,
+10 that only p22 has, and 24 cells of another size or threshold voltage, the
+BUFx24 above among them (p20's layout rebuilt at eight threads, 125,048
+against 125,041 cells in the netlists); the copies of ``u_check_gate``, their
+enable buffers and the eight SRAM clocks are connected as in p20. No setting was changed
+to make the check pass, and no second whole run was made.
+
+Other checks: lock, size, design, structure, grid, crossings, LVS, bench
+(16 of 16), parasitics, corners, coverage (99.8% and 99.2%), macros, power,
+IR, routing, exceptions, constrained, clocks, sdc, goals passed; the
+legality item stays open on the tool fault. Power read 161.85 mW (18.0 mW
+clock, 117.1 mW SRAM), cell area 18,913.2 um2, IR drop 1.17% on VDD and
+1.05% on VSS, ``clk`` latency 401.7 ps at SS and port skew 26.8 ps. Setup
++11.0, +115.2 and +151.9 ps at SS, TT and FF (func), hold +14.4, +6.6 and
++1.9 ps. The own checks ended ``own checks: 0 failed, 0 open``: ``clk``
+skew 55.1, 39.4 and 35.7 ps, ``reg_clk`` 3.8 ps, no clock wire below M6,
+SLVT 19.79% of 125,007 cells, and reset, scan, floorplan and placement_legal
+passed. ``runs/signoff.csv``, which ``--record`` writes, holds p22's figures,
+and ``runs/routed.png`` is p22's final layout (``make picture-routed``).
+
 Not done
 --------
 
-* Z4's layout has not been through a whole sign-off run, and it is not
-  released; its equiv and rtl checks were not run, and p21 failed both
-  (above). Release 1.4 (f01e42b) keeps the two
-  clock pins over 45 ps (README, Known issues).
+* p22 is not released: its whole run failed the rtl check. Release 1.4
+  (f01e42b) keeps the two clock pins over 45 ps (README, Known issues).
 * ``clknet_0_clock_north_tap1_net`` keeps 0.9 ps of the clock slew limit,
   less than the 1 ps that the ECO aims at: its driver is the largest tree
   buffer, and the net was not split.

@@ -384,6 +384,18 @@ count.
      - as p19
      - 0 (router)
      - 572.40 x 143.10
+   * - p22
+     - adb0e24
+     - 16
+     - GDS, whole sign-off, recorded (fails rtl)
+     - 125,007
+     - 19,093
+     - +11.0 (sign-off)
+     - 0.0 (sign-off)
+     - +1.9 (sign-off)
+     - as p19
+     - 0
+     - 572.40 x 143.10
 
 Run p12 (``runs/p12_signoff.rst``) is ``make signoff`` on a clean clone of
 8e181ac, whose flow rebuilt p10's layout byte for byte; its figures are
@@ -420,11 +432,12 @@ copies of the flow scripts, whose changes the record gives, and p19 is
 ``make signoff`` on a clean clone of 5578bf1, whose flow is Y6's. Z1 and p20
 (``runs/p20_skew_cells.rst``) add delay cells at the early leaf drivers in the
 ECO: Z1 ran the ECO of 0739fc7 on p19's routed layout, and p20, ``make
-signoff`` on a clean clone of f01e42b, is release 1.4. Z2, p21 and Z4
+signoff`` on a clean clone of f01e42b, is release 1.4. Z2, p21, Z4 and p22
 (``runs/p21_clock_slew.rst``) size the tree buffers against the clock slew
 limit on sign-off's extraction: Z2 ran the ECO of 6f013fc on p20's routed
-layout, p21 is ``make signoff`` on a clean clone of 6f013fc, and Z4 ran the
-ECO of 924e65e on p21's routed layout.
+layout, p21 is ``make signoff`` on a clean clone of 6f013fc, Z4 ran the
+ECO of 924e65e on p21's routed layout, and p22, ``make signoff`` on a clean
+clone of adb0e24, built Z4's layout byte for byte.
 
 Trial synthesis at other SLOTS values
 -------------------------------------
