@@ -49,8 +49,8 @@ from each new hand-off build.
 Inside release 1.4, two leaf buffer inputs on
 ``clknet_0_clock_north_tap1_net`` read 45.55 and 45.27 ps at SS on
 sign-off's extraction, over the clock slew limit of 45 ps (README, Known
-issues). The flow of the head mends them in its ECO; that layout is not
-released.
+issues). The flow of the head mends them in its ECO (run p22: worst clock
+pin 44.0 ps at SS); that layout is not released.
 
 Resets
 ------
